@@ -1,0 +1,665 @@
+Chaves-SFE plan
+===============
+
+The design
+----------
+
+Chaves-SFE is a SOME/IP and DoIP service filter and response generator in IHP SG13G2. On the board it sits
+between three 100BASE-T1 PHYs and the MAC of a zonal controller, which we call the host. It receives Ethernet
+frames on four RMII ports, answers SOME/IP requests, SOME/IP-SD subscriptions, DoIP requests and TCP traffic on
+its served ports from templates, copies host event notifications to every subscribed PHY port, and passes
+everything else to the host. The chip is implemented flat, as one level (``sfe_chip``) with its pad ring, seal
+ring and fill, around one core module (``sfe_core``).
+
+Frames from the four ports are interleaved word by word into one core pipeline at 120 MHz, one 32-bit word a
+cycle. Every word carries its port number, and every unit that keeps frame state keeps it for each port
+separately. The first 32 words of each port's current frame wait in a head buffer until the frame's verdict is
+known, and are then either discarded, or cut through to a transmitter. Responses are built from templates in
+SRAM and queued per output port. Tables and registers are loaded over SPI. The functional contract is the
+Chaves-SFE interface specification, and this plan gives the sizes and budgets behind it.
+
+Units and data flow
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - RMII MAC (x4)
+     - ``rmii_port``
+     - ref_clk
+     - Dibits to words, preamble strip, FCS check and generation, 96-bit gap
+   * - RX and TX FIFO (x8)
+     - ``async_fifo``
+     - ref_clk and core_clk
+     - Gray-pointer FIFOs of ``FIFO_DEPTH`` 36-bit words (data, last, error, byte count)
+   * - RX arbiter
+     - ``rx_arbiter``
+     - core_clk
+     - Round robin over ports with a word ready, one word a cycle
+   * - Head buffer (x4)
+     - ``head_buffer``
+     - core_clk
+     - First 32 words of the current frame of one port, held until its verdict
+   * - Parser
+     - ``frame_parser``
+     - core_clk
+     - Ethernet, one VLAN tag, IPv4, UDP, TCP, SOME/IP and SOME/IP-SD fields, DoIP payload type
+   * - Filter
+     - ``msg_filter``
+     - core_clk
+     - Hashed action table (``u_filter``), 16 overflow entries in flops, verdict
+   * - Tracker
+     - ``tcp_tracker``
+     - core_clk
+     - 256 connections (``u_conn_key``, ``u_conn_state``), reassembly (``u_reasm0`` to ``u_reasm3``)
+   * - Subscriptions
+     - ``sd_table``
+     - core_clk
+     - One row for each eventgroup and port (``u_subscr``), TTL refresh and expiry scan
+   * - Response builder
+     - ``resp_builder``
+     - core_clk
+     - Template read (``u_tmpl0``, ``u_tmpl1``), substitution, checksum patch, two descriptors a port
+   * - TX scheduler
+     - ``tx_scheduler``
+     - core_clk
+     - Chooses a forwarded frame or a response for each output port at frame boundaries
+   * - SPI slave and registers
+     - ``spi_slave``, ``csr``
+     - spi_sck and core_clk
+     - SPI mode 0, registers, counters, table access, soft resets
+   * - Memory BIST
+     - ``mbist_ctrl``
+     - core_clk
+     - March C- on every SRAM in turn, started and read over SPI
+
+Verdicts in normal operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A verdict is a set of actions, taken after the last word of a good frame. The common cases are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame
+     - Actions
+   * - SOME/IP or DoIP request to the chip from a PHY port, filter hit RESPOND
+     - Response from the entry's template to the same port, frame discarded
+   * - SOME/IP-SD SubscribeEventgroup with one entry, filter hit
+     - Subscription row written, acknowledgement from a template, frame discarded
+   * - TCP segment to a served port, in order
+     - Appended to reassembly, acknowledgement or response from a template
+   * - Host NOTIFICATION to a FANOUT method
+     - Copied unchanged to every PHY port with a live subscription
+   * - Host frame with a mapped VLAN ID
+     - Forwarded unchanged to that PHY port
+   * - Anything else from a PHY port
+     - Forwarded to the host
+
+Special cases (filter misses, DROP actions, out-of-order segments, frames whose verdict is still open when the
+head buffer fills, unmapped VLANs and bad frames) follow the verdict rules of the Chaves-SFE interface
+specification.
+
+Core budgets
+------------
+
+Cycles per frame
+~~~~~~~~~~~~~~~~
+
+A minimum-size frame is 64 bytes on the wire. The MAC strips the FCS, so the core sees 60 bytes, which is
+15 words. With the 8-byte preamble and the 12-byte gap a minimum-size frame takes 84 byte times, which at
+100 Mb/s is 6.72 us, or 806.4 core cycles. Four ports at line rate therefore bring one frame every
+201.6 core cycles on average.
+
+A minimum-size frame may cost the core at most 40 cycles, of which 15 carry its words through the parser. The
+remaining 25 cycles are for the verdict and the release of the head buffer. Four frames at 40 cycles each use
+160 of every 806 cycles, so the core has a factor of five in hand over the line rate. The bench measures the
+real cost as ``FIGURE frame_cycles`` in the ``test=workload`` run, and the specification's limit on it is 40.
+
+Response path
+~~~~~~~~~~~~~
+
+Cycles count from the cycle in which the last word of the request leaves its RX FIFO. The target is 12 cycles
+to the first response word in the TX FIFO, with no contention. It is a target until the bench reports
+``FIGURE response_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 1
+     - Parser closes the frame, FCS status and message ID valid
+   * - 2
+     - Hash of the message ID registered as the filter address, overflow entries compared
+   * - 3 to 4
+     - Filter SRAM read and its output register
+   * - 5
+     - Key compare, action decoded, template address registered
+   * - 6 to 7
+     - Template SRAM read of the first frame row and its output register
+   * - 8
+     - Substitution of addresses and IDs
+   * - 9
+     - First word written into the TX FIFO
+   * - 10 to 12
+     - Lengths, sequence numbers and the one's complement checksum patch
+
+The Ethernet header does not depend on any checksum, so it is sent while the checksums are patched. In the
+design's own numbering (32-bit words counted from 0 at the first destination MAC byte), the checksums lie in
+these words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Checksum
+     - Untagged frame
+     - Frame with one VLAN tag
+   * - IPv4 header
+     - word 6 (bytes 24 to 25)
+     - word 7 (bytes 28 to 29)
+   * - UDP
+     - word 10 (bytes 40 to 41)
+     - word 11 (bytes 44 to 45)
+   * - TCP
+     - word 12 (bytes 50 to 51)
+     - word 13 (bytes 54 to 55)
+
+The earliest checksum word is word 6, which reaches the TX FIFO in cycle 15 at the earliest, three cycles after
+the patch is complete.
+
+Head buffer depth
+~~~~~~~~~~~~~~~~~
+
+The head buffer must hold a frame until its host verdict is known. The longest layout that the chip answers
+itself is a SubscribeEventgroup with one entry and one IPv4 endpoint option behind a VLAN tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Field
+     - Bytes
+     - Offsets (tagged)
+   * - Ethernet header with VLAN tag
+     - 18
+     - 0 to 17
+   * - IPv4 header without options
+     - 20
+     - 18 to 37
+   * - UDP header
+     - 8
+     - 38 to 45
+   * - SOME/IP header
+     - 16
+     - 46 to 61
+   * - SD flags and reserved
+     - 4
+     - 62 to 65
+   * - Length of entries array
+     - 4
+     - 66 to 69
+   * - SubscribeEventgroup entry
+     - 16
+     - 70 to 85
+   * - Length of options array
+     - 4
+     - 86 to 89
+   * - IPv4 endpoint option
+     - 12
+     - 90 to 101
+
+The last byte needed is the option's port, byte 101, which is in word 25 counting from 0, the 26th word of the
+frame (word 24 without the tag). A 32-word head buffer leaves six words, or 230 core cycles at line rate, for
+the filter lookup of at most four cycles and the verdict. Frames that need more, such as 40 bytes of IPv4
+options (last byte in word 35) or several SD entries, go to the host, as the specification states. A depth of
+32 is also a power of two, so the row index is a plain 5-bit counter.
+
+FIFO depth
+~~~~~~~~~~
+
+``FIFO_DEPTH`` is planned at 8 and may be set from 4 to 16. The eight FIFOs hold 8 x 36 x ``FIFO_DEPTH`` bits
+(2304 flops at 8), so this parameter sets most of the flop area after the head buffers. The final value is set
+after trial synthesis, together with the transmit rule below.
+
+A port fills its RX FIFO at one word every 320 ns, which is 16 ref_clk or 38.4 core cycles. The longest time
+the core can leave one RX FIFO unread is the cost of one minimum-size frame on each of the four ports,
+4 x 40 = 160 core cycles, plus the pointer crossing of two core_clk and two ref_clk edges, 57 ns or about
+7 core cycles. In 167 cycles a port delivers 4.3 words, so the RX FIFO needs 5 entries, and 8 leave three words
+to spare. A depth of 4 is acceptable on the receive side only if ``FIGURE frame_cycles`` stays at or below
+about 27 cycles, since then 4 x 27 + 7 = 115 cycles is under three word times.
+
+The transmit side sets the tighter bound. A TX FIFO drains at one word every 38.4 core cycles, and a builder
+that serves one response at a time keeps a 15-word response until its last word is in the TX FIFO. At depth 8
+that is at least (15 - 8) x 38.4 = 269 cycles a response. The virus mix below asks for ten responses in every
+four slots (3226 cycles), which keeps such a builder at least 83% busy, and a transmitter that waits for the
+builder loses time it cannot make up, because every transmitter runs at exactly its line rate. A small cycle
+model of the transmit side, run while writing this plan with the slot order below, gave these results over
+50 periods of four slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Builder and MAC start rule
+     - Depth
+     - Responses dropped
+     - MAC underruns
+     - Builder busy
+   * - One response at a time, MAC starts at first word
+     - 8
+     - 145
+     - 1330
+     - 93%
+   * - One response at a time, MAC starts at first word
+     - 16
+     - 0
+     - 0
+     - 60%
+   * - One response in progress per port, MAC starts at first word
+     - 8
+     - 0
+     - 0 to 3
+     - not applicable
+   * - One response in progress per port, MAC starts with a full FIFO or the last word
+     - 8
+     - 0
+     - 0
+     - not applicable
+
+The underruns in the first rows come from the fan-out, whose words enter all destination FIFOs in lockstep, so
+the destination with the fullest FIFO throttles a destination whose MAC has already started. We therefore plan
+depth 8 with two rules. The builder keeps one response in progress for each output port, interleaving their
+words (the template SRAMs have ample bandwidth at one word per 38 cycles per port). A TX MAC starts a frame only
+when its FIFO is full or holds the frame's last word. Depth 16 with a single response in progress would also
+pass, at the cost of another 2304 flops. The model is an estimate of the scheduling, not of the RTL, and the
+``test=workload`` run decides.
+
+SRAM timing
+~~~~~~~~~~~
+
+The slow Liberty of the 512x64 macro gives 6.42 ns from A_CLK to A_DOUT at the smallest load, against a period
+of 8.333 ns less 0.25 ns of uncertainty and the 5% derates. What remains does not cover any logic, so every SRAM
+output goes straight into a register placed at its pins, and every address, enable and data input comes from a
+register. The address hold time is up to 0.85 ns at the slow corner, so those inputs get delay cells from hold
+repair, and the registers that drive them are placed near the macro pins to keep that repair short.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 14 14 24
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Modes
+     - Notes
+   * - core_clk
+     - core_clk, west pad
+     - 8.333 ns
+     - 0.25 ns
+     - func, mbist
+     - 120 MHz core pipeline
+   * - ref_clk
+     - ref_clk, south pad 15
+     - 20 ns
+     - 0.6 ns
+     - func, mbist
+     - 50 MHz, shared by all RMII ports
+   * - spi_sck
+     - spi_sck, west pad
+     - 100 ns
+     - 3.0 ns
+     - func, mbist
+     - Runs only during a transfer
+   * - scan_clk
+     - core_clk pad
+     - 50 ns
+     - 1.5 ns
+     - shift, capture
+     - Every flop through ``clk_mux_test``
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing is signed off at the slow corner
+(1.08 V, 125 C) and for hold also at the fast corner, with 5% on-chip variation. Each tree has at most 3.5 ns of
+insertion delay from its pad and 0.6 ns of skew in the core. The three functional clocks are mutually
+asynchronous. They cross through the Gray FIFOs, ``sync_2ff`` synchronizers and the SPI request and acknowledge
+handshake with held data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Operation
+   * - func
+     - 0
+     - 0
+     - Normal operation
+   * - mbist
+     - 0
+     - 0
+     - SRAMs driven from their BIST ports, one SRAM at a time
+   * - shift
+     - 1
+     - 1
+     - Four chains from scan_in[3:0] to scan_out[3:0] at 20 MHz
+   * - capture
+     - 1
+     - 0
+     - One capture pulse of scan_clk
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Reset
+     - Scope
+     - Minimum length
+     - Release
+   * - rst_n (pad)
+     - Every flop, the soft reset bits set (CONTROL = 0x1F)
+     - 200 ns with both clocks running
+     - core_clk and ref_clk domains two edges of their clock after rst_n rises, spi_sck domain at spi_cs_n falling
+   * - Port soft reset n
+     - MAC n and both sides of its two FIFOs, and port n's state in every shared unit
+     - One SPI transaction, 6.4 us
+     - When CONTROL bit n+1 is cleared, through a ``sync_2ff`` into ref_clk
+   * - Core soft reset
+     - Core pipeline (all core_clk units except ``csr``, the SPI path and ``mbist_ctrl``), and all four port soft resets
+     - One SPI transaction, 6.4 us
+     - When CONTROL bit 0 is cleared
+   * - spi_cs_n high
+     - spi_sck flops only
+     - 200 ns between transactions
+     - At spi_cs_n falling, timed as recovery against spi_sck
+
+The rst_n length covers the slowest thing it must clear. The ref_clk reset synchronizer needs two ref_clk
+edges (40 ns) and the core_clk one two core_clk edges (16.7 ns). The FIFO pointers and their synchronized copies
+are cleared asynchronously, so both sides start from equal pointers whichever domain is released first. 200 ns
+is ten ref_clk periods, five times the longest of these. rst_n may rise only while spi_cs_n is high.
+
+Soft resets are levels held in CONTROL, so they last at least until the next write, one 64-bit transaction of
+6.4 us. That is far longer than the two ref_clk edges of the port reset synchronizer, one word time (320 ns) of
+the MAC, and the core's 48-cycle limit (400 ns) for completing an SPI access.
+
+A reset of one clock domain alone happens in two cases. A port soft reset clears one port in both domains at
+once, and when it asserts, the RX arbiter closes the port's open frame with an error end word, the TX scheduler
+abandons the port's frame in progress and starts none for it, and a frame cut through from that port to the host
+ends with a corrupted FCS. The core soft reset never resets the core side of a FIFO alone, because it asserts
+all four port soft resets with it. spi_cs_n high clears only the SPI shift logic, and a transaction cut short
+before its request is raised changes nothing in the core.
+
+No port accepts a transfer while the logic behind it is in reset. A port in soft reset ignores its receive lines
+until the reset ends and the line has been idle, sends nothing, and keeps its FIFOs empty. While the core is in
+soft reset nothing is parsed, but registers, counters and tables stay reachable over SPI, which is how tables are
+loaded. During rst_n, spi_cs_n must stay high.
+
+In test_mode every reset comes straight from rst_n through the bypass at each ``reset_sync`` output, and the
+soft resets and spi_cs_n are held off, so no scan flop can reset another during shift.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Ports
+     - Outside the chip
+     - Inside the chip
+   * - RMII inputs
+     - Arrive 2 to 10 ns after ref_clk at the pins
+     - 9.4 ns (20 - 10 - 0.6) plus the insertion delay for setup. For hold, the pad-to-flop delay must exceed
+       the insertion delay less 2 ns, about 1.5 ns with a 3.5 ns tree.
+   * - RMII outputs, 10 pF
+     - Valid 2 to 12 ns after ref_clk at the pins
+     - At most 11.4 ns from the ref_clk pin to the output pin, of which the 16 mA pad takes about 4.2 ns into
+       10 pF at the slow corner
+   * - spi_mosi, spi_cs_n
+     - 40% of the spi_sck period (40 ns) before the rising edge
+     - 60 ns less uncertainty
+   * - spi_miso, 10 pF
+     - 40% of the period (40 ns) before the next rising edge
+     - About 7 ns from the falling edge at the spi_sck pad
+
+spi_miso is launched on the falling edge, 50 ns after the rising edge, and must be at its pin 60 ns after the
+rising edge. Less 3.0 ns of uncertainty, that leaves about 7 ns from the falling edge at the spi_sck pad. The
+16 mA output pad takes about 4.2 ns into 10 pF at the slow corner, and the input pad, the test clock mux, the
+spi_sck branch of at most 0.8 ns and the launch flop take about 1.8 ns more, 6.05 ns in all. A 4 mA pad alone
+would take 8.6 ns. So spi_sck and spi_miso are neighbouring pads, spi_miso uses ``sg13g2_IOPadOut16mA`` with its
+launch flop beside it, and every RMII output uses the same pad.
+
+Floorplan and pads
+------------------
+
+Die and core size
+~~~~~~~~~~~~~~~~~
+
+The south edge holds exactly the 29 RMII and ref_clk pads between two corners, so the die width is
+2 x (70 um bond pad + 70 um seal ring offset + 180 um corner) + 29 x 80 um = 2960 um. A 35 um band inside the
+pad ring carries the core ring, which gives a core width of 2960 - 2 x 355 = 2250 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Macro (LEF size in um)
+     - Count
+     - Area each (um2)
+     - Total (um2)
+   * - 512x64, 784.48 x 191.34
+     - 7
+     - 150,102
+     - 1,050,717
+   * - 256x64, 784.48 x 118.78
+     - 2
+     - 93,181
+     - 186,361
+   * - 256x48, 596.48 x 118.78
+     - 1
+     - 70,850
+     - 70,850
+   * - All macros
+     - 10
+     -
+     - 1,307,928
+
+With a first estimate of 1.2 mm2 of standard cells (about 32,000 instances), 52% utilization of cells and
+macros needs (1.308 + 1.2) / 0.52 = 4.82 mm2 of core. At a width of 2250 um that is 2144 um, rounded to
+2150 um, so the core is about 2250 x 2150 um and the die about 2960 x 2860 um.
+
+**The final outline is fixed at RTL freeze from the synthesized area. First synthesis run: cell area to be
+filled in, and the core height recomputed from it.**
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+The macros form a west and an east column against the core edges, all at R0 with their pins facing south into
+channels at least 80 um high. Two 784.48 um columns leave a centre channel of 681 um for the tracker, filter and
+builder logic. The west column is 884 um of macros plus five channels, 1284 um in all, and the east column
+1212 um, which leaves about 866 um at the south for the logic band and the port band. No macro stands in either
+band, so the MACs, FIFOs and parser have Metal1 to Metal4 to themselves. The template and filter SRAMs are the
+lowest rows, next to the builder and the TX scheduler, to keep the response path short. Each port's MAC and FIFOs
+sit above its own pads.
+
+::
+
+   north  +---------------------------------------------------------------+
+          | reasm0 512x64        | tracker      |        reasm1 512x64   |
+          | reasm2 512x64        | logic        |        reasm3 512x64   |
+          | conn_key 256x64      |              |      conn_state 256x64 |
+          | filter 512x64        | filter, SD,  |        subscr 256x48   |
+          | tmpl0 512x64         | builder      |         tmpl1 512x64   |
+          |          logic band: head buffers, parser, TX scheduler       |
+          |  port0    port1      | ref_clk |      port2    port3 (host)   |
+   south  +---------------------------------------------------------------+
+           <- 784 um column ->     <- 681 um ->    <- 784 um column ->
+
+Pads
+~~~~
+
+The pad order is kept in one place, ``flow/pad_order.tsv``, which the floorplan script reads and the floorplan
+check holds. The south edge, west to east, is rmii0 (rxd[0], rxd[1], crs_dv, rx_er, txd[0], txd[1], tx_en),
+rmii1, ref_clk, rmii2 and rmii3. Each side edge has 27 pad sites and the north edge 29, so the other pads fit
+with room for I/O fillers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pads in order
+     - Cells
+   * - South, west to east
+     - rmii0 (7), rmii1 (7), ref_clk, rmii2 (7), rmii3 (7)
+     - ``sg13g2_IOPadIn`` for inputs and ref_clk, ``sg13g2_IOPadOut16mA`` for txd and tx_en
+   * - West, south to north
+     - VDD, VSS, VDD, VSS, IOVDD, IOVSS, core_clk, rst_n, test_mode, scan_en, spi_cs_n, spi_sck, spi_miso,
+       spi_mosi
+     - Supply pads, ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for spi_miso
+   * - East, south to north
+     - VDD, VSS, VDD, VSS, IOVDD, IOVSS, scan_in[0] to scan_in[3], scan_out[0] to scan_out[3]
+     - Supply pads, ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for scan_out
+   * - North
+     - IOVDD, IOVSS, and one VDD and VSS pair mid-north
+     - Supply pads
+
+Core supply is five ``sg13g2_IOPadVdd`` and five ``sg13g2_IOPadVss``. Four pairs sit at the south ends of the
+west and east edges, next to the port band, and one pair mid-north. core_clk is level with the centre of the
+logic band.
+
+Power grid and IR budget
+------------------------
+
+The core ring is on TopMetal1 and TopMetal2, joined to each supply pad by straps as wide as its pins. TopMetal1
+straps run north to south and TopMetal2 straps east to west, at a tighter pitch over the port band and the logic
+band, where activity is highest and the pads are furthest away. Metal1 follows the rows, and Metal5 straps cross
+the Metal4 supply pins of every SRAM. Signals stay on Metal1 to Metal5.
+
+The specification's limit is 24 mV on each rail at 1.25 times the power of the virus workload. Static drop
+scales with current, so at the workload's own power the drop must stay within 24 / 1.25 = 19.2 mV, 1.6% of
+1.2 V. At any clock buffer the limit is 18 mV at 1.25 times, so 14.4 mV at the workload's power. The ref_clk
+tree starts at south pad 15, in the middle of the port band where the drop peaks, so 14.4 mV is the binding
+target there.
+
+First power estimate
+~~~~~~~~~~~~~~~~~~~~
+
+This estimate rests on typical Liberty data and rough activity, so it is an estimate only. The IR run takes its
+power from the activity of the ``test=workload`` run instead. SRAM energies are the A_CLK internal power of a
+read and a write in the typical Liberty of each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macro
+     - Read (pJ)
+     - Write (pJ)
+     - Leakage (uW)
+   * - 512x64
+     - 68.9
+     - 80.0
+     - 0.40
+   * - 256x64
+     - 49.6
+     - 63.4
+     - 0.20
+   * - 256x48
+     - 37.8
+     - 48.4
+     - 0.15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Contributor under the virus mix
+     - Activity
+     - Power (mW)
+   * - Template reads, ten 9-row responses per four slots
+     - 90 reads in 26.9 us
+     - 0.23
+   * - Filter and subscription accesses of the frames
+     - 11 reads, 3 reads and 3 writes in 26.9 us
+     - 0.04
+   * - Subscription expiry scan at TICK_DIVIDER 300
+     - 256 reads in 2.5 us
+     - 3.9
+   * - core_clk flops clocked every cycle, with their tree
+     - about 5,000 at 0.043 pJ a cycle
+     - 26
+   * - ref_clk flops in the MACs, with their tree
+     - about 1,200 at 0.043 pJ a cycle
+     - 2.6
+   * - Data toggles and leakage
+     - about 7% of core cycles carry a word
+     - 1 to 2
+   * - Total
+     -
+     - about 35
+
+The flop clock energy is the clock-pin internal power of ``sg13g2_sdfrbp_1`` (0.022 pJ a cycle) doubled for the
+tree and wire. The tracker and reassembly SRAMs see no access in the virus mix. At 35 mW the core draws about
+29 mA on each rail, 37 mA at 1.25 times. Shared evenly, that is 5.8 mA per supply pad at the workload's power and
+7.3 mA at 1.25 times. The four south-end pads will carry more than this, and the IR run reports the real share.
+Memory BIST tests one SRAM at a time, so it draws less SRAM power than the expiry scan above.
+
+Power virus
+-----------
+
+Every receiver runs at line rate with minimum-size frames, and every transmitter is offered exactly its line
+rate. All four receivers start their slots on the same ref_clk cycle, and the pattern repeats every four slots.
+The ``test=workload`` run sends exactly this order (slots counted from 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Slot
+     - Port 0
+     - Port 1
+     - Port 2
+     - Port 3 (host)
+   * - 0
+     - Request A
+     - Request A
+     - SD subscribe refresh
+     - NOTIFICATION to a FANOUT method
+   * - 1
+     - Request B
+     - SD subscribe refresh
+     - Frame for the host
+     - Tagged frame on an unused VLAN
+   * - 2
+     - SD subscribe refresh
+     - Frame for the host
+     - Request A
+     - Request to the chip
+   * - 3
+     - Frame for the host
+     - Request B
+     - Request B
+     - Tagged frame on an unused VLAN
+
+Requests are UDP SOME/IP requests to RESPOND methods, and every template is 60 bytes. Each PHY transmitter then
+carries three responses and one event copy per four slots, and the host transmitter three forwarded frames and
+one response. Payload bytes toggle every word. The run sets TICK_DIVIDER to its minimum of 300, so that the
+expiry scan runs almost all the time, and subscribes with a TTL that does not expire during the run. No drop
+counter other than RX_UNMAPPED_VLAN may move.

@@ -1,0 +1,37 @@
+# Functional clocks, shared by the func and mbist modes
+
+# Clocks
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name ref_clk -period 20.0 [get_ports ref_clk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks ref_clk]
+set_clock_uncertainty -setup 3.0 [get_clocks spi_sck]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test mode off
+# The test clock muxes and reset bypasses select their functional inputs, and scan shift is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Crossings between the three functional clocks
+# The clocks are mutually asynchronous. Gray pointers, synchronizer inputs and the SPI held data keep a bound of one core_clk
+# period so that a pointer change lands within one sampling edge, and hold is not checked across them.
+foreach launch {core_clk ref_clk spi_sck} {
+  foreach capture {core_clk ref_clk spi_sck} {
+    if {$launch eq $capture} {
+      continue
+    }
+    # Asynchronous crossing, bounded to one core_clk period
+    set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # Asynchronous crossing, no common edge for a hold check
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# Asynchronous reset input
+# rst_n is asserted asynchronously and released through a synchronizer in each clock domain, and it clears the SPI flops
+# directly while spi_cs_n is high, so it keeps a bound of one core_clk period and no hold check.
+set_max_delay 8.333 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

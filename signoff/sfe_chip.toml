@@ -1,0 +1,54 @@
+include = "signoff/sfe_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/sfe_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/sfe_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sfe_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/sfe_capture.sdc"]
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain wiring and lockup latches are inserted after synthesis; scan_out is tied low in the RTL"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset pin, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test_mode every reset comes straight from rst_n through the synchronizer bypass, held inactive by the tester during shift"
