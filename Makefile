@@ -1,0 +1,51 @@
+# Chaves-SFE build, check and sign-off targets
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/sfe_chip.toml
+
+.PHONY: all ci bench mutants early check-floorplan model model-test reset-sim signoff clean
+
+all: place
+
+include flow/Makefile.inc
+-include model/murphi/Makefile.inc
+
+# Test cases from the reference model
+tests/cases/.stamp: tests/gen_cases.py model/frames.py model/sfe_model.py
+	$(PYTHON) tests/gen_cases.py
+	touch $@
+
+# Reference model self-tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Bench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py
+
+# Four-state reset simulation
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py
+
+# What CI runs on every landing
+ci: model-test bench reset-sim place early check-floorplan
+
+# Whole sign-off from a clean checkout
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff

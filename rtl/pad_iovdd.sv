@@ -1,0 +1,11 @@
+// I/O supply pad
+
+module pad_iovdd;
+
+  // Supply pins are left out here, because the flow joins them to the pad ring.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

@@ -1,0 +1,11 @@
+// Core supply pad
+
+module pad_vdd;
+
+  // Supply pins are left out here, because the flow joins them to the pad ring.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadVdd u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

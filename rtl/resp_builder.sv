@@ -1,0 +1,907 @@
+// Response builder
+//
+// Each port has two descriptor slots. A queued descriptor reads its template map at once, and a fixed pipeline adds the
+// substituted fields to the map's checksum bases, so both checksums are in the slot a few cycles later. On a grant the
+// port's oldest slot becomes active, its frame rows are read into a three-row buffer, and a shared word stage substitutes
+// addresses, IDs, sequence numbers and checksums into one word a cycle for one of the active ports.
+
+module resp_builder
+  import sfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              table_rst_n,
+  input  logic [3:0]        port_reset,
+  input  logic              test_enable,
+
+  // Only the local MAC and IPv4 address of the configuration are read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  config_t           cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Descriptors from the filter
+  input  logic              desc_valid,
+  input  descriptor_t       desc,
+  output logic [3:0]        desc_full,
+
+  // TX scheduler
+  output logic [3:0]        resp_pending,
+  input  logic [3:0]        resp_grant,
+  output logic              resp_valid,
+  output logic [1:0]        resp_port,
+  output word_t             resp_word,
+  input  logic              resp_ready,
+
+  // Table access
+  input  logic              tbl_valid,
+  input  table_req_t        tbl_req,
+  output logic              tbl_ack,
+  output logic [31:0]       tbl_rdata,
+
+  // Memory BIST
+  input  bist_req_t         bist_tmpl0,
+  input  bist_req_t         bist_tmpl1,
+  output logic [63:0]       bist_rdata_tmpl0,
+  output logic [63:0]       bist_rdata_tmpl1
+);
+
+  localparam int ROW_BUFFER = 3;
+
+  // Request fields of a slot
+  typedef struct packed {
+    logic [4:0]  template_number;
+    logic [11:0] vid;
+    logic [47:0] dst_mac;
+    logic [31:0] dst_ip;
+    logic [15:0] src_port;
+    logic [15:0] dst_port;
+    logic [31:0] message_id;
+    logic [31:0] request_id;
+    logic [15:0] sd_service;
+    logic [15:0] sd_eventgroup;
+    logic [23:0] sd_ttl;
+    logic [31:0] tcp_seq;
+    logic [31:0] tcp_ack;
+    logic [15:0] ident;
+  } request_t;
+
+  // Template map fields of a slot
+  typedef struct packed {
+    template_kind_t kind;
+    logic           vlan_tagged;
+    logic [8:0]     length;
+  } map_t;
+
+  // One's complement fold of a 17-bit sum of two 16-bit values
+  function automatic logic [15:0] fold(input logic [16:0] sum);
+    return sum[15:0] + {15'h0, sum[16]};
+  endfunction
+
+  // Frame word with its substitutions
+  // The template number of the request is not part of any word
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] compose(
+    input logic [5:0]     index,
+    input template_kind_t kind,
+    input logic           vlan_tagged,
+    input logic [31:0]    template_data,
+    input request_t       request,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input logic [47:0] local_mac,
+    input logic [31:0] local_ip,
+    input logic [15:0] ip_checksum,
+    input logic [15:0] l4_checksum
+  );
+    logic [31:0] data;
+    logic [5:0]  position;
+    logic        tcp;
+    logic        someip;
+    logic        sd;
+
+    tcp = kind == TMPL_TCP_CTRL || kind == TMPL_TCP_SOMEIP || kind == TMPL_TCP_PLAIN;
+    someip = kind == TMPL_UDP_SOMEIP;
+    sd = kind == TMPL_UDP_SD_ACK;
+
+    // Untagged word position
+    position = (vlan_tagged && index >= 6'd4) ? index - 6'd1 : index;
+
+    data = template_data;
+    if (vlan_tagged && index == 6'd3) begin
+      data = {template_data[31:12], request.vid};
+    end else begin
+      case (position)
+        6'd0: data = request.dst_mac[47:16];
+        6'd1: data = {request.dst_mac[15:0], local_mac[47:32]};
+        6'd2: data = local_mac[31:0];
+        6'd4: data = {template_data[31:16], request.ident};
+        6'd6: data = {ip_checksum, local_ip[31:16]};
+        6'd7: data = {local_ip[15:0], request.dst_ip[31:16]};
+        6'd8: data = {request.dst_ip[15:0], request.src_port};
+        6'd9: data = {request.dst_port, tcp ? request.tcp_seq[31:16] : template_data[15:0]};
+        6'd10: begin
+          if (tcp) begin
+            data = {request.tcp_seq[15:0], request.tcp_ack[31:16]};
+          end else begin
+            data = {l4_checksum, someip ? request.message_id[31:16] : template_data[15:0]};
+          end
+        end
+        6'd11: begin
+          if (tcp) begin
+            data = {request.tcp_ack[15:0], template_data[15:0]};
+          end else if (someip) begin
+            data = {request.message_id[15:0], template_data[15:0]};
+          end
+        end
+        6'd12: begin
+          if (tcp) begin
+            data = {template_data[31:16], l4_checksum};
+          end else if (someip || sd) begin
+            data = {template_data[31:16], request.request_id[31:16]};
+          end
+        end
+        6'd13: begin
+          if (kind == TMPL_TCP_SOMEIP) begin
+            data = {template_data[31:16], request.message_id[31:16]};
+          end else if (someip || sd) begin
+            data = {request.request_id[15:0], template_data[15:0]};
+          end
+        end
+        6'd14: begin
+          if (kind == TMPL_TCP_SOMEIP) begin
+            data = {request.message_id[15:0], template_data[15:0]};
+          end
+        end
+        6'd15: begin
+          if (kind == TMPL_TCP_SOMEIP) begin
+            data = {template_data[31:16], request.request_id[31:16]};
+          end
+        end
+        6'd16: begin
+          if (kind == TMPL_TCP_SOMEIP) begin
+            data = {request.request_id[15:0], template_data[15:0]};
+          end
+        end
+        6'd17: begin
+          if (sd) begin
+            data = {template_data[31:16], request.sd_service};
+          end
+        end
+        6'd18: begin
+          if (sd) begin
+            data = {template_data[31:8], request.sd_ttl[23:16]};
+          end
+        end
+        6'd19: begin
+          if (sd) begin
+            data = {request.sd_ttl[15:0], template_data[15:0]};
+          end
+        end
+        6'd20: begin
+          if (sd) begin
+            data = {request.sd_eventgroup, template_data[15:0]};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    return data;
+  endfunction
+
+  // Slot state
+  logic [7:0]       slot_valid;
+  logic [7:0]       slot_mapped;
+  logic [7:0]       slot_summed;
+  logic [3:0]       older;
+  request_t [7:0]   slot_request;
+  map_t [7:0]       slot_map;
+  logic [7:0][15:0] slot_ip_checksum;
+  logic [7:0][15:0] slot_l4_checksum;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      desc_full[port] = slot_valid[2 * port] && slot_valid[2 * port + 1];
+    end
+  end
+
+  // Descriptor accept
+  logic       accept;
+  logic       accept_second;
+  logic [2:0] accept_slot;
+  logic       accept_memory;
+  logic [15:0] ident;
+
+  assign accept = desc_valid && !desc_full[desc.port] && !port_reset[desc.port];
+  assign accept_second = slot_valid[{desc.port, 1'b0}];
+  assign accept_slot = {desc.port, accept_second};
+  assign accept_memory = desc.template_number[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ident <= '0;
+    end else if (accept) begin
+      ident <= ident + 16'd1;
+    end
+  end
+
+  // Template SRAMs and their output registers
+  logic [1:0]        memory_enable;
+  logic [1:0]        memory_write;
+  logic [1:0][8:0]   memory_address;
+  logic [1:0][63:0]  memory_wdata;
+  logic [1:0][63:0]  memory_wmask;
+  logic [1:0][63:0]  memory_rdata;
+  logic [1:0][63:0]  row;
+
+  sram_1p #(
+    .DEPTH (512),
+    .WIDTH (64)
+  ) u_tmpl0 (
+    .clk         (clk),
+    .enable      (memory_enable[0]),
+    .write       (memory_write[0]),
+    .addr        (memory_address[0]),
+    .wdata       (memory_wdata[0]),
+    .wmask       (memory_wmask[0]),
+    .rdata       (memory_rdata[0]),
+    .bist_en     (bist_tmpl0.en),
+    .bist_enable (bist_tmpl0.enable),
+    .bist_write  (bist_tmpl0.write),
+    .bist_addr   (bist_tmpl0.address),
+    .bist_wdata  (bist_tmpl0.data),
+    .bist_mask   ({64{1'b1}})
+  );
+
+  sram_1p #(
+    .DEPTH (512),
+    .WIDTH (64)
+  ) u_tmpl1 (
+    .clk         (clk),
+    .enable      (memory_enable[1]),
+    .write       (memory_write[1]),
+    .addr        (memory_address[1]),
+    .wdata       (memory_wdata[1]),
+    .wmask       (memory_wmask[1]),
+    .rdata       (memory_rdata[1]),
+    .bist_en     (bist_tmpl1.en),
+    .bist_enable (bist_tmpl1.enable),
+    .bist_write  (bist_tmpl1.write),
+    .bist_addr   (bist_tmpl1.address),
+    .bist_wdata  (bist_tmpl1.data),
+    .bist_mask   ({64{1'b1}})
+  );
+
+  assign bist_rdata_tmpl0 = memory_rdata[0];
+  assign bist_rdata_tmpl1 = memory_rdata[1];
+
+  always_ff @(posedge clk) begin
+    row <= memory_rdata;
+  end
+
+  // Active responses
+  logic [3:0]         active;
+  logic [3:0]         active_second;
+  logic [3:0][5:0]    word_index;
+  logic [3:0][4:0]    row_next;
+  logic [3:0][1:0]    buffer_count;
+  logic [3:0][1:0]    buffer_pending;
+  logic [3:0][1:0]    buffer_write;
+  logic [3:0][1:0]    buffer_read;
+  logic [3:0][ROW_BUFFER-1:0][63:0] buffer;
+  logic [3:0][2:0]    active_slot;
+  logic [3:0]         active_memory;
+  logic [3:0]         row_wanted;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      logic [4:0] last_row;
+
+      active_slot[port] = {2'(port), active_second[port]};
+      active_memory[port] = slot_request[active_slot[port]].template_number[4];
+      last_row = 5'd1 + 5'((slot_map[active_slot[port]].length - 9'd1) >> 3);
+      row_wanted[port] = active[port] && (2'(buffer_count[port] + buffer_pending[port]) < 2'(ROW_BUFFER))
+                         && (slot_mapped[active_slot[port]] ? row_next[port] <= last_row : row_next[port] <= 5'd4);
+    end
+  end
+
+  // Port use of each SRAM: map read, then frame rows, then table access
+  logic       tbl_range;
+  logic       tbl_busy;
+  logic [1:0] issue_map;
+  logic [1:0] issue_row;
+  logic [1:0] issue_table;
+  logic [1:0][1:0] row_port;
+  logic [3:0] row_issued;
+
+  assign tbl_range = tbl_req.address[15:11] == 5'b00010;
+
+  always_comb begin
+    row_issued = '0;
+    for (int memory = 0; memory < 2; memory++) begin
+      issue_map[memory] = accept && accept_memory == 1'(memory);
+      issue_row[memory] = 1'b0;
+      row_port[memory] = '0;
+      for (int port = 3; port >= 0; port--) begin
+        if (row_wanted[port] && active_memory[port] == 1'(memory) && !issue_map[memory]) begin
+          issue_row[memory] = 1'b1;
+          row_port[memory] = 2'(port);
+        end
+      end
+      if (issue_row[memory]) begin
+        row_issued[row_port[memory]] = 1'b1;
+      end
+      issue_table[memory] = tbl_valid && tbl_range && !tbl_busy && tbl_req.address[10] == 1'(memory)
+                            && !issue_map[memory] && !issue_row[memory];
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      memory_enable <= '0;
+      memory_write <= '0;
+      memory_address <= '0;
+      memory_wdata <= '0;
+      memory_wmask <= '0;
+    end else begin
+      for (int memory = 0; memory < 2; memory++) begin
+        memory_enable[memory] <= issue_map[memory] || issue_row[memory] || issue_table[memory];
+        memory_write[memory] <= issue_table[memory] && tbl_req.write;
+        memory_wdata[memory] <= {tbl_req.data, tbl_req.data};
+        memory_wmask[memory] <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+        if (issue_map[memory]) begin
+          memory_address[memory] <= {desc.template_number[3:0], 5'd0};
+        end else if (issue_row[memory]) begin
+          memory_address[memory] <= {slot_request[active_slot[row_port[memory]]].template_number[3:0],
+                                     row_next[row_port[memory]]};
+        end else begin
+          memory_address[memory] <= tbl_req.address[9:1];
+        end
+      end
+    end
+  end
+
+  // Read tags
+  logic [1:0][3:1]      tag_row;
+  logic [1:0][3:1][1:0] tag_port;
+  logic [1:0][3:1]      tag_table;
+  logic [3:1]           tag_half;
+  logic [1:0][3:1]      tag_keep;
+
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      for (int stage = 1; stage <= 3; stage++) begin
+        tag_keep[memory][stage] = !port_reset[tag_port[memory][stage]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_row <= '0;
+    end else begin
+      for (int memory = 0; memory < 2; memory++) begin
+        tag_row[memory][1] <= issue_row[memory] && !port_reset[row_port[memory]];
+        tag_row[memory][2] <= tag_row[memory][1] && tag_keep[memory][1];
+        tag_row[memory][3] <= tag_row[memory][2] && tag_keep[memory][2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      tag_table <= '0;
+    end else begin
+      for (int memory = 0; memory < 2; memory++) begin
+        tag_table[memory] <= {tag_table[memory][2:1], issue_table[memory] && !tbl_req.write};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 2; memory++) begin
+      tag_port[memory][1] <= row_port[memory];
+      tag_port[memory][3:2] <= tag_port[memory][2:1];
+    end
+    tag_half[1] <= tbl_req.address[0];
+    tag_half[3:2] <= tag_half[2:1];
+  end
+
+  // Table access
+  logic table_write_done;
+
+  assign table_write_done = |issue_table && tbl_req.write;
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      tbl_busy <= 1'b0;
+      tbl_ack <= 1'b0;
+      tbl_rdata <= '0;
+    end else begin
+      tbl_ack <= 1'b0;
+      if (tbl_ack) begin
+        tbl_busy <= 1'b0;
+      end else if (|issue_table) begin
+        tbl_busy <= 1'b1;
+      end
+      if (table_write_done) begin
+        tbl_ack <= 1'b1;
+        tbl_rdata <= '0;
+      end
+      for (int memory = 0; memory < 2; memory++) begin
+        if (tag_table[memory][3]) begin
+          tbl_ack <= 1'b1;
+          tbl_rdata <= tag_half[3] ? row[memory][63:32] : row[memory][31:0];
+        end
+      end
+    end
+  end
+
+  // Checksum pipeline, aligned so that the map arrives in its fourth stage
+  logic [6:1]      sum_valid;
+  logic [6:1][2:0] sum_slot;
+  logic [3:1]      sum_memory;
+  logic [6:1]      sum_keep;
+
+  // First stage: pairs of request words
+  logic [16:0] sum_source_ip;
+  logic [16:0] sum_destination_ip;
+  logic [16:0] sum_ports;
+  logic [16:0] sum_message;
+  logic [16:0] sum_request;
+  logic [16:0] sum_sd_entry;
+  logic [16:0] sum_sd_ttl;
+  logic [16:0] sum_sequence;
+  logic [16:0] sum_acknowledge;
+  logic [15:0] sum_ident;
+
+  // Second stage
+  logic [16:0] sum_addresses;
+  logic [15:0] sum_ports_2;
+  logic [15:0] sum_message_2;
+  logic [15:0] sum_request_2;
+  logic [16:0] sum_sd;
+  logic [16:0] sum_tcp;
+  logic [15:0] sum_ident_2;
+
+  // Third stage
+  logic [16:0] sum_ip_part;
+  logic [16:0] sum_common;
+  logic [15:0] sum_message_3;
+  logic [15:0] sum_request_3;
+  logic [15:0] sum_sd_3;
+  logic [15:0] sum_tcp_3;
+
+  // Fourth stage, with the map
+  logic [16:0] sum_ip;
+  logic [16:0] sum_l4_base;
+  logic [16:0] sum_l4_ids;
+  logic [15:0] sum_l4_other;
+  logic        sum_udp;
+
+  // Fifth and sixth stages
+  logic [15:0] checksum_ip;
+  logic [15:0] checksum_ip_6;
+  logic [16:0] sum_l4_5;
+  logic [15:0] sum_l4_other_5;
+  logic        sum_udp_5;
+  logic [16:0] sum_l4_6;
+  logic        sum_udp_6;
+
+  // Map in the fourth stage; its low bits are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]    map_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  map_t           map_new;
+  logic           map_ids;
+  logic           map_request;
+
+  assign map_row = row[sum_memory[3]];
+  assign map_new.kind = template_kind_t'(map_row[63:61]);
+  assign map_new.vlan_tagged = map_row[60];
+  assign map_new.length = map_row[59:51];
+  assign map_ids = map_new.kind == TMPL_UDP_SOMEIP || map_new.kind == TMPL_TCP_SOMEIP;
+  assign map_request = map_ids || map_new.kind == TMPL_UDP_SD_ACK;
+
+  always_comb begin
+    for (int stage = 1; stage <= 6; stage++) begin
+      sum_keep[stage] = !port_reset[sum_slot[stage][2:1]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= '0;
+    end else begin
+      sum_valid[1] <= accept;
+      for (int stage = 2; stage <= 6; stage++) begin
+        sum_valid[stage] <= sum_valid[stage - 1] && sum_keep[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_slot[1] <= accept_slot;
+    sum_memory[1] <= accept_memory;
+    sum_slot[6:2] <= sum_slot[5:1];
+    sum_memory[3:2] <= sum_memory[2:1];
+
+    sum_source_ip <= {1'b0, cfg.local_ip[31:16]} + {1'b0, cfg.local_ip[15:0]};
+    sum_destination_ip <= {1'b0, desc.dst_ip[31:16]} + {1'b0, desc.dst_ip[15:0]};
+    sum_ports <= {1'b0, desc.src_port} + {1'b0, desc.dst_port};
+    sum_message <= {1'b0, desc.message_id[31:16]} + {1'b0, desc.message_id[15:0]};
+    sum_request <= {1'b0, desc.request_id[31:16]} + {1'b0, desc.request_id[15:0]};
+    sum_sd_entry <= {1'b0, desc.sd_service} + {1'b0, desc.sd_eventgroup};
+    sum_sd_ttl <= {9'h0, desc.sd_ttl[23:16]} + {1'b0, desc.sd_ttl[15:0]};
+    sum_sequence <= {1'b0, desc.tcp_seq[31:16]} + {1'b0, desc.tcp_seq[15:0]};
+    sum_acknowledge <= {1'b0, desc.tcp_ack[31:16]} + {1'b0, desc.tcp_ack[15:0]};
+    sum_ident <= ident;
+
+    sum_addresses <= {1'b0, fold(sum_source_ip)} + {1'b0, fold(sum_destination_ip)};
+    sum_ports_2 <= fold(sum_ports);
+    sum_message_2 <= fold(sum_message);
+    sum_request_2 <= fold(sum_request);
+    sum_sd <= {1'b0, fold(sum_sd_entry)} + {1'b0, fold(sum_sd_ttl)};
+    sum_tcp <= {1'b0, fold(sum_sequence)} + {1'b0, fold(sum_acknowledge)};
+    sum_ident_2 <= sum_ident;
+
+    sum_ip_part <= {1'b0, fold(sum_addresses)} + {1'b0, sum_ident_2};
+    sum_common <= {1'b0, fold(sum_addresses)} + {1'b0, sum_ports_2};
+    sum_message_3 <= sum_message_2;
+    sum_request_3 <= sum_request_2;
+    sum_sd_3 <= fold(sum_sd);
+    sum_tcp_3 <= fold(sum_tcp);
+
+    sum_ip <= {1'b0, fold(sum_ip_part)} + {1'b0, map_row[50:35]};
+    sum_l4_base <= {1'b0, fold(sum_common)} + {1'b0, map_row[34:19]};
+    sum_l4_ids <= {1'b0, map_ids ? sum_message_3 : 16'h0} + {1'b0, map_request ? sum_request_3 : 16'h0};
+    if (map_new.kind == TMPL_UDP_SD_ACK) begin
+      sum_l4_other <= sum_sd_3;
+    end else if (map_new.kind == TMPL_TCP_CTRL || map_new.kind == TMPL_TCP_SOMEIP || map_new.kind == TMPL_TCP_PLAIN) begin
+      sum_l4_other <= sum_tcp_3;
+    end else begin
+      sum_l4_other <= 16'h0;
+    end
+    sum_udp <= map_new.kind == TMPL_UDP_SOMEIP || map_new.kind == TMPL_UDP_PLAIN || map_new.kind == TMPL_UDP_SD_ACK;
+
+    checksum_ip <= ~fold(sum_ip);
+    sum_l4_5 <= {1'b0, fold(sum_l4_base)} + {1'b0, fold(sum_l4_ids)};
+    sum_l4_other_5 <= sum_l4_other;
+    sum_udp_5 <= sum_udp;
+
+    checksum_ip_6 <= checksum_ip;
+    sum_l4_6 <= {1'b0, fold(sum_l4_5)} + {1'b0, sum_l4_other_5};
+    sum_udp_6 <= sum_udp_5;
+  end
+
+  // Final L4 checksum; UDP sends a zero checksum as all ones
+  logic [15:0] checksum_l4;
+
+  always_comb begin
+    checksum_l4 = ~fold(sum_l4_6);
+    if (sum_udp_6 && checksum_l4 == 16'h0) begin
+      checksum_l4 = 16'hFFFF;
+    end
+  end
+
+  // Slot registers, each part gated by its own load
+  logic [7:0] load_request;
+  logic [7:0] load_map;
+  logic [7:0] load_sums;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic     request_clk;
+    logic     map_clk;
+    logic     sums_clk;
+    request_t request_kept;
+    map_t     map_kept;
+    logic [15:0] ip_kept;
+    logic [15:0] l4_kept;
+
+    assign load_request[slot] = accept && accept_slot == slot;
+    assign load_map[slot] = sum_valid[3] && sum_keep[3] && sum_slot[3] == slot;
+    assign load_sums[slot] = sum_valid[6] && sum_keep[6] && sum_slot[6] == slot;
+
+    clk_gate u_request_gate (
+      .clk         (clk),
+      .enable      (load_request[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (request_clk)
+    );
+
+    clk_gate u_map_gate (
+      .clk         (clk),
+      .enable      (load_map[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (map_clk)
+    );
+
+    clk_gate u_sums_gate (
+      .clk         (clk),
+      .enable      (load_sums[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (sums_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_kept.template_number <= desc.template_number;
+      request_kept.vid <= desc.vid;
+      request_kept.dst_mac <= desc.dst_mac;
+      request_kept.dst_ip <= desc.dst_ip;
+      request_kept.src_port <= desc.src_port;
+      request_kept.dst_port <= desc.dst_port;
+      request_kept.message_id <= desc.message_id;
+      request_kept.request_id <= desc.request_id;
+      request_kept.sd_service <= desc.sd_service;
+      request_kept.sd_eventgroup <= desc.sd_eventgroup;
+      request_kept.sd_ttl <= desc.sd_ttl;
+      request_kept.tcp_seq <= desc.tcp_seq;
+      request_kept.tcp_ack <= desc.tcp_ack;
+      request_kept.ident <= ident;
+    end
+
+    always_ff @(posedge map_clk) begin
+      map_kept <= map_new;
+    end
+
+    always_ff @(posedge sums_clk) begin
+      ip_kept <= checksum_ip_6;
+      l4_kept <= checksum_l4;
+    end
+
+    assign slot_request[slot] = request_kept;
+    assign slot_map[slot] = map_kept;
+    assign slot_ip_checksum[slot] = ip_kept;
+    assign slot_l4_checksum[slot] = l4_kept;
+  end
+
+  // Word queues towards the scheduler, two words for each port
+  logic [3:0][1:0]  queue_count;
+  logic [3:0]       queue_head;
+  word_t [3:0][1:0] queue;
+  logic [1:0]       output_pointer;
+  logic [1:0]       output_port;
+  logic             output_valid;
+  logic             output_taken;
+
+  always_comb begin
+    output_valid = 1'b0;
+    output_port = output_pointer;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (queue_count[2'(output_pointer + 2'(offset))] != 2'd0) begin
+        output_valid = 1'b1;
+        output_port = 2'(output_pointer + 2'(offset));
+      end
+    end
+  end
+
+  assign resp_valid = output_valid;
+  assign resp_port = output_port;
+  assign resp_word = queue[output_port][queue_head[output_port]];
+  assign output_taken = output_valid && resp_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_pointer <= '0;
+    end else if (output_valid && !resp_ready) begin
+      output_pointer <= output_port + 2'd1;
+    end else if (output_valid) begin
+      output_pointer <= output_port;
+    end
+  end
+
+  // Word stage: one word a cycle for one active port
+  logic [3:0] word_ready;
+  logic [1:0] word_pointer;
+  logic       word_valid;
+  logic [1:0] word_port;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      word_ready[port] = active[port] && queue_count[port] != 2'd2 && !port_reset[port]
+                         && (word_index[port] < 6'd3
+                             || (slot_mapped[active_slot[port]] && buffer_count[port] != 2'd0
+                                 && (word_index[port] < 6'd6 || slot_summed[active_slot[port]])));
+    end
+    word_valid = 1'b0;
+    word_port = word_pointer;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (word_ready[2'(word_pointer + 2'(offset))]) begin
+        word_valid = 1'b1;
+        word_port = 2'(word_pointer + 2'(offset));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pointer <= '0;
+    end else if (word_valid) begin
+      word_pointer <= word_port + 2'd1;
+    end
+  end
+
+  logic [2:0]  word_slot;
+  map_t        word_map;
+  logic [63:0] word_row;
+  logic [31:0] word_template;
+  logic [6:0]  word_count;
+  logic        word_last;
+  logic        word_pop;
+  word_t       word;
+
+  assign word_slot = active_slot[word_port];
+  assign word_map = slot_map[word_slot];
+  assign word_row = buffer[word_port][buffer_read[word_port]];
+  assign word_template = word_index[word_port][0] ? word_row[31:0] : word_row[63:32];
+  assign word_count = 7'((word_map.length + 9'd3) >> 2);
+  assign word_last = word_index[word_port] >= 6'd3 && {1'b0, word_index[word_port]} == word_count - 7'd1;
+  assign word_pop = word_index[word_port] >= 6'd3 && (word_index[word_port][0] || word_last);
+
+  assign word.last = word_last;
+  assign word.error = 1'b0;
+  assign word.bytes = word_last ? 2'(word_map.length - 9'd1) : 2'd3;
+  assign word.data = compose(word_index[word_port], word_map.kind, word_map.vlan_tagged, word_template,
+                             slot_request[word_slot], cfg.local_mac, cfg.local_ip, slot_ip_checksum[word_slot],
+                             slot_l4_checksum[word_slot]);
+
+  // Pushes, pops and row arrivals of each port
+  logic [3:0] queue_push;
+  logic [3:0] queue_pop;
+  logic [3:0] row_arrive;
+  logic [3:0] row_pop;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      queue_push[port] = word_valid && word_port == 2'(port);
+      queue_pop[port] = output_taken && output_port == 2'(port);
+      row_pop[port] = queue_push[port] && word_pop;
+      row_arrive[port] = 1'b0;
+      for (int memory = 0; memory < 2; memory++) begin
+        if (tag_row[memory][3] && tag_port[memory][3] == 2'(port)) begin
+          row_arrive[port] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Queue updates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_reset[port]) begin
+          queue_count[port] <= '0;
+          queue_head[port] <= 1'b0;
+        end else begin
+          queue_count[port] <= queue_count[port] + 2'(queue_push[port]) - 2'(queue_pop[port]);
+          if (queue_pop[port]) begin
+            queue_head[port] <= !queue_head[port];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (word_valid && word_port == 2'(port)) begin
+        queue[port][queue_head[port] ^ (queue_count[port] != 2'd0)] <= word;
+      end
+    end
+  end
+
+  // Row buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+      buffer_pending <= '0;
+      buffer_write <= '0;
+      buffer_read <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_reset[port] || (resp_grant[port] && resp_pending[port])) begin
+          buffer_count[port] <= '0;
+          buffer_pending[port] <= '0;
+          buffer_write[port] <= '0;
+          buffer_read[port] <= '0;
+        end else begin
+          buffer_count[port] <= buffer_count[port] + 2'(row_arrive[port]) - 2'(row_pop[port]);
+          buffer_pending[port] <= buffer_pending[port] + 2'(row_issued[port]) - 2'(row_arrive[port]);
+          if (row_arrive[port]) begin
+            buffer_write[port] <= (buffer_write[port] == 2'(ROW_BUFFER - 1)) ? 2'd0 : buffer_write[port] + 2'd1;
+          end
+          if (row_pop[port]) begin
+            buffer_read[port] <= (buffer_read[port] == 2'(ROW_BUFFER - 1)) ? 2'd0 : buffer_read[port] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 2; memory++) begin
+      if (tag_row[memory][3]) begin
+        buffer[tag_port[memory][3]][buffer_write[tag_port[memory][3]]] <= row[memory];
+      end
+    end
+  end
+
+  // Grants, progress and slot release
+  logic [3:0] finish;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      resp_pending[port] = !active[port] && queue_count[port] == 2'd0 && !port_reset[port]
+                           && (slot_valid[2 * port] || slot_valid[2 * port + 1]);
+      finish[port] = word_valid && word_port == 2'(port) && word_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+      active_second <= '0;
+      word_index <= '0;
+      row_next <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_reset[port] || finish[port]) begin
+          active[port] <= 1'b0;
+        end else if (resp_grant[port] && resp_pending[port]) begin
+          active[port] <= 1'b1;
+          active_second[port] <= older[port];
+          word_index[port] <= '0;
+          row_next[port] <= 5'd2;
+        end else begin
+          if (word_valid && word_port == 2'(port)) begin
+            word_index[port] <= word_index[port] + 6'd1;
+          end
+          if (row_issued[port]) begin
+            row_next[port] <= row_next[port] + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_mapped <= '0;
+      slot_summed <= '0;
+      older <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        for (int second = 0; second < 2; second++) begin
+          if (port_reset[port] || (finish[port] && active_second[port] == 1'(second))) begin
+            slot_valid[2 * port + second] <= 1'b0;
+            slot_mapped[2 * port + second] <= 1'b0;
+            slot_summed[2 * port + second] <= 1'b0;
+          end else begin
+            if (load_request[2 * port + second]) begin
+              slot_valid[2 * port + second] <= 1'b1;
+              slot_mapped[2 * port + second] <= 1'b0;
+              slot_summed[2 * port + second] <= 1'b0;
+            end
+            if (load_map[2 * port + second]) begin
+              slot_mapped[2 * port + second] <= 1'b1;
+            end
+            if (load_sums[2 * port + second]) begin
+              slot_summed[2 * port + second] <= 1'b1;
+            end
+          end
+        end
+
+        // The older slot is the one a finished response leaves, or the only one queued
+        if (finish[port]) begin
+          older[port] <= !active_second[port];
+        end else if (accept && desc.port == 2'(port) && !slot_valid[{2'(port), !accept_second}]) begin
+          older[port] <= accept_second;
+        end
+      end
+    end
+  end
+
+endmodule

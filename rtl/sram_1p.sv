@@ -1,0 +1,93 @@
+// Single-port SRAM with BIST port
+
+module sram_1p #(
+  parameter int DEPTH = 512,
+  parameter int WIDTH = 64
+) (
+  input  logic                     clk,
+  input  logic                     enable,
+  input  logic                     write,
+  input  logic [$clog2(DEPTH)-1:0] addr,
+  input  logic [WIDTH-1:0]         wdata,
+  input  logic [WIDTH-1:0]         wmask,
+  output logic [WIDTH-1:0]         rdata,
+  input  logic                     bist_en,
+  input  logic                     bist_enable,
+  input  logic                     bist_write,
+  input  logic [$clog2(DEPTH)-1:0] bist_addr,
+  input  logic [WIDTH-1:0]         bist_wdata,
+  input  logic [WIDTH-1:0]         bist_mask
+);
+
+  logic read;
+  logic bist_read;
+
+  assign read = enable & ~write;
+  assign bist_read = bist_enable & ~bist_write;
+
+  // Macro by size
+  generate
+    if (DEPTH == 256 && WIDTH == 64) begin : g_256x64
+      RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   (bist_mask)
+      );
+    end else if (DEPTH == 512 && WIDTH == 64) begin : g_512x64
+      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   (bist_mask)
+      );
+    end else if (DEPTH == 256 && WIDTH == 48) begin : g_256x48
+      RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   (bist_mask)
+      );
+    end
+  endgenerate
+
+endmodule

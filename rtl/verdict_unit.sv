@@ -1,0 +1,595 @@
+// Per-port frame verdicts of the message filter
+//
+// Each port keeps two records, one for the frame being received and one for the frame that has just ended and still
+// waits for its lookup, fan-out or tracker result. A head buffer verdict goes out as soon as the section 5 rules can
+// decide it, older record first, and the actions of a good frame (descriptor, subscription write, counters) follow
+// once its record has nothing left to wait for, one port per cycle in round robin.
+
+module verdict_unit
+  import sfe_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [3:0]                 port_reset,
+  input  logic                       test_enable,
+  input  logic [2:0][12:0]           vlan,
+
+  // Lookups
+  input  logic                       key_valid,
+  input  logic [1:0]                 key_port,
+  input  logic                       result_valid,
+  input  logic [1:0]                 result_port,
+  input  lookup_res_t                result,
+
+  // Parser
+  input  logic                       class_valid,
+  input  logic [1:0]                 class_port,
+  input  logic                       end_valid,
+  input  logic [1:0]                 end_port,
+  input  logic                       end_good,
+  input  logic                       word_valid,
+  input  logic [1:0]                 word_port,
+  input  logic [5:0]                 word_index,
+  input  frame_ctx_t [3:0]           ctx,
+
+  // Tracker
+  input  logic                       trk_done_valid,
+  input  logic [1:0]                 trk_done_port,
+  input  tcp_decision_t              trk_decision,
+
+  // Subscription table
+  output logic                       fan_query_valid,
+  output logic [5:0]                 fan_slot,
+  output logic [15:0]                fan_service,
+  input  logic                       fan_result_valid,
+  input  logic [2:0]                 fan_mask,
+  output logic                       sd_write_valid,
+  output logic [7:0]                 sd_write_address,
+  output logic [47:0]                sd_write_data,
+
+  // Response builder
+  output logic                       desc_valid,
+  output descriptor_t                desc,
+  input  logic [3:0]                 desc_full,
+
+  // Head buffers
+  output logic [3:0]                 verdict_valid,
+  output verdict_t [3:0]             verdict,
+  input  logic [3:0]                 hb_open_limit,
+
+  output logic [3:0][COUNTERS-1:0]   count_event
+);
+
+  localparam logic [1:0] HOST_PORT = 2'd3;
+
+  // Progress of one frame
+  typedef struct packed {
+    logic          class_known;
+    logic          long_frame;
+    logic          lookup_wait;
+    logic          lookup_done;
+    lookup_res_t   result;
+    logic          fan_wait;
+    logic          fan_done;
+    logic [2:0]    fan_mask;
+    logic          track_done;
+    tcp_decision_t decision;
+    logic          verdict_sent;
+    logic          unmapped;
+    logic          no_subscriber;
+  } progress_t;
+
+  // Request fields kept when a frame ends
+  typedef struct packed {
+    frame_class_t frame_class;
+    logic         vlan_tagged;
+    logic [11:0]  vid;
+    logic [47:0]  src_mac;
+    logic [31:0]  src_ip;
+    logic [15:0]  src_port;
+    logic [15:0]  dst_port;
+    logic [31:0]  message_id;
+    logic [31:0]  request_id;
+    logic         no_return;
+    logic [15:0]  sd_service;
+    logic [15:0]  sd_eventgroup;
+    logic [23:0]  sd_ttl;
+  } snapshot_t;
+
+  // Verdict choice
+  typedef struct packed {
+    logic     ready;
+    verdict_t verdict;
+    logic     unmapped;
+    logic     no_subscriber;
+  } choice_t;
+
+  // A verdict reads only part of its record
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic choice_t choose(
+    input logic             host,
+    input frame_class_t     frame_class,
+    input logic             vlan_tagged,
+    input logic [11:0]      vid,
+    input progress_t        progress,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input logic             ended,
+    input logic             good,
+    input logic             limit,
+    input logic [2:0][12:0] vlan_id
+  );
+    choice_t choice;
+    logic    known;
+    logic    fanout;
+    logic    decided;
+    logic    use_vlan;
+    action_t action;
+    logic [3:0] vlan_mask;
+
+    choice = '0;
+    known = progress.class_known || ended;
+    action = progress.result.hit ? progress.result.action : ACTION_HOST;
+    fanout = progress.result.hit && progress.result.action == ACTION_FANOUT;
+    decided = progress.lookup_done || (ended && !progress.lookup_wait);
+    use_vlan = 1'b0;
+
+    // Host VLAN rule, lowest port first
+    vlan_mask = '0;
+    for (int index = 2; index >= 0; index--) begin
+      if (vlan_id[index][12] && vlan_tagged && vlan_id[index][11:0] == vid) begin
+        vlan_mask = 4'b0001 << index;
+      end
+    end
+
+    if (ended && !good) begin
+      choice.ready = 1'b1;
+      choice.verdict.drop = 1'b1;
+    end else if (host) begin
+      case (frame_class)
+        CLASS_NOTIFY: begin
+          if (progress.lookup_done && fanout) begin
+            if (progress.fan_done) begin
+              choice.ready = 1'b1;
+              choice.verdict.forward_mask = {1'b0, progress.fan_mask};
+              choice.verdict.drop = progress.fan_mask == 3'b000;
+              choice.no_subscriber = progress.fan_mask == 3'b000;
+            end
+          end else if (decided) begin
+            use_vlan = 1'b1;
+          end
+        end
+        CLASS_SOMEIP, CLASS_DOIP: begin
+          if (known) begin
+            choice.ready = 1'b1;
+            choice.verdict.drop = 1'b1;
+          end
+        end
+        default: begin
+          use_vlan = known;
+        end
+      endcase
+      if (use_vlan) begin
+        choice.ready = 1'b1;
+        choice.verdict.forward_mask = vlan_mask;
+        choice.verdict.drop = vlan_mask == 4'b0000;
+        choice.unmapped = vlan_mask == 4'b0000;
+      end
+      if (!choice.ready && limit) begin
+        choice.ready = 1'b1;
+        choice.verdict.drop = 1'b1;
+        choice.unmapped = !(frame_class == CLASS_SOMEIP || frame_class == CLASS_DOIP);
+      end
+    end else begin
+      case (frame_class)
+        CLASS_SOMEIP, CLASS_DOIP: begin
+          if (decided) begin
+            choice.ready = 1'b1;
+            choice.verdict.forward_mask = (action == ACTION_RESPOND || action == ACTION_DROP) ? 4'b0000 : 4'b1000;
+          end
+        end
+        CLASS_SD: begin
+          if (decided) begin
+            choice.ready = 1'b1;
+            choice.verdict.forward_mask = (progress.lookup_done && progress.result.hit) ? 4'b0000 : 4'b1000;
+          end
+        end
+        CLASS_TCP_SERVED: begin
+          if (progress.track_done) begin
+            choice.ready = 1'b1;
+            choice.verdict.forward_mask = progress.decision.forward_host ? 4'b1000 : 4'b0000;
+          end
+        end
+        default: begin
+          choice.ready = known;
+          choice.verdict.forward_mask = 4'b1000;
+        end
+      endcase
+      choice.verdict.drop = choice.verdict.forward_mask == 4'b0000;
+      if (!choice.ready && limit) begin
+        choice.ready = 1'b1;
+        choice.verdict.forward_mask = 4'b1000;
+        choice.verdict.drop = 1'b0;
+      end
+    end
+    return choice;
+  endfunction
+
+  // Records
+  progress_t [3:0] front;
+  progress_t [3:0] front_next;
+  progress_t [3:0] close;
+  progress_t [3:0] close_next;
+  logic [3:0]      close_valid;
+  logic [3:0]      close_valid_next;
+  logic [3:0]      close_good;
+  logic [3:0]      close_good_next;
+  snapshot_t [3:0] snapshot;
+
+  // Request fields of every port, gated by the frame end
+  for (genvar port = 0; port < 4; port++) begin : g_snapshot
+    logic      load;
+    logic      gated_clk;
+    snapshot_t kept;
+
+    assign load = end_valid && end_port == port;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      kept.frame_class <= ctx[port].frame_class;
+      kept.vlan_tagged <= ctx[port].vlan_tagged;
+      kept.vid <= ctx[port].vid;
+      kept.src_mac <= ctx[port].src_mac;
+      kept.src_ip <= ctx[port].src_ip;
+      kept.src_port <= ctx[port].src_port;
+      kept.dst_port <= ctx[port].dst_port;
+      kept.message_id <= ctx[port].message_id;
+      kept.request_id <= ctx[port].request_id;
+      kept.no_return <= ctx[port].frame_class == CLASS_SOMEIP && ctx[port].message_type == 8'h01;
+      kept.sd_service <= ctx[port].sd_service;
+      kept.sd_eventgroup <= ctx[port].sd_eventgroup;
+      kept.sd_ttl <= ctx[port].sd_ttl;
+    end
+
+    assign snapshot[port] = kept;
+  end
+
+  // Head buffer verdicts, ended frame first
+  logic [3:0]    send_close;
+  logic [3:0]    send_front;
+  choice_t [3:0] close_choice;
+  choice_t [3:0] front_choice;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      close_choice[port] = choose(2'(port) == HOST_PORT, snapshot[port].frame_class, snapshot[port].vlan_tagged,
+                                  snapshot[port].vid, close[port], 1'b1, close_good[port],
+                                  hb_open_limit[port] && close[port].long_frame, vlan);
+      front_choice[port] = choose(2'(port) == HOST_PORT, ctx[port].frame_class, ctx[port].vlan_tagged, ctx[port].vid,
+                                  front[port], 1'b0, 1'b1, hb_open_limit[port] && front[port].long_frame, vlan);
+      send_close[port] = close_valid[port] && !close[port].verdict_sent && close_choice[port].ready;
+      send_front[port] = (!close_valid[port] || close[port].verdict_sent) && !front[port].verdict_sent
+                         && front_choice[port].ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_valid <= '0;
+      verdict <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        verdict_valid[port] <= (send_close[port] || send_front[port]) && !port_reset[port];
+        verdict[port] <= send_close[port] ? close_choice[port].verdict : front_choice[port].verdict;
+      end
+    end
+  end
+
+  // Fan-out query for a host notification
+  logic need_fan_close;
+  logic need_fan_front;
+  logic fan_busy;
+
+  assign fan_busy = close[HOST_PORT].fan_wait || front[HOST_PORT].fan_wait;
+  assign need_fan_close = close_valid[HOST_PORT] && close_good[HOST_PORT] && snapshot[HOST_PORT].frame_class == CLASS_NOTIFY
+                          && close[HOST_PORT].lookup_done && close[HOST_PORT].result.hit
+                          && close[HOST_PORT].result.action == ACTION_FANOUT && !close[HOST_PORT].fan_done
+                          && !close[HOST_PORT].verdict_sent;
+  assign need_fan_front = ctx[HOST_PORT].frame_class == CLASS_NOTIFY && front[HOST_PORT].class_known
+                          && front[HOST_PORT].lookup_done && front[HOST_PORT].result.hit
+                          && front[HOST_PORT].result.action == ACTION_FANOUT && !front[HOST_PORT].fan_done
+                          && !front[HOST_PORT].verdict_sent && (!close_valid[HOST_PORT] || close[HOST_PORT].verdict_sent);
+
+  logic issue_fan_close;
+  logic issue_fan_front;
+
+  assign issue_fan_close = need_fan_close && !fan_busy && !port_reset[HOST_PORT];
+  assign issue_fan_front = need_fan_front && !need_fan_close && !fan_busy && !port_reset[HOST_PORT];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fan_query_valid <= 1'b0;
+      fan_slot <= '0;
+      fan_service <= '0;
+    end else begin
+      fan_query_valid <= issue_fan_close || issue_fan_front;
+      if (issue_fan_close) begin
+        fan_slot <= close[HOST_PORT].result.sd_slot;
+        fan_service <= snapshot[HOST_PORT].message_id[31:16];
+      end else if (issue_fan_front) begin
+        fan_slot <= front[HOST_PORT].result.sd_slot;
+        fan_service <= ctx[HOST_PORT].message_id[31:16];
+      end
+    end
+  end
+
+  // Frames ready for their actions
+  logic [3:0] finish_ready;
+  logic [1:0] finish_pointer;
+  logic       finish_valid;
+  logic [1:0] finish_port;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      finish_ready[port] = close_valid[port] && (close[port].verdict_sent || send_close[port]) && !close[port].lookup_wait
+                           && !close[port].fan_wait
+                           && (snapshot[port].frame_class != CLASS_TCP_SERVED || close[port].track_done)
+                           && !port_reset[port];
+    end
+    finish_valid = 1'b0;
+    finish_port = finish_pointer;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (finish_ready[2'(finish_pointer + 2'(offset))]) begin
+        finish_valid = 1'b1;
+        finish_port = 2'(finish_pointer + 2'(offset));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_pointer <= '0;
+    end else if (finish_valid) begin
+      finish_pointer <= finish_port + 2'd1;
+    end
+  end
+
+  // Actions of the finishing frame, which read only part of its record
+  /* verilator lint_off UNUSEDSIGNAL */
+  progress_t   finish;
+  snapshot_t   finish_request;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        finish_host;
+  logic        finish_good;
+  logic        respond;
+  logic        filtered;
+  logic        subscribe;
+  logic        stop_subscribe;
+  logic [4:0]  template_number;
+  logic [13:0] ttl14;
+  action_t     action;
+
+  assign finish = close[finish_port];
+  assign finish_request = snapshot[finish_port];
+  assign finish_host = finish_port == HOST_PORT;
+  assign finish_good = close_good[finish_port];
+  assign action = finish.result.hit ? finish.result.action : ACTION_HOST;
+
+  // A frame can finish in the cycle that sends its verdict
+  logic finish_unmapped;
+  logic finish_no_subscriber;
+
+  assign finish_unmapped = send_close[finish_port] ? close_choice[finish_port].unmapped : finish.unmapped;
+  assign finish_no_subscriber = send_close[finish_port] ? close_choice[finish_port].no_subscriber : finish.no_subscriber;
+
+  always_comb begin
+    respond = 1'b0;
+    filtered = 1'b0;
+    subscribe = 1'b0;
+    stop_subscribe = 1'b0;
+    template_number = finish.result.template_number;
+    if (finish_good) begin
+      case (finish_request.frame_class)
+        CLASS_SOMEIP, CLASS_DOIP: begin
+          if (finish.lookup_done) begin
+            respond = (action == ACTION_RESPOND || action == ACTION_RESPOND_HOST) && !finish_request.no_return;
+            filtered = action == ACTION_DROP || (finish_host && !respond)
+                       || (finish_request.no_return && action == ACTION_RESPOND);
+          end
+        end
+        CLASS_SD: begin
+          if (!finish_host && finish.lookup_done && finish.result.hit) begin
+            subscribe = finish_request.sd_ttl != 24'h0;
+            stop_subscribe = finish_request.sd_ttl == 24'h0;
+            respond = subscribe;
+          end
+        end
+        CLASS_TCP_SERVED: begin
+          if (!finish_host && finish.track_done) begin
+            respond = finish.decision.respond;
+            template_number = finish.decision.template_number;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (finish_request.sd_ttl == 24'hFF_FFFF) begin
+      ttl14 = 14'h3FFF;
+    end else if (finish_request.sd_ttl > 24'h00_3FFE) begin
+      ttl14 = 14'h3FFE;
+    end else begin
+      ttl14 = finish_request.sd_ttl[13:0];
+    end
+  end
+
+  // Descriptor and subscription write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+      sd_write_valid <= 1'b0;
+    end else begin
+      desc_valid <= finish_valid && respond && !desc_full[finish_port];
+      sd_write_valid <= finish_valid && (subscribe || stop_subscribe);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc.port <= finish_port;
+    desc.template_number <= template_number;
+    desc.vid <= finish_request.vid;
+    desc.dst_mac <= finish_request.src_mac;
+    desc.dst_ip <= finish_request.src_ip;
+    desc.src_port <= finish_request.dst_port;
+    desc.dst_port <= finish_request.src_port;
+    desc.message_id <= finish_request.message_id;
+    desc.request_id <= finish_request.request_id;
+    desc.sd_service <= finish_request.sd_service;
+    desc.sd_eventgroup <= finish_request.sd_eventgroup;
+    desc.sd_ttl <= finish_request.sd_ttl;
+    desc.tcp_seq <= finish.decision.seq;
+    desc.tcp_ack <= finish.decision.ack;
+    sd_write_address <= {finish.result.sd_slot, finish_port};
+    sd_write_data <= {finish_request.sd_service, finish_request.sd_eventgroup, finish_port, subscribe ? ttl14 : 14'h0};
+  end
+
+  // Counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_event <= '0;
+    end else begin
+      count_event <= '0;
+      if (end_valid) begin
+        count_event[end_port][COUNT_RX_FRAMES] <= 1'b1;
+        count_event[end_port][COUNT_RX_BAD] <= !end_good;
+      end
+      if (finish_valid && finish_good) begin
+        count_event[finish_port][COUNT_RX_FILTERED] <= filtered;
+        count_event[finish_port][COUNT_RX_UNMAPPED_VLAN] <= finish_unmapped;
+        count_event[finish_port][COUNT_TX_NO_SUBSCRIBER] <= finish_no_subscriber;
+        count_event[finish_port][COUNT_RESP_DROP] <= respond && desc_full[finish_port];
+        count_event[finish_port][COUNT_RESPONSES] <= respond && !desc_full[finish_port];
+        count_event[finish_port][COUNT_SUBSCRIBES] <= subscribe;
+      end
+    end
+  end
+
+  // Record updates
+  always_comb begin
+    front_next = front;
+    close_next = close;
+    close_valid_next = close_valid;
+    close_good_next = close_good;
+
+    for (int port = 0; port < 4; port++) begin
+      // Parser progress
+      if (class_valid && class_port == 2'(port)) begin
+        front_next[port].class_known = 1'b1;
+      end
+      if (word_valid && word_port == 2'(port) && word_index == 6'd31) begin
+        front_next[port].long_frame = 1'b1;
+      end
+      if (key_valid && key_port == 2'(port)) begin
+        front_next[port].lookup_wait = 1'b1;
+      end
+
+      // Lookup result, ended frame first
+      if (result_valid && result_port == 2'(port)) begin
+        if (close_valid[port] && close[port].lookup_wait) begin
+          close_next[port].lookup_wait = 1'b0;
+          close_next[port].lookup_done = 1'b1;
+          close_next[port].result = result;
+        end else if (front[port].lookup_wait) begin
+          front_next[port].lookup_wait = 1'b0;
+          front_next[port].lookup_done = 1'b1;
+          front_next[port].result = result;
+        end
+      end
+
+      // Tracker decision, ended frame first
+      if (trk_done_valid && trk_done_port == 2'(port)) begin
+        if (close_valid[port] && snapshot[port].frame_class == CLASS_TCP_SERVED && !close[port].track_done) begin
+          close_next[port].track_done = 1'b1;
+          close_next[port].decision = trk_decision;
+        end else begin
+          front_next[port].track_done = 1'b1;
+          front_next[port].decision = trk_decision;
+        end
+      end
+
+      // Verdict sent
+      if (send_close[port]) begin
+        close_next[port].verdict_sent = 1'b1;
+        close_next[port].unmapped = close_choice[port].unmapped;
+        close_next[port].no_subscriber = close_choice[port].no_subscriber;
+      end
+      if (send_front[port]) begin
+        front_next[port].verdict_sent = 1'b1;
+        front_next[port].unmapped = front_choice[port].unmapped;
+        front_next[port].no_subscriber = front_choice[port].no_subscriber;
+      end
+
+      // Actions done
+      if (finish_valid && finish_port == 2'(port)) begin
+        close_valid_next[port] = 1'b0;
+      end
+    end
+
+    // Fan-out query and result
+    if (issue_fan_close) begin
+      close_next[HOST_PORT].fan_wait = 1'b1;
+    end
+    if (issue_fan_front) begin
+      front_next[HOST_PORT].fan_wait = 1'b1;
+    end
+    if (fan_result_valid) begin
+      if (close[HOST_PORT].fan_wait) begin
+        close_next[HOST_PORT].fan_wait = 1'b0;
+        close_next[HOST_PORT].fan_done = 1'b1;
+        close_next[HOST_PORT].fan_mask = fan_mask;
+      end else if (front[HOST_PORT].fan_wait) begin
+        front_next[HOST_PORT].fan_wait = 1'b0;
+        front_next[HOST_PORT].fan_done = 1'b1;
+        front_next[HOST_PORT].fan_mask = fan_mask;
+      end
+    end
+
+    // Frame end moves the front record behind
+    for (int port = 0; port < 4; port++) begin
+      if (end_valid && end_port == 2'(port)) begin
+        close_next[port] = front_next[port];
+        close_valid_next[port] = 1'b1;
+        close_good_next[port] = end_good;
+        front_next[port] = '0;
+      end
+      if (port_reset[port]) begin
+        close_next[port] = '0;
+        close_valid_next[port] = 1'b0;
+        front_next[port] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front <= '0;
+      close <= '0;
+      close_valid <= '0;
+      close_good <= '0;
+    end else begin
+      front <= front_next;
+      close <= close_next;
+      close_valid <= close_valid_next;
+      close_good <= close_good_next;
+    end
+  end
+
+endmodule

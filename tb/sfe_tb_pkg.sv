@@ -1,0 +1,360 @@
+// Shared state and frame checks of the sfe_chip testbench
+`timescale 1ns/1ps
+
+package sfe_tb_pkg;
+
+  localparam int IMAGE_WORDS = 1 << 18;
+  localparam int PORTS = 4;
+  localparam int STREAMS = 6;
+  localparam int STREAM_RESPONSE = 0;
+  localparam int STREAM_UNKNOWN = 5;
+  localparam int TAGS = 4096;
+  localparam int FLAGS = 256;
+  localparam int ERROR_LIMIT = 20;
+
+  // Case image header
+  localparam int HEADER_MAGIC = 0;
+  localparam int HEADER_LENGTH = 1;
+  localparam int HEADER_WATCHDOG_US = 2;
+  localparam int HEADER_MIN_FRAMES = 3;
+  localparam int HEADER_OPTIONS = 4;
+  localparam int HEADER_CONTROL = 5;
+  localparam int HEADER_SOURCE = 6;
+  localparam int HEADER_MAC_MAP = 10;
+  localparam logic [31:0] IMAGE_MAGIC = 32'h5346_4554;
+
+  // Opcodes common to every program
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WAIT_NS = 8'h01;
+  localparam logic [7:0] OP_WAIT_UNTIL = 8'h02;
+  localparam logic [7:0] OP_SET_FLAG = 8'h03;
+  localparam logic [7:0] OP_WAIT_FLAG = 8'h04;
+  localparam logic [7:0] OP_CLEAR_FLAG = 8'h05;
+  localparam logic [7:0] OP_EPOCH = 8'h06;
+  localparam logic [7:0] OP_RANDOM_WAIT = 8'h07;
+  localparam logic [7:0] OP_NOTE = 8'h08;
+
+  // Control program opcodes
+  localparam logic [7:0] OP_SPI_WRITE = 8'h10;
+  localparam logic [7:0] OP_SPI_READ = 8'h11;
+  localparam logic [7:0] OP_SPI_POLL = 8'h12;
+  localparam logic [7:0] OP_SPI_READ_SKIPS = 8'h13;
+  localparam logic [7:0] OP_SPI_RAW = 8'h14;
+  localparam logic [7:0] OP_SPI_WRITE_STATUS = 8'h15;
+  localparam logic [7:0] OP_RESET_PIN = 8'h20;
+  localparam logic [7:0] OP_LOAD_EXPECT = 8'h21;
+  localparam logic [7:0] OP_DRAIN = 8'h22;
+  localparam logic [7:0] OP_RANDOM_RESET_PIN = 8'h23;
+
+  // Stimulus program opcodes
+  localparam logic [7:0] OP_FRAME = 8'h30;
+  localparam logic [7:0] OP_IDLE = 8'h31;
+
+  // Stimulus frame options
+  localparam int SEND_BAD_FCS = 0;
+  localparam int SEND_RX_ER = 1;
+  localparam int SEND_NO_FCS = 2;
+  localparam int SEND_ABORT = 3;
+  localparam int SEND_PROBE = 4;
+
+  // Expected frame options
+  localparam int EXPECT_OPTIONAL = 0;
+  localparam int EXPECT_CORRUPTIBLE = 1;
+  localparam int EXPECT_PROBE_RESPONSE = 2;
+  localparam int EXPECT_PROBE_FRAME = 3;
+  localparam int EXPECT_NEVER_GOOD = 4;
+  localparam int EXPECT_IGNORE_IDENT = 5;
+  localparam logic [7:0] EXPECT_MARK = 8'hE0;
+
+  logic [31:0] image [IMAGE_WORDS];
+
+  // Expected frames as image offsets, per port and stream. Fixed arrays, because Verilator 5.046 drops
+  // push_back on an element of an array of queues inside a function.
+  localparam int QUEUE_DEPTH = 4096;
+  int expected_offset [PORTS * STREAMS][QUEUE_DEPTH];
+  int expected_head [PORTS * STREAMS];
+  int expected_tail [PORTS * STREAMS];
+  int skipped [PORTS][STREAMS];
+  int corrupted_frames [PORTS];
+  int frames_checked;
+  int error_count;
+
+  // MAC address to stream map
+  logic [47:0] map_mac [$];
+  int map_stream [$];
+
+  // Synchronisation between programs
+  bit flags [FLAGS];
+  realtime epoch;
+  bit epoch_valid;
+  realtime last_activity;
+
+  // Latency probes
+  realtime core_period;
+  realtime probe_input_time [TAGS];
+  bit probe_input_valid [TAGS];
+  int response_latency_max;
+  int frame_latency_max;
+  int response_probes;
+  int frame_probes;
+
+  // Pin-to-core latency subtracted from every probe, in core cycles
+  int mac_latency_cycles;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %0t %s", $realtime, message);
+    error_count++;
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic string stream_name(int stream);
+    case (stream)
+      STREAM_RESPONSE: return "response";
+      1: return "forwarded from port 0";
+      2: return "forwarded from port 1";
+      3: return "forwarded from port 2";
+      4: return "forwarded from port 3";
+      default: return "unknown source";
+    endcase
+  endfunction
+
+  function automatic string counter_name(int address);
+    string names [16] = '{"RX_FRAMES", "RX_BAD", "RX_FILTERED", "RX_UNMAPPED_VLAN", "FWD_DROP", "RESP_DROP",
+                          "TX_FRAMES", "RESPONSES", "TX_NO_SUBSCRIBER", "TRK_OOO", "TRK_COLLIDE", "TRK_NOCONN",
+                          "TRK_NOSLOT", "TRK_BUSY", "SUBSCRIBES", "RESERVED"};
+    if (address >= 'h100 && address < 'h140)
+      return $sformatf("%s[%0d]", names[address % 16], (address - 'h100) / 16);
+    return $sformatf("register 0x%04h", address);
+  endfunction
+
+  // Ethernet FCS, reflected CRC-32
+  function automatic logic [31:0] crc32(byte unsigned bytes [$]);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (bytes[index]) begin
+      crc = crc ^ {24'h0, bytes[index]};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  function automatic byte unsigned image_byte(int offset, int index);
+    logic [31:0] word;
+    word = image[offset + index / 4];
+    return word[31 - 8 * (index % 4) -: 8];
+  endfunction
+
+  function automatic int entry_length(int offset);
+    return int'(image[offset + 1][15:0]);
+  endfunction
+
+  function automatic int entry_words(int offset);
+    return 2 + (entry_length(offset) + 3) / 4;
+  endfunction
+
+  function automatic logic [7:0] entry_options(int offset);
+    return image[offset][23:16];
+  endfunction
+
+  function automatic int entry_tag(int offset);
+    return int'(image[offset + 1][27:16]);
+  endfunction
+
+  function automatic void load_expectations(int list_offset);
+    int count;
+    int offset;
+    count = image[list_offset];
+    offset = list_offset + 1;
+    for (int index = 0; index < count; index++) begin
+      int port;
+      int stream;
+      if (image[offset][31:24] != EXPECT_MARK) begin
+        fail($sformatf("case image: no expected frame at word %0d", offset));
+        return;
+      end
+      port = int'(image[offset][15:8]);
+      stream = int'(image[offset][7:0]);
+      if (port >= PORTS || stream >= STREAMS || expected_tail[port * STREAMS + stream] >= QUEUE_DEPTH) begin
+        fail($sformatf("case image: bad expected frame at word %0d", offset));
+        return;
+      end
+      expected_offset[port * STREAMS + stream][expected_tail[port * STREAMS + stream]] = offset;
+      expected_tail[port * STREAMS + stream]++;
+      offset += entry_words(offset);
+    end
+  endfunction
+
+  function automatic int pending(int port, int stream);
+    return expected_tail[port * STREAMS + stream] - expected_head[port * STREAMS + stream];
+  endfunction
+
+  function automatic int head_offset(int port, int stream);
+    return expected_offset[port * STREAMS + stream][expected_head[port * STREAMS + stream]];
+  endfunction
+
+  function automatic void pop(int port, int stream);
+    expected_head[port * STREAMS + stream]++;
+  endfunction
+
+  function automatic void load_mac_map(int offset);
+    int count;
+    count = image[offset];
+    for (int index = 0; index < count; index++) begin
+      map_mac.push_back({image[offset + 1 + 2 * index][15:0], image[offset + 2 + 2 * index]});
+      map_stream.push_back(int'(image[offset + 1 + 2 * index][23:16]));
+    end
+  endfunction
+
+  function automatic int classify(byte unsigned frame [$]);
+    logic [47:0] source_mac;
+    if (frame.size() < 12)
+      return STREAM_UNKNOWN;
+    source_mac = {frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]};
+    foreach (map_mac[index])
+      if (map_mac[index] == source_mac)
+        return map_stream[index];
+    return STREAM_UNKNOWN;
+  endfunction
+
+  // IPv4 ident and header checksum, left out where the response order between ports is free
+  function automatic bit ident_byte(int offset, int index);
+    int shift;
+    shift = (image_byte(offset + 2, 12) == 8'h81 && image_byte(offset + 2, 13) == 8'h00) ? 4 : 0;
+    return (index >= 18 + shift && index < 20 + shift) || (index >= 24 + shift && index < 26 + shift);
+  endfunction
+
+  // First differing byte, -1 when equal
+  function automatic int compare_entry(int offset, byte unsigned frame [$]);
+    int length;
+    bit ignore_ident;
+    length = entry_length(offset);
+    ignore_ident = entry_options(offset)[EXPECT_IGNORE_IDENT];
+    for (int index = 0; index < length && index < frame.size(); index++)
+      if (image_byte(offset + 2, index) != frame[index] && !(ignore_ident && ident_byte(offset, index)))
+        return index;
+    if (frame.size() != length)
+      return (frame.size() < length) ? frame.size() : length;
+    return -1;
+  endfunction
+
+  function automatic bit is_prefix(int offset, byte unsigned frame [$], int length);
+    if (length > entry_length(offset))
+      return 0;
+    for (int index = 0; index < length; index++)
+      if (image_byte(offset + 2, index) != frame[index])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string describe(int offset);
+    return $sformatf("expected frame at word %0d (tag %0d, %0d bytes)", offset, entry_tag(offset),
+                     entry_length(offset));
+  endfunction
+
+  function automatic void record_probe(int offset, realtime start_time, int port);
+    int tag;
+    int cycles;
+    tag = entry_tag(offset);
+    if (!probe_input_valid[tag]) begin
+      fail($sformatf("port %0d: probe tag %0d has no request time", port, tag));
+      return;
+    end
+    cycles = $rtoi((start_time - probe_input_time[tag]) / core_period + 0.999) - mac_latency_cycles;
+    $display("probe tag %0d port %0d pin latency %0.1f ns, %0d core cycles after the MAC latency",
+             tag, port, start_time - probe_input_time[tag], cycles);
+    if (entry_options(offset)[EXPECT_PROBE_RESPONSE]) begin
+      response_probes++;
+      if (cycles > response_latency_max)
+        response_latency_max = cycles;
+    end
+    if (entry_options(offset)[EXPECT_PROBE_FRAME]) begin
+      frame_probes++;
+      if (cycles > frame_latency_max)
+        frame_latency_max = cycles;
+    end
+  endfunction
+
+  // Received good frame against the head of its stream
+  function automatic void check_good_frame(int port, byte unsigned frame [$], realtime start_time);
+    int stream;
+    stream = classify(frame);
+    while (pending(port, stream) > 0) begin
+      int offset;
+      int difference;
+      offset = head_offset(port, stream);
+      difference = entry_options(offset)[EXPECT_NEVER_GOOD] ? 0 : compare_entry(offset, frame);
+      if (difference < 0) begin
+        pop(port, stream);
+        frames_checked++;
+        if (entry_options(offset)[EXPECT_PROBE_RESPONSE] || entry_options(offset)[EXPECT_PROBE_FRAME])
+          record_probe(offset, start_time, port);
+        return;
+      end
+      if (entry_options(offset)[EXPECT_OPTIONAL] || entry_options(offset)[EXPECT_CORRUPTIBLE]) begin
+        pop(port, stream);
+        skipped[port][stream]++;
+        continue;
+      end
+      fail($sformatf("port %0d %s: %s differs at byte %0d: expected 0x%02h got 0x%02h, length %0d got %0d",
+                     port, stream_name(stream), describe(offset), difference,
+                     difference < entry_length(offset) ? image_byte(offset + 2, difference) : 0,
+                     difference < frame.size() ? frame[difference] : 0, entry_length(offset), frame.size()));
+      dump_frame("got", frame);
+      pop(port, stream);
+      return;
+    end
+    fail($sformatf("port %0d %s: unexpected frame of %0d bytes", port, stream_name(stream), frame.size()));
+    dump_frame("got", frame);
+  endfunction
+
+  // A corrupted frame must be the start of a frame that may be cut
+  function automatic void check_corrupted_frame(int port, byte unsigned frame [$], string reason);
+    int length;
+    length = (frame.size() > 4) ? frame.size() - 4 : 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (pending(port, stream) > 0) begin
+        int offset;
+        offset = head_offset(port, stream);
+        if (entry_options(offset)[EXPECT_CORRUPTIBLE] && is_prefix(offset, frame, length)) begin
+          pop(port, stream);
+          corrupted_frames[port]++;
+          $display("port %0d: corrupted frame (%s) accepted for %s", port, reason, describe(offset));
+          return;
+        end
+      end
+    end
+    fail($sformatf("port %0d: %s in a frame of %0d bytes that no expected frame allows", port, reason, frame.size()));
+    dump_frame("got", frame);
+  endfunction
+
+  function automatic void dump_frame(string label, byte unsigned frame [$]);
+    string text;
+    text = "";
+    foreach (frame[index]) begin
+      text = {text, $sformatf("%02h", frame[index])};
+      if (index % 4 == 3)
+        text = {text, " "};
+    end
+    $display("  %s: %s", label, text);
+  endfunction
+
+  // Close a checkpoint: every mandatory frame must have been seen
+  function automatic void close_expectations();
+    for (int port = 0; port < PORTS; port++)
+      for (int stream = 0; stream < STREAMS; stream++)
+        while (pending(port, stream) > 0) begin
+          int offset;
+          offset = head_offset(port, stream);
+          pop(port, stream);
+          if (entry_options(offset)[EXPECT_OPTIONAL] || entry_options(offset)[EXPECT_CORRUPTIBLE])
+            skipped[port][stream]++;
+          else
+            fail($sformatf("port %0d %s: missing %s", port, stream_name(stream), describe(offset)));
+        end
+  endfunction
+
+endpackage

@@ -1,0 +1,1326 @@
+#!/usr/bin/env python3
+"""Writes the testbench case images in tests/cases, with stimulus and expected frames from the reference model."""
+
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import frames as fr  # noqa: E402
+from sfe_model import SfeModel  # noqa: E402
+
+# Image layout, as read by tb/sfe_tb_pkg.sv
+IMAGE_MAGIC = 0x53464554
+HEADER_WORDS = 16
+HEADER_LENGTH = 1
+HEADER_WATCHDOG_US = 2
+HEADER_MIN_FRAMES = 3
+HEADER_OPTIONS = 4
+HEADER_CONTROL = 5
+HEADER_SOURCE = 6
+HEADER_MAC_MAP = 10
+
+OP_END = 0x00
+OP_WAIT_NS = 0x01
+OP_WAIT_UNTIL = 0x02
+OP_SET_FLAG = 0x03
+OP_WAIT_FLAG = 0x04
+OP_CLEAR_FLAG = 0x05
+OP_EPOCH = 0x06
+OP_RANDOM_WAIT = 0x07
+OP_NOTE = 0x08
+OP_SPI_WRITE = 0x10
+OP_SPI_READ = 0x11
+OP_SPI_POLL = 0x12
+OP_SPI_READ_SKIPS = 0x13
+OP_SPI_RAW = 0x14
+OP_SPI_WRITE_STATUS = 0x15
+OP_RESET_PIN = 0x20
+OP_LOAD_EXPECT = 0x21
+OP_DRAIN = 0x22
+OP_RANDOM_RESET_PIN = 0x23
+OP_FRAME = 0x30
+OP_IDLE = 0x31
+
+SEND_BAD_FCS = 1 << 0
+SEND_RX_ER = 1 << 1
+SEND_NO_FCS = 1 << 2
+SEND_ABORT = 1 << 3
+SEND_PROBE = 1 << 4
+
+EXPECT_OPTIONAL = 1 << 0
+EXPECT_CORRUPTIBLE = 1 << 1
+EXPECT_PROBE_RESPONSE = 1 << 2
+EXPECT_PROBE_FRAME = 1 << 3
+EXPECT_NEVER_GOOD = 1 << 4
+EXPECT_IGNORE_IDENT = 1 << 5
+EXPECT_MARK = 0xE0
+
+STREAM_RESPONSE = 0
+
+# Line and SPI timing of the bench
+REF_NS = 20
+GAP_NS = 48 * REF_NS
+SPI_TRANSACTION_NS = 64 * 100 + 50 + 200
+STATUS_ACCEPTED = 0xA5
+
+
+def wire_ns(length, fcs=True):
+    """Time on the line of a frame of length bytes (FCS excluded), preamble included, gap excluded."""
+    return (8 + length + (4 if fcs else 0)) * 4 * REF_NS
+
+
+def slot_ns(length):
+    return wire_ns(length) + GAP_NS
+
+
+class Block:
+    """A list of expected frames, loaded into the bench's queues by one LOAD_EXPECT."""
+
+    def __init__(self):
+        self.entries = []
+
+    def add(self, port, stream, frame, options=0, tag=0):
+        self.entries.append((port, stream, bytes(frame), options, tag))
+
+    def words(self):
+        result = [len(self.entries)]
+        for port, stream, frame, options, tag in self.entries:
+            result.append((EXPECT_MARK << 24) | (options << 16) | (port << 8) | stream)
+            result.append((tag << 16) | len(frame))
+            result += pack(frame)
+        return result
+
+
+def pack(data):
+    padded = bytes(data) + bytes(-len(data) % 4)
+    return [int.from_bytes(padded[index:index + 4], "big") for index in range(0, len(padded), 4)]
+
+
+class BlockRef:
+    def __init__(self, block):
+        self.block = block
+
+
+class Case:
+    """One bench run: the control program, four stimulus programs and the expected frames."""
+
+    def __init__(self, name, watchdog_us, min_frames=None, figures=False, mac_latency_cycles=0):
+        self.name = name
+        self.watchdog_us = watchdog_us
+        self.min_frames = min_frames
+        self.options = (int(figures) & 1) | (mac_latency_cycles << 16)
+        self.model = SfeModel()
+        self.control = []
+        self.sources = [[] for _ in range(4)]
+        self.blocks = []
+        self.mac_map = {}
+        self.next_flag = 0
+        self.next_tag = 1
+        self.expected_frames = 0
+
+    # Resources
+    def flag(self):
+        self.next_flag += 1
+        if self.next_flag >= 256:
+            raise ValueError("out of bench flags")
+        return self.next_flag
+
+    def tag(self):
+        value = self.next_tag
+        self.next_tag += 1
+        if self.next_tag >= 4096:
+            raise ValueError("out of probe tags")
+        return value
+
+    def map_mac(self, mac, stream):
+        mac = fr.mac_int(mac)
+        if self.mac_map.get(mac, stream) != stream:
+            raise ValueError(f"MAC {mac:012x} used by two streams")
+        self.mac_map[mac] = stream
+
+    # Control program
+    def note(self, number):
+        self.control.append((OP_NOTE << 24) | number)
+
+    def wait_ns(self, ns):
+        self.control.append((OP_WAIT_NS << 24) | int(ns))
+
+    def write(self, address, data, status=STATUS_ACCEPTED, model=True):
+        if status == STATUS_ACCEPTED:
+            self.control += [(OP_SPI_WRITE << 24) | address, data & 0xFFFFFFFF]
+        else:
+            self.control += [(OP_SPI_WRITE_STATUS << 24) | address, data & 0xFFFFFFFF, status]
+        if model:
+            self.model.write(address, data)
+
+    def write_reg(self, name, data):
+        self.write(fr.REGISTERS[name], data)
+
+    def load(self, writes):
+        for address, data in writes:
+            self.write(address, data)
+
+    def read(self, address, expected=None, mask=0xFFFFFFFF):
+        if expected is None:
+            expected = self.model.read(address)
+        self.control += [(OP_SPI_READ << 24) | address, expected & 0xFFFFFFFF, mask]
+
+    def read_reg(self, name, expected=None, mask=0xFFFFFFFF):
+        self.read(fr.REGISTERS[name], expected, mask)
+
+    def read_counter(self, port, name, expected=None):
+        self.read(fr.counter_address(port, name), expected)
+
+    def read_counter_skips(self, port, name, stream_port, stream, base=0, negate=False):
+        """Counter against the number of optional frames of one stream that did not appear."""
+        self.control += [(OP_SPI_READ_SKIPS << 24) | fr.counter_address(port, name), (stream_port << 8) | stream,
+                         base & 0xFFFFFFFF, int(negate)]
+
+    def poll(self, address, mask, value, tries):
+        self.control += [(OP_SPI_POLL << 24) | address, mask, value, tries]
+
+    def raw(self, mosi, miso):
+        self.control += [OP_SPI_RAW << 24, mosi >> 32, mosi & 0xFFFFFFFF, miso >> 32, miso & 0xFFFFFFFF]
+
+    def reset_pin(self, ns, model=True):
+        self.control.append((OP_RESET_PIN << 24) | int(ns))
+        if model:
+            self.model_reset_pin()
+
+    def model_reset_pin(self):
+        """rst_n: registers and counters to their reset values, tables kept, core state cleared."""
+        self.model.registers = {name: fr.REGISTER_RESET.get(name, 0) for name in fr.REGISTERS}
+        self.model.counters = [[0] * 16 for _ in range(4)]
+        self.model.overflow = [0] * 16
+        self.model._reset_core()
+
+    def check_counters(self, names=None, ports=range(4)):
+        for port in ports:
+            for name in names or fr.COUNTERS:
+                self.read_counter(port, name)
+
+    def clear_counters(self, names=None, ports=range(4)):
+        for port in ports:
+            for name in names or fr.COUNTERS:
+                self.write(fr.counter_address(port, name), 0)
+
+    # Image
+    def words(self):
+        control = self.control + [OP_END << 24]
+        sources = [source + [OP_END << 24] for source in self.sources]
+        image = [0] * HEADER_WORDS
+        placed = {}
+
+        def place(program):
+            start = len(image)
+            image.extend(program)
+            return start
+
+        image[HEADER_CONTROL] = place(control)
+        for port in range(4):
+            image[HEADER_SOURCE + port] = place(sources[port])
+        mac_words = [len(self.mac_map)]
+        for mac, stream in sorted(self.mac_map.items()):
+            mac_words += [(stream << 16) | (mac >> 32), mac & 0xFFFFFFFF]
+        image[HEADER_MAC_MAP] = place(mac_words)
+        for block in self.blocks:
+            placed[id(block)] = place(block.words())
+        for index, word in enumerate(image):
+            if isinstance(word, BlockRef):
+                image[index] = placed[id(word.block)]
+        image[0] = IMAGE_MAGIC
+        image[HEADER_LENGTH] = len(image)
+        image[HEADER_WATCHDOG_US] = self.watchdog_us
+        image[HEADER_MIN_FRAMES] = self.expected_frames if self.min_frames is None else self.min_frames
+        image[HEADER_OPTIONS] = self.options
+        if len(image) > (1 << 18):
+            raise ValueError(f"case {self.name} is {len(image)} words, over the bench's image size")
+        return image
+
+    def write_file(self, directory, generator):
+        image = self.words()
+        path = pathlib.Path(directory) / f"{self.name}.hex"
+        lines = [f"// Generated by {generator} from the reference model; do not edit",
+                 f"// Case image of run +test={self.name}, {len(image)} words, "
+                 f"{self.expected_frames} expected frames"]
+        lines += [f"{word:08x}" for word in image]
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+class Traffic:
+    """One phase of traffic: timed frames on the four ports and timed control steps, run through the model in the
+    order in which the chip decides them."""
+
+    def __init__(self, case, idle_ns=4000, timeout_ns=400000):
+        self.case = case
+        self.idle_ns = idle_ns
+        self.timeout_ns = timeout_ns
+        self.cursor = [0] * 4
+        self.events = []
+        self.block = Block()
+        self.start_flag = case.flag()
+        self.done_flags = [case.flag() for _ in range(4)]
+        self.sequence = 0
+
+    def send(self, port, frame, at=None, gap_ns=GAP_NS, options=0, mark=0, probe=None, good=None,
+             expect_options=0, expect=None, model_args=None):
+        """Schedule one frame; returns (start, end) in ns from the phase's epoch.
+
+        probe: None, "response" or "frame" marks the frame's response as a latency probe. good: whether the chip
+        sees a good frame (default from options). expect: a function (out_port, frame, kind) -> options or None to
+        drop the expectation, applied to each model output.
+        """
+        frame = bytes(frame)
+        start = self.cursor[port] if at is None else at
+        if at is not None and at < self.cursor[port]:
+            raise ValueError(f"port {port}: frame at {at} ns overlaps the previous one")
+        with_fcs = not options & (SEND_NO_FCS | SEND_ABORT)
+        length = len(frame) if not options & SEND_ABORT else mark
+        # The bench starts a frame on the first ref_clk edge after its time and the chip samples its last dibit
+        # one edge later, so the chip sees its end within 40 ns of start + wire time.
+        duration = wire_ns(length, with_fcs)
+        end = start + duration + 40
+        self.cursor[port] = start + duration + gap_ns
+        tag = self.case.tag()
+        if probe:
+            options |= SEND_PROBE
+        source = self.case.sources[port]
+        source += [OP_WAIT_UNTIL << 24, start, (OP_FRAME << 24) | options, (tag << 16) | len(frame), mark]
+        source += pack(frame)
+        if good is None:
+            good = not options & (SEND_BAD_FCS | SEND_RX_ER | SEND_NO_FCS | SEND_ABORT)
+        self.case.map_mac(frame[6:12], 1 + port)
+        self.sequence += 1
+        self.events.append((end, self.sequence, "frame", (port, frame, good, tag, probe, expect_options, expect,
+                                                          model_args or {})))
+        return start, end
+
+    def write_at(self, at, address, data):
+        """An SPI write that starts at a time from the epoch; the chip takes it when its data bits are in."""
+        self.control_at(at, lambda: self.case.write(address, data, model=False),
+                        lambda: self.case.model.write(address, data))
+        return at + SPI_TRANSACTION_NS
+
+    def control_at(self, at, emit, effect=None, effect_delay=SPI_TRANSACTION_NS - 250):
+        """A control step at a time from the epoch: emit() adds its program words, effect() changes the model
+        when the step takes effect in the chip."""
+        self.sequence += 1
+        self.events.append((at, self.sequence, "control", (emit, effect, effect_delay)))
+
+    def finish(self):
+        case = self.case
+        control_steps = sorted((event for event in self.events if event[2] == "control"),
+                               key=lambda event: (event[0], event[1]))
+
+        # Model in decision order
+        timeline = []
+        for at, sequence, kind, payload in self.events:
+            if kind == "frame":
+                timeline.append((at, sequence, kind, payload))
+            else:
+                emit, effect, delay = payload
+                if effect:
+                    timeline.append((at + delay, sequence, kind, effect))
+        timeline.sort(key=lambda event: (event[0], event[1]))
+        for at, _, kind, payload in timeline:
+            if kind == "control":
+                payload()
+                continue
+            port, frame, good, tag, probe, expect_options, expect, model_args = payload
+            for out_port, out_frame, out_kind in case.model.receive(port, frame, good=good, **model_args):
+                options = expect_options
+                if out_kind == "aborted":
+                    options |= EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE | EXPECT_NEVER_GOOD
+                if out_kind == "response":
+                    stream = STREAM_RESPONSE
+                    if probe == "response":
+                        options |= EXPECT_PROBE_RESPONSE
+                    if probe == "frame":
+                        options |= EXPECT_PROBE_FRAME
+                else:
+                    stream = 1 + port
+                if expect:
+                    options = expect(out_port, out_frame, out_kind, options)
+                    if options is None:
+                        continue
+                self.block.add(out_port, stream, out_frame, options, tag)
+                if not options & (EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE):
+                    case.expected_frames += 1
+        local_mac = (case.model.registers["LOCAL_MAC_HI"] << 32) | case.model.registers["LOCAL_MAC_LO"]
+        case.mac_map[local_mac] = STREAM_RESPONSE
+
+        # Programs
+        case.blocks.append(self.block)
+        case.control += [OP_LOAD_EXPECT << 24, BlockRef(self.block), OP_EPOCH << 24,
+                         (OP_SET_FLAG << 24) | self.start_flag]
+        for at, _, _, (emit, _, _) in control_steps:
+            case.control += [OP_WAIT_UNTIL << 24, at]
+            emit()
+        for flag in self.done_flags:
+            case.control.append((OP_WAIT_FLAG << 24) | flag)
+        case.control += [(OP_DRAIN << 24) | self.idle_ns, self.timeout_ns]
+
+    def open(self):
+        """Stimulus programs wait for the phase's start; call before send()."""
+        for port in range(4):
+            self.case.sources[port].append((OP_WAIT_FLAG << 24) | self.start_flag)
+
+    def close(self):
+        for port in range(4):
+            self.case.sources[port].append((OP_SET_FLAG << 24) | self.done_flags[port])
+        self.finish()
+
+
+# Addresses of the bench's stations
+LOCAL_MAC = 0x025FE0000001
+LOCAL_IP = fr.ip_int("192.168.10.1")
+HOST_IP = fr.ip_int("192.168.10.100")
+MULTICAST_IP = fr.ip_int("239.192.0.10")
+OTHER_IP = fr.ip_int("192.168.20.50")
+SOMEIP_PORT = 30501
+SD_PORT = 30490
+EVENT_PORT = 30600
+CLIENT_PORT = 40000
+VLAN_IDS = (0x101, 0x102, 0x103)
+UNMAPPED_VID = 0x777
+
+# Services, methods and eventgroups
+SERVICE = 0x1234
+METHOD_HASHED = fr.someip_key(SERVICE, 0x0001)
+METHOD_HOST_REQUEST = fr.someip_key(SERVICE, 0x0002)
+EVENT_SERVICE = 0x4321
+EVENTGROUP = 0x0010
+EVENT_ID = fr.someip_key(EVENT_SERVICE, 0x8001)
+SD_SLOT = 5
+
+
+def station_mac(port, index=1):
+    """MAC address of a station behind a port (02:00:00:00:0p:ii)."""
+    return 0x020000000000 | (port << 8) | index
+
+
+def station_ip(port, index=1):
+    return fr.ip_int("192.168.10.0") | (10 * (port + 1) + index)
+
+
+def colliding_method(key, service=SERVICE):
+    """A method key of the same service that hashes to the row of key."""
+    row = fr.filter_hash(fr.KIND_METHOD, key)
+    for method in range(0x0100, 0x10000):
+        candidate = fr.someip_key(service, method)
+        if candidate != key and fr.filter_hash(fr.KIND_METHOD, candidate) == row:
+            return candidate
+    raise ValueError("no colliding key")
+
+
+METHOD_OVERFLOW = colliding_method(METHOD_HASHED)
+
+
+def toggling(length, phase=0):
+    """Payload whose bytes toggle every word."""
+    return bytes((0x55 if (index // 4 + phase) % 2 else 0xAA) for index in range(length))
+
+
+# Templates, each built from a sample response whose substituted fields the builder overwrites
+TEMPLATE_SOMEIP = 0
+TEMPLATE_SD_ACK = 1
+TEMPLATE_DOIP = 2
+TEMPLATE_SOMEIP_TAGGED = 3
+TEMPLATE_SYNACK = 8
+TEMPLATE_ACK = 9
+TEMPLATE_FINACK = 10
+TEMPLATE_RST = 11
+TEMPLATE_TCP_ERROR = 12
+TEMPLATE_TCP_RESPONSE = 16
+
+
+def template_sample(template):
+    if template == TEMPLATE_SOMEIP:
+        payload = fr.someip(0, 0, fr.SOMEIP_RESPONSE, payload=b"\x5a\xa5")
+        return fr.TMPL_UDP_SOMEIP, fr.udp_frame(0, 0, 0, 0, 0, 0, payload)
+    if template == TEMPLATE_SOMEIP_TAGGED:
+        payload = fr.someip(0, 0, fr.SOMEIP_RESPONSE, payload=b"\x5a\xa5")
+        return fr.TMPL_UDP_SOMEIP, fr.udp_frame(0, 0, 0, 0, 0, 0, payload, vid=0, pcp=5)
+    if template == TEMPLATE_SD_ACK:
+        entry = fr.sd_entry_eventgroup(fr.SD_SUBSCRIBE_ACK, 0, 1, 1, 0, 0)
+        option = fr.sd_option_ipv4(MULTICAST_IP, EVENT_PORT)
+        message = fr.sd_message(entry, option, session=0)
+        return fr.TMPL_UDP_SD_ACK, fr.udp_frame(0, 0, 0, 0, 0, 0, message)
+    if template == TEMPLATE_DOIP:
+        return fr.TMPL_UDP_PLAIN, fr.udp_frame(0, 0, 0, 0, 0, 0, fr.doip(0x8002, b"\x0e\x80\x00\x00\x00"))
+    tcp_flags = {TEMPLATE_SYNACK: fr.TCP_SYN | fr.TCP_ACK, TEMPLATE_ACK: fr.TCP_ACK,
+                 TEMPLATE_FINACK: fr.TCP_FIN | fr.TCP_ACK, TEMPLATE_RST: fr.TCP_RST | fr.TCP_ACK}
+    if template in tcp_flags:
+        return fr.TMPL_TCP_CTRL, fr.tcp_frame(0, 0, 0, 0, 0, 0, 0, 0, tcp_flags[template])
+    if template == TEMPLATE_TCP_ERROR:
+        message = fr.someip(0, 0, fr.SOMEIP_ERROR, return_code=0x03)
+        return fr.TMPL_TCP_SOMEIP, fr.tcp_frame(0, 0, 0, 0, 0, 0, 0, 0, fr.TCP_ACK | fr.TCP_PSH, message)
+    if template == TEMPLATE_TCP_RESPONSE:
+        message = fr.someip(0, 0, fr.SOMEIP_RESPONSE)
+        return fr.TMPL_TCP_SOMEIP, fr.tcp_frame(0, 0, 0, 0, 0, 0, 0, 0, fr.TCP_ACK | fr.TCP_PSH, message)
+    raise ValueError(template)
+
+
+def load_templates(case, templates):
+    for template in templates:
+        kind, sample = template_sample(template)
+        case.load(fr.template_writes(template, kind, sample))
+
+
+def load_addresses(case):
+    case.write_reg("LOCAL_MAC_HI", LOCAL_MAC >> 32)
+    case.write_reg("LOCAL_MAC_LO", LOCAL_MAC & 0xFFFFFFFF)
+    case.write_reg("LOCAL_IP", LOCAL_IP)
+
+
+def load_vlans(case):
+    for port, vid in enumerate(VLAN_IDS):
+        case.write_reg(f"VLAN_ID{port}", (1 << 31) | vid)
+
+
+def clear_subscriptions(case, slot):
+    """Rows of one sd slot to TTL 0; the even half holds the TTL."""
+    for port in range(3):
+        case.write(fr.table_address("subscr", fr.subscr_row_number(slot, port)), 0)
+
+
+def release(case, control=0):
+    case.write_reg("CONTROL", control)
+
+
+# Frames of the bench's stations
+def someip_request(port, message_id, session, client=1, message_type=fr.SOMEIP_REQUEST, vid=None, payload=None,
+                   src_port=CLIENT_PORT, ident=0):
+    if payload is None:
+        payload = toggling(2, session)
+    message = fr.someip(message_id, (client << 16) | (session & 0xFFFF), message_type, payload=payload)
+    return fr.udp_frame(LOCAL_MAC, station_mac(port, client), station_ip(port, client), LOCAL_IP, src_port,
+                        SOMEIP_PORT, message, vid=vid, ident=ident)
+
+
+def sd_subscribe_frame(port, ttl, session, service=EVENT_SERVICE, eventgroup=EVENTGROUP, client=1):
+    message = fr.sd_subscribe(service, eventgroup, ttl, station_ip(port, client), EVENT_PORT, session=session)
+    return fr.udp_frame(LOCAL_MAC, station_mac(port, client), station_ip(port, client), LOCAL_IP, SD_PORT,
+                        SD_PORT, message)
+
+
+def host_bound_frame(port, sequence, length=60, client=2):
+    """A frame from a PHY port that is not addressed to the chip."""
+    payload = toggling(max(length - 42, 0), sequence)
+    return fr.udp_frame(station_mac(3, 1), station_mac(port, client), station_ip(port, client), OTHER_IP,
+                        CLIENT_PORT + sequence % 100, 7000, payload)
+
+
+def notification(sequence, event_id=EVENT_ID):
+    message = fr.someip(event_id, sequence & 0xFFFF, fr.SOMEIP_NOTIFICATION, payload=toggling(2, sequence))
+    return fr.udp_frame(0x01005E400000 | (MULTICAST_IP & 0x7FFFFF), station_mac(3, 1), HOST_IP, MULTICAST_IP,
+                        EVENT_PORT, SOMEIP_PORT, message)
+
+
+def vlan_frame(vid, sequence, length=60, client=3):
+    payload = toggling(max(length - 46, 0), sequence)
+    return fr.udp_frame(station_mac(3, 9), station_mac(3, client), HOST_IP, station_ip(0, 7), 7001, 7002, payload,
+                        vid=vid)
+
+
+# Runs
+RW_REGISTERS = ("CONTROL", "LOCAL_MAC_HI", "LOCAL_MAC_LO", "LOCAL_IP", "SOMEIP_PORT", "SD_PORT", "DOIP_PORT",
+                "VLAN_ID0", "VLAN_ID1", "VLAN_ID2", "SERVED_PORT0", "SERVED_PORT1", "SERVED_PORT2", "SERVED_PORT3",
+                "TICK_DIVIDER", "ISN_BASE", "TCP_TEMPLATES", "TCP_ERR_TMPL")
+
+
+def case_spi():
+    """Every register written and read back, table rows in each SRAM, and the first access after each reset."""
+    case = Case("spi", watchdog_us=4000, min_frames=0)
+
+    # First access after power-on reset, then reset values
+    case.write_reg("LOCAL_IP", 0xC0A80A01)
+    case.read_reg("LOCAL_IP")
+    for name in fr.REGISTERS:
+        if name != "LOCAL_IP":
+            case.read_reg(name)
+
+    # Ones through every read-write register; rst_n at the end brings the zeros back
+    for pattern in (0xFFFFFFFF,):
+        for name in RW_REGISTERS:
+            value = pattern if name != "CONTROL" else pattern | 0x1F
+            case.write_reg(name, value)
+        for name in RW_REGISTERS:
+            case.read_reg(name)
+        case.read_reg("STATUS", 0x1F)
+
+    # Read-only registers and unmapped addresses ignore writes
+    case.write(fr.REGISTERS["ID"], 0)
+    case.read_reg("ID")
+    case.write(0x0030, 0x12345678)
+    case.read(0x0030, 0)
+    case.read(0x3000, 0)
+
+    # Counters read zero and ignore a written value
+    case.read_counter(1, "RX_FRAMES")
+    case.write(fr.counter_address(2, "RESPONSES"), 0x1234)
+    case.read_counter(2, "RESPONSES")
+
+    # Rows of every SRAM and overflow entry, both halves
+    rows = [("overflow", 15), ("filter", 511), ("template", 1023), ("subscr", 255), ("conn_key", 0x5A),
+            ("reasm", 2046)]
+    for index, (table, row) in enumerate(rows):
+        value = (0x0123456789ABCDEF * (index + 1) ^ 0xF0F0F0F0F0F0F0F0) & ((1 << 64) - 1)
+        case.load(fr.table_writes(table, row, value))
+    for table, row in rows:
+        case.read(fr.table_address(table, row))
+        case.read(fr.table_address(table, row) + 1)
+
+    # A command that is neither read nor write returns zeros and changes nothing
+    case.raw(0x05_0005_00_FFFFFFFF, 0)
+    case.read_reg("LOCAL_IP")
+
+    # Core soft reset and release, then an access at once
+    case.write_reg("CONTROL", 0x01)
+    case.read_reg("STATUS", 0x1F)
+    case.write_reg("CONTROL", 0x00)
+    case.write_reg("SD_PORT", 0x7777)
+    case.read_reg("SD_PORT")
+    case.read_reg("STATUS", 0x00)
+
+    # Each port soft reset alone
+    for port in range(4):
+        case.write_reg("CONTROL", 1 << (port + 1))
+        case.read_reg("STATUS", 1 << (port + 1))
+
+    # rst_n at its minimum length, first access a write, then registers back at reset
+    case.reset_pin(200)
+    case.write_reg("DOIP_PORT", 0x1111)
+    case.read_reg("ID")
+    for name in RW_REGISTERS:
+        if name not in ("CONTROL",):
+            case.read_reg(name)
+    case.read_reg("STATUS", 0x1F)
+    return case
+
+
+# Pin latency of the two MACs, in core cycles, subtracted from every response probe. RX: the last FCS dibit, the
+# end of carrier one ref_clk later, the last word written one ref_clk after that, then two core_clk edges of the
+# write-pointer synchronizer (about 6.8 cycles). TX: the MAC starts only with a full FIFO, so 7 more words after
+# the first at one a cycle, then two ref_clk edges of the pointer synchronizer and the MAC's own register (about
+# 14.2 cycles). These are estimates until the interface specification states the MAC latencies.
+MAC_LATENCY_CYCLES = 21
+
+COUNTERS_CHECKED = ("RX_FRAMES", "RX_BAD", "RX_FILTERED", "RX_UNMAPPED_VLAN", "FWD_DROP", "RESP_DROP", "TX_FRAMES",
+                    "RESPONSES", "TX_NO_SUBSCRIBER", "SUBSCRIBES")
+
+# Each SPI transaction costs 6.65 us of simulated time, so most runs read only the counters that they move and
+# the drop counters of the ports they use.
+DROP_COUNTERS = ("RX_BAD", "FWD_DROP", "RESP_DROP")
+
+
+def load_service_filter(case, extra=()):
+    table = fr.FilterTable()
+    table.add(fr.KIND_METHOD, METHOD_HASHED, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
+    table.add(fr.KIND_METHOD, METHOD_OVERFLOW, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
+    table.add(fr.KIND_METHOD, METHOD_HOST_REQUEST, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
+    table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
+              SD_SLOT)
+    table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
+    for entry in extra:
+        table.add(*entry)
+    if fr.filter_hash(fr.KIND_METHOD, METHOD_OVERFLOW) != fr.filter_hash(fr.KIND_METHOD, METHOD_HASHED):
+        raise ValueError("overflow key does not collide")
+    case.load(table.writes())
+    return table
+
+
+def preload_subscriptions(case, ports=range(3), ttl=fr.TTL_FOREVER):
+    for port in range(3):
+        row = fr.subscr_row(EVENT_SERVICE, EVENTGROUP, port, ttl if port in ports else 0)
+        case.load(fr.table_writes("subscr", fr.subscr_row_number(SD_SLOT, port), row))
+
+
+def case_workload():
+    """The power virus: every receiver at line rate, every transmitter at or under it."""
+    case = Case("workload", watchdog_us=3000, figures=True, mac_latency_cycles=MAC_LATENCY_CYCLES)
+    load_addresses(case)
+    load_templates(case, (TEMPLATE_SOMEIP, TEMPLATE_SD_ACK))
+    load_service_filter(case)
+    release(case)
+
+    # Steady state. SD frames are 98 bytes, so a PHY port's four slots take 374 byte times, and the host paces
+    # its four minimum-size frames to that period; every PHY transmitter then carries exactly its line rate.
+    periods = 5
+    phy_period = slot_ns(98) + 3 * slot_ns(60)
+    orders = (("request", "request", "sd", "host"), ("request", "sd", "host", "request"),
+              ("sd", "host", "request", "request"))
+    traffic = Traffic(case, idle_ns=8000)
+    traffic.open()
+    session = 0
+    for period in range(periods):
+        base = period * phy_period
+        for port in range(3):
+            at = base
+            for kind in orders[port]:
+                session += 1
+                if kind == "request":
+                    method = METHOD_HASHED if session % 2 else METHOD_OVERFLOW
+                    frame = someip_request(port, method, session)
+                elif kind == "sd":
+                    frame = sd_subscribe_frame(port, 0xFFFFFF, session)
+                else:
+                    frame = host_bound_frame(port, session)
+                at = traffic.send(port, frame, at=at)[1] - 40 + GAP_NS
+        # The first refreshes subscribe every PHY port before the first event ends
+        at = base
+        for index, kind in enumerate(("request", "vlan", "vlan", "notify")):
+            session += 1
+            if kind == "notify":
+                frame = notification(session)
+            elif kind == "request":
+                frame = someip_request(3, METHOD_HOST_REQUEST, session)
+            else:
+                frame = vlan_frame(UNMAPPED_VID, session)
+            traffic.send(3, frame, at=base + index * slot_ns(60))
+    traffic.close()
+
+    # Uncontended responses for a key in its hash row and a key in an overflow entry. Ports are 3 us apart, far
+    # longer than the core needs for one frame, and each has its own transmitter.
+    traffic = Traffic(case)
+    traffic.open()
+    for round_index, method in enumerate((METHOD_HASHED, METHOD_OVERFLOW)):
+        for port in range(4):
+            session += 1
+            key = METHOD_HOST_REQUEST if port == 3 else method
+            traffic.send(port, someip_request(port, key, session), at=round_index * 2 * slot_ns(60) + port * 3000,
+                         probe="response")
+    traffic.close()
+
+    # Frame cost: four requests ending on one ref_clk edge, every transmitter idle
+    for repeat in range(1):
+        traffic = Traffic(case)
+        traffic.open()
+        for port in range(4):
+            session += 1
+            method = METHOD_HOST_REQUEST if port == 3 else (METHOD_HASHED, METHOD_OVERFLOW)[port % 2]
+            traffic.send(port, someip_request(port, method, session), at=0, probe="frame")
+        traffic.close()
+
+    case.check_counters(DROP_COUNTERS + ("TX_NO_SUBSCRIBER",))
+    case.read_counter(3, "RX_UNMAPPED_VLAN")
+    case.read_counter(0, "RESPONSES")
+    case.read_counter(3, "RESPONSES")
+    return case
+
+
+# TCP client on port 1
+TCP_SERVED_PORT = 30509
+TCP_CLIENT_PORT = 50001
+TCP_METHOD = fr.someip_key(0x2222, 0x0001)
+TCP_METHOD_UNKNOWN = fr.someip_key(0x2222, 0x0009)
+
+
+def tcp_client_frame(port, seq, ack, flags, payload=b"", dst_port=TCP_SERVED_PORT, client=1, src_port=TCP_CLIENT_PORT):
+    return fr.tcp_frame(LOCAL_MAC, station_mac(port, client), station_ip(port, client), LOCAL_IP, src_port, dst_port,
+                        seq, ack, flags, payload)
+
+
+def load_tcp(case):
+    load_templates(case, (TEMPLATE_SYNACK, TEMPLATE_ACK, TEMPLATE_FINACK, TEMPLATE_TCP_ERROR, TEMPLATE_TCP_RESPONSE))
+    case.write_reg("SERVED_PORT0", (1 << 31) | TCP_SERVED_PORT)
+    case.write_reg("TCP_TEMPLATES", TEMPLATE_SYNACK | (TEMPLATE_ACK << 8) | (TEMPLATE_FINACK << 16)
+                   | (TEMPLATE_RST << 24))
+    case.write_reg("TCP_ERR_TMPL", TEMPLATE_TCP_ERROR)
+    table = fr.FilterTable()
+    table.add(fr.KIND_METHOD, TCP_METHOD, fr.ACTION_RESPOND, TEMPLATE_TCP_RESPONSE)
+    case.load(table.writes())
+
+
+def clear_connection(case, port, client=1, src_port=TCP_CLIENT_PORT):
+    index = fr.conn_index(station_ip(port, client), src_port)
+    case.load(fr.table_writes("conn_key", index, 0))
+    return index
+
+
+def case_tcp():
+    """A served connection from SYN to FIN: two-segment request, out-of-order and retransmitted segments, an
+    unanswered request, and TCP that bypasses the tracker."""
+    case = Case("tcp", watchdog_us=4000)
+    load_addresses(case)
+    load_tcp(case)
+    index = clear_connection(case, 1)
+    release(case)
+    initial = fr.isn(fr.REGISTER_RESET["ISN_BASE"], index)
+    spacing = 9000
+
+    # Handshake
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.send(1, tcp_client_frame(1, 1000, 0, fr.TCP_SYN), at=0)
+    traffic.send(1, tcp_client_frame(1, 1001, initial + 1, fr.TCP_ACK), at=spacing)
+    traffic.close()
+    case.read(fr.table_address("conn_key", index))
+    case.read(fr.table_address("conn_key", index) + 1)
+    case.read(fr.table_address("conn_state", index))
+    case.read(fr.table_address("conn_state", index) + 1)
+
+    # Requests, reordering and close
+    request = fr.someip(TCP_METHOD, 0x00010001, payload=toggling(8))
+    unknown = fr.someip(TCP_METHOD_UNKNOWN, 0x00010002, payload=toggling(4))
+    second = fr.someip(TCP_METHOD, 0x00010003, payload=toggling(8, 1))
+    ack = initial + 1
+    seq = 1001
+    segments = [
+        (seq, request[:10], fr.TCP_ACK | fr.TCP_PSH),
+        (seq + 10, request[10:], fr.TCP_ACK | fr.TCP_PSH),
+        (seq + len(request) + 100, toggling(8), fr.TCP_ACK | fr.TCP_PSH),
+        (seq + 10, request[10:], fr.TCP_ACK | fr.TCP_PSH),
+        (seq + len(request), unknown, fr.TCP_ACK | fr.TCP_PSH),
+        (seq + len(request) + len(unknown), second, fr.TCP_ACK | fr.TCP_PSH),
+    ]
+    traffic = Traffic(case)
+    traffic.open()
+    at = 0
+    for segment_seq, payload, flags in segments:
+        connection = case.model.connection(station_ip(1, 1), TCP_CLIENT_PORT)
+        traffic.send(1, tcp_client_frame(1, segment_seq, connection["send_seq"], flags, payload))
+    traffic.close()
+
+    traffic = Traffic(case)
+    traffic.open()
+    connection = case.model.connection(station_ip(1, 1), TCP_CLIENT_PORT)
+    fin_seq = connection["next_expected"]
+    traffic.send(1, tcp_client_frame(1, fin_seq, connection["send_seq"], fr.TCP_FIN | fr.TCP_ACK), at=0)
+    traffic.send(1, tcp_client_frame(1, fin_seq + 1, connection["send_seq"] + 1, fr.TCP_ACK), at=spacing)
+
+    # No connection on a served port, and another TCP port
+    traffic.send(2, tcp_client_frame(2, 5000, 0, fr.TCP_ACK, toggling(6)), at=0)
+    traffic.send(2, tcp_client_frame(2, 7000, 0, fr.TCP_SYN, dst_port=8080), at=spacing)
+    traffic.close()
+    case.read(fr.table_address("conn_key", index))
+    case.read(fr.table_address("conn_key", index) + 1)
+    case.check_counters(("TRK_OOO", "TRK_BUSY", "RESPONSES", "RESP_DROP"), ports=(1,))
+    case.read_counter(2, "TRK_NOCONN")
+    case.read_counter(3, "FWD_DROP")
+    return case
+
+
+def case_sd():
+    """Subscriptions of two ports on one eventgroup: one refreshes, one expires and its copies stop; a third port
+    subscribes for ever and then stops; SD messages that the chip leaves to the host."""
+    case = Case("sd", watchdog_us=4000)
+    load_addresses(case)
+    load_templates(case, (TEMPLATE_SD_ACK,))
+    table = fr.FilterTable()
+    table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
+              SD_SLOT)
+    table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
+    case.load(table.writes())
+    clear_subscriptions(case, SD_SLOT)
+    tick_cycles = 1500
+    case.write_reg("TICK_DIVIDER", tick_cycles)
+    release(case)
+    tick_ns = tick_cycles * 8.333
+    margin_ns = 4000
+
+    def expire(port):
+        def effect():
+            row = fr.subscr_row_number(SD_SLOT, port)
+            case.model.subscr[row] &= ~0x3FFF
+        return effect
+
+    traffic = Traffic(case)
+    traffic.open()
+    ttl = 3
+    session = 100
+    subscribed = {}
+    for port, wire_ttl in ((0, ttl), (1, ttl), (2, 0xFFFFFF)):
+        session += 1
+        subscribed[port] = traffic.send(port, sd_subscribe_frame(port, wire_ttl, session), at=0)[1]
+
+    # Port 0 refreshes every 30 us, port 1 never does
+    last_refresh = subscribed[0]
+    for at in range(15000, 91000, 15000):
+        session += 1
+        last_refresh = traffic.send(0, sd_subscribe_frame(0, ttl, session), at=at)[1]
+
+    # Expiry windows: the first tick comes up to one period after the write
+    windows = {1: (subscribed[1] + (ttl - 1) * tick_ns - margin_ns, subscribed[1] + ttl * tick_ns + margin_ns),
+               0: (last_refresh + (ttl - 1) * tick_ns - margin_ns, last_refresh + ttl * tick_ns + margin_ns)}
+    for port, (start, end) in windows.items():
+        traffic.control_at(int(end), lambda: None, expire(port), effect_delay=0)
+
+    # StopSubscribe from port 2 at 200 us
+    session += 1
+    traffic.send(2, sd_subscribe_frame(2, 0, session), at=100000)
+
+    # Events every 10 us, and after every subscription has gone
+    def window_expect(end_time):
+        def expect(out_port, frame, kind, options):
+            window = windows.get(out_port)
+            if window and window[0] <= end_time <= window[1]:
+                return options | EXPECT_OPTIONAL
+            return options
+        return expect
+
+    # No event ends inside port 0's window, where TX_NO_SUBSCRIBER would depend on the tick phase
+    event_times = [at for at in range(10000, 171000, 8000)
+                   if not windows[0][0] <= at + wire_ns(60) + 40 <= windows[0][1]]
+    for at in event_times:
+        session += 1
+        end = at + wire_ns(60) + 40
+        traffic.send(3, notification(session), at=at, expect=window_expect(end))
+
+    # Several entries, and an offer bundled with a subscription, go to the host
+    offer = fr.sd_entry_eventgroup(0x01, EVENT_SERVICE, 1, 1, 5, 0)
+    subscribe = fr.sd_entry_eventgroup(fr.SD_SUBSCRIBE, EVENT_SERVICE, 1, 1, 5, EVENTGROUP)
+    option = fr.sd_option_ipv4(station_ip(1, 1), EVENT_PORT)
+    for entries in (offer + subscribe, subscribe * 3):
+        session += 1
+        message = fr.sd_message(entries, option, session=session)
+        frame = fr.udp_frame(LOCAL_MAC, station_mac(1, 1), station_ip(1, 1), LOCAL_IP, SD_PORT, SD_PORT, message)
+        traffic.send(1, frame, at=(100000 if len(entries) == 32 else 115000))
+    traffic.close()
+
+    for port in range(3):
+        address = fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, port))
+        case.read(address)
+        case.read(address + 1, mask=0xFFFF)
+    case.read_counter(3, "TX_NO_SUBSCRIBER")
+    for port in range(3):
+        case.read_counter(port, "SUBSCRIBES")
+    return case
+
+
+def ipv4_options_request(port, session):
+    """A SOME/IP request to a served method with 40 bytes of IPv4 options; its verdict needs words past the head
+    buffer, so it goes to the host."""
+    message = fr.someip(METHOD_HASHED, (1 << 16) | session, payload=toggling(2, session))
+    segment = fr.udp(station_ip(port, 1), LOCAL_IP, CLIENT_PORT, SOMEIP_PORT, message)
+    options = bytes([0x01] * 39 + [0x00])
+    datagram = fr.ipv4(station_ip(port, 1), LOCAL_IP, fr.PROTOCOL_UDP, segment, options=options)
+    return fr.ethernet(LOCAL_MAC, station_mac(port, 1), fr.ETHERTYPE_IPV4, datagram)
+
+
+def double_tagged_frame(sequence):
+    inner = vlan_frame(VLAN_IDS[0], sequence)
+    return inner[:12] + fr.be16(fr.ETHERTYPE_VLAN) + fr.be16(VLAN_IDS[1]) + inner[12:]
+
+
+def case_forward():
+    """Host frames by VLAN, unmapped and double-tagged VLANs, host-bound frames from each PHY port, maximum-size
+    frames and a request with IPv4 options."""
+    case = Case("forward", watchdog_us=3000)
+    load_addresses(case)
+    load_vlans(case)
+    load_templates(case, (TEMPLATE_SOMEIP,))
+    load_service_filter(case)
+    release(case)
+
+    traffic = Traffic(case)
+    traffic.open()
+    sequence = 0
+    for round_index in range(2):
+        for port in range(3):
+            sequence += 1
+            traffic.send(3, vlan_frame(VLAN_IDS[port], sequence, length=60 + 40 * port))
+            traffic.send(port, host_bound_frame(port, sequence, length=64 + 36 * port))
+        sequence += 1
+        traffic.send(3, vlan_frame(UNMAPPED_VID, sequence))
+        traffic.send(3, double_tagged_frame(sequence))
+    for port in range(3):
+        sequence += 1
+        traffic.send(port, ipv4_options_request(port, sequence))
+
+    # Maximum sizes: 1514 bytes untagged and 1518 tagged, without FCS
+    traffic.send(0, host_bound_frame(0, 90, length=1514))
+    traffic.send(3, vlan_frame(VLAN_IDS[1], 91, length=1518))
+    traffic.send(2, host_bound_frame(2, 92))
+    traffic.close()
+    case.read_counter(3, "RX_UNMAPPED_VLAN")
+    case.check_counters(("FWD_DROP",))
+    return case
+
+
+def case_errors():
+    """Bad FCS, rx_er, runts, an aborted frame and an oversize frame on every port, each followed by a good frame."""
+    case = Case("errors", watchdog_us=3000)
+    load_addresses(case)
+    load_vlans(case)
+    load_templates(case, (TEMPLATE_SOMEIP,))
+    load_service_filter(case)
+    release(case)
+
+    traffic = Traffic(case)
+    traffic.open()
+    sequence = 0
+    for port in range(4):
+        def frame(kind, length=60):
+            if port == 3:
+                return vlan_frame(VLAN_IDS[kind % 3], sequence, length=length)
+            if kind % 2:
+                return someip_request(port, METHOD_HASHED, sequence)
+            return host_bound_frame(port, sequence, length=length)
+
+        for kind, options, mark, length in ((0, SEND_BAD_FCS, 0, 60), (1, SEND_BAD_FCS, 0, 60),
+                                            (2, SEND_RX_ER, 30, 60), (3, SEND_RX_ER, 50, 60),
+                                            (4, 0, 0, 40), (5, SEND_ABORT, 36, 60), (6, SEND_NO_FCS, 0, 56)):
+            sequence += 1
+            bad = frame(kind, length)
+            if length < 60:
+                bad = bad[:length]
+            traffic.send(port, bad, options=options, mark=mark, good=False)
+            sequence += 1
+            traffic.send(port, frame(kind + 1))
+    sequence += 1
+    traffic.send(1, host_bound_frame(1, sequence, length=1519), good=False)
+    sequence += 1
+    traffic.send(1, host_bound_frame(1, sequence))
+    traffic.close()
+    case.check_counters(("RX_FRAMES", "RX_BAD"))
+    return case
+
+
+DOIP_TYPE = 0x8001
+METHOD_DROP = fr.someip_key(SERVICE, 0x0010)
+METHOD_HOST = fr.someip_key(SERVICE, 0x0011)
+METHOD_RESPOND_HOST = fr.someip_key(SERVICE, 0x0012)
+METHOD_TAGGED = fr.someip_key(SERVICE, 0x0013)
+
+
+def case_filter():
+    """Hashed and overflow keys, a colliding key that misses, every action, kinds, DoIP and a tagged response."""
+    case = Case("filter", watchdog_us=3000)
+    load_addresses(case)
+    load_templates(case, (TEMPLATE_SOMEIP, TEMPLATE_DOIP, TEMPLATE_SOMEIP_TAGGED))
+
+    # Three keys on one hash row: one in the SRAM, two in overflow entries, and a fourth that is not loaded
+    collisions = [METHOD_HASHED]
+    while len(collisions) < 4:
+        collisions.append(colliding_method(METHOD_HASHED) if len(collisions) == 1 else
+                          next(fr.someip_key(SERVICE, method) for method in range(0x0100, 0x10000)
+                               if fr.someip_key(SERVICE, method) not in collisions
+                               and fr.filter_hash(fr.KIND_METHOD, fr.someip_key(SERVICE, method))
+                               == fr.filter_hash(fr.KIND_METHOD, METHOD_HASHED)))
+    table = fr.FilterTable()
+    for key in collisions[:3]:
+        table.add(fr.KIND_METHOD, key, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
+    table.add(fr.KIND_METHOD, METHOD_DROP, fr.ACTION_DROP)
+    table.add(fr.KIND_METHOD, METHOD_HOST, fr.ACTION_HOST)
+    table.add(fr.KIND_METHOD, METHOD_RESPOND_HOST, fr.ACTION_RESPOND_HOST, TEMPLATE_SOMEIP)
+    table.add(fr.KIND_METHOD, METHOD_TAGGED, fr.ACTION_RESPOND, TEMPLATE_SOMEIP_TAGGED)
+    table.add(fr.KIND_DOIP, DOIP_TYPE, fr.ACTION_RESPOND, TEMPLATE_DOIP)
+    case.load(table.writes())
+    release(case)
+
+    traffic = Traffic(case)
+    traffic.open()
+    session = 0
+    for port in (0, 1, 2, 3):
+        for key in collisions + [METHOD_DROP, METHOD_HOST, METHOD_RESPOND_HOST]:
+            session += 1
+            traffic.send(port, someip_request(port, key, session))
+        session += 1
+        traffic.send(port, someip_request(port, collisions[0], session, message_type=fr.SOMEIP_REQUEST_NO_RETURN))
+        session += 1
+        traffic.send(port, someip_request(port, METHOD_RESPOND_HOST, session,
+                                          message_type=fr.SOMEIP_REQUEST_NO_RETURN))
+        doip = fr.doip(DOIP_TYPE, toggling(6, session))
+        session += 1
+        traffic.send(port, fr.udp_frame(LOCAL_MAC, station_mac(port, 1), station_ip(port, 1), LOCAL_IP, CLIENT_PORT,
+                                        13400, doip))
+
+    # DoIP key under the method kind misses, and a tagged request gets a tagged response
+    session += 1
+    traffic.send(0, someip_request(0, DOIP_TYPE, session))
+    session += 1
+    traffic.send(1, someip_request(1, METHOD_TAGGED, session, vid=0x0AB))
+    traffic.close()
+    case.check_counters(("RX_FILTERED", "RESPONSES"))
+    return case
+
+
+def case_overload():
+    """One transmitter held by forwarded frames while its port sends requests (RESP_DROP), and three host-bound
+    frames at once for one host transmitter (FWD_DROP)."""
+    case = Case("overload", watchdog_us=3000)
+    load_addresses(case)
+    load_vlans(case)
+    load_templates(case, (TEMPLATE_SOMEIP,))
+    load_service_filter(case)
+    release(case)
+
+    responses = 0
+    traffic = Traffic(case)
+    traffic.open()
+    for index in range(4):
+        traffic.send(3, vlan_frame(VLAN_IDS[0], index, length=400))
+    for session in range(1, 16):
+        traffic.send(0, someip_request(0, METHOD_HASHED, session),
+                     expect=lambda port, frame, kind, options: options | EXPECT_OPTIONAL | EXPECT_IGNORE_IDENT)
+        responses += 1
+    traffic.close()
+    case.read_counter_skips(0, "RESP_DROP", 0, STREAM_RESPONSE)
+    case.read_counter_skips(0, "RESPONSES", 0, STREAM_RESPONSE, base=responses, negate=True)
+
+    # Long host-bound frames on three ports at once
+    traffic = Traffic(case)
+    traffic.open()
+    for repeat in range(2):
+        for port in range(3):
+            traffic.send(port, host_bound_frame(port, 10 * repeat + port, length=300), at=repeat * 50000,
+                         expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL)
+    traffic.close()
+    for port in range(3):
+        case.read_counter_skips(port, "FWD_DROP", 3, 1 + port)
+    return case
+
+
+def case_bist():
+    """BIST refused while traffic runs, then passing on every SRAM with every port held, and tables reloaded."""
+    case = Case("bist", watchdog_us=4000)
+
+    def configure():
+        load_addresses(case)
+        load_templates(case, (TEMPLATE_SOMEIP,))
+        load_service_filter(case)
+        release(case)
+
+    def requests(count):
+        traffic = Traffic(case)
+        traffic.open()
+        for port in range(4):
+            for session in range(count):
+                method = METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED
+                traffic.send(port, someip_request(port, method, 100 * port + session))
+        return traffic
+
+    # Forwarded traffic needs no table, so the first phase loads none
+    release(case)
+    traffic = Traffic(case)
+    traffic.open()
+    for port in range(3):
+        for sequence in range(3):
+            traffic.send(port, host_bound_frame(port, 10 * port + sequence))
+    traffic.control_at(8000, lambda: case.write_reg("BIST_CONTROL", 1))
+    traffic.close()
+    case.read_reg("BIST_STATUS", 1 << 2, mask=0xF)
+
+    case.write_reg("CONTROL", 0x1F)
+    case.write_reg("BIST_CONTROL", 1)
+    case.poll(fr.REGISTERS["BIST_STATUS"], 0x3, 0x2, 400)
+    case.read_reg("BIST_STATUS", (0x3FF << 4) | 0x2, mask=0x3FFF)
+
+    configure()
+    requests(2).close()
+    case.check_counters(("RESP_DROP", "RESPONSES"))
+    return case
+
+
+def reset_window_expect(windows, options_added=EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE):
+    """Outputs of frames that overlap a reset window may be cut or missing."""
+    def make(start, end):
+        def expect(out_port, frame, kind, options):
+            options |= EXPECT_IGNORE_IDENT
+            for first, last in windows:
+                if start - 2000 <= last and end + 20000 >= first:
+                    return options | options_added
+            return options
+        return expect
+    return make
+
+
+def case_resets():
+    """Each reset alone in mid-traffic: rst_n, the core soft reset, and each port soft reset on receive and on
+    transmit; an access right after each reset ends, no stale word at any port, and the next frame whole."""
+    case = Case("resets", watchdog_us=5000)
+
+    def configure():
+        load_addresses(case)
+        load_vlans(case)
+        load_templates(case, (TEMPLATE_SOMEIP,))
+        load_service_filter(case)
+        release(case)
+
+    configure()
+    sequence = 0
+
+    def background(traffic, windows, skip_port=None, until=60000, plain=False):
+        """Minimum-size traffic on every port; frames that overlap a reset window are sent as possibly bad. Plain
+        traffic is forwarded only, so it needs no table."""
+        nonlocal sequence
+        make = reset_window_expect(windows)
+        for port in range(4):
+            if port == skip_port:
+                continue
+            at = 1000 * port
+            while at < until:
+                sequence += 1
+                if port == 3 and plain:
+                    frame = vlan_frame(VLAN_IDS[sequence % 3], sequence)
+                elif port == 3:
+                    frame = someip_request(3, METHOD_HOST_REQUEST, sequence)
+                elif sequence % 2 and not plain:
+                    frame = someip_request(port, METHOD_HASHED, sequence)
+                else:
+                    frame = host_bound_frame(port, sequence)
+                end = at + wire_ns(len(frame)) + 40
+                hit = any(at - 1000 <= last and end + 1000 >= first for first, last in windows)
+                traffic.send(port, frame, at=at, good=not hit, expect=make(at, end))
+                at = end + 3000
+
+    # Port soft reset on receive, in mid-frame, then the next frame on that port whole
+    for port in range(4):
+        traffic = Traffic(case)
+        traffic.open()
+        assert_at = 3000
+        release_at = traffic.write_at(assert_at, fr.REGISTERS["CONTROL"], 1 << (port + 1))
+        done = traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+        window = [(assert_at + SPI_TRANSACTION_NS - 1500, done)]
+        make = reset_window_expect(window)
+        sequence += 1
+        long_frame = (vlan_frame(VLAN_IDS[0], sequence, length=150) if port == 3
+                      else host_bound_frame(port, sequence, length=150))
+        traffic.send(port, long_frame, at=0, good=False, expect=make(0, wire_ns(150)))
+        # A frame that starts as the reset ends, then the next one
+        sequence += 1
+        first = someip_request(port, METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED, sequence)
+        start, end = traffic.send(port, first, at=done - 500, good=False,
+                                  expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL |
+                                  EXPECT_CORRUPTIBLE | EXPECT_IGNORE_IDENT)
+        sequence += 1
+        traffic.send(port, someip_request(port, METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED, sequence),
+                     expect=lambda out, frame, kind, options: options | EXPECT_IGNORE_IDENT)
+        background(traffic, window, skip_port=port, until=done + 10000)
+        traffic.close()
+
+    # Port soft reset on transmit while a long forwarded frame is on the line
+    for port in range(4):
+        traffic = Traffic(case)
+        traffic.open()
+        source = 0 if port == 3 else 3
+        sequence += 1
+        long_frame = (host_bound_frame(0, sequence, length=300) if port == 3
+                      else vlan_frame(VLAN_IDS[port], sequence, length=300))
+        traffic.send(source, long_frame, at=0, expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL
+                     | EXPECT_CORRUPTIBLE | EXPECT_NEVER_GOOD)
+        assert_at = 6000
+        release_at = traffic.write_at(assert_at, fr.REGISTERS["CONTROL"], 1 << (port + 1))
+        done = traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+        sequence += 1
+        after = (host_bound_frame(1, sequence) if port == 3 else vlan_frame(VLAN_IDS[port], sequence))
+        traffic.send(1 if port == 3 else 3, after, at=done + 12000)
+        traffic.close()
+
+    # Core soft reset in mid-traffic
+    traffic = Traffic(case)
+    traffic.open()
+    assert_at = 20000
+    release_at = traffic.write_at(assert_at, fr.REGISTERS["CONTROL"], 0x01)
+    done = traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+    background(traffic, [(assert_at + SPI_TRANSACTION_NS - 1500, done + 1000)], until=done + 20000)
+    traffic.close()
+
+    # rst_n in mid-traffic, the first access a write at once, then the whole configuration again
+    traffic = Traffic(case)
+    traffic.open()
+    reset_at = 20000
+    traffic.control_at(reset_at, lambda: case.reset_pin(200, model=False), case.model_reset_pin, effect_delay=0)
+    background(traffic, [(reset_at, reset_at + 200)], until=reset_at + 6000)
+    traffic.close()
+    case.write_reg("LOCAL_IP", LOCAL_IP)
+    case.read_reg("LOCAL_IP")
+    case.read_reg("STATUS", 0x1F)
+    load_addresses(case)
+    load_vlans(case)
+    release(case)
+    traffic = Traffic(case)
+    traffic.open()
+    background(traffic, [], until=15000, plain=True)
+    traffic.close()
+    case.check_counters(("FWD_DROP",))
+    return case
+
+
+def case_reset_sweep():
+    """Resets at their minimum length, alone and together, from a random start state (+seed), and at every
+    core_clk cycle of a word's crossing from ref_clk into the core."""
+    case = Case("reset_sweep", watchdog_us=5000)
+    release(case)
+    sequence = 0
+    optional = EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE | EXPECT_IGNORE_IDENT
+
+    def check_frames(traffic, at):
+        nonlocal sequence
+        for port in range(3):
+            sequence += 1
+            traffic.send(port, host_bound_frame(port, sequence, length=60 + 8 * port), at=at)
+
+    # rst_n at every 4 ns step across the last word's crossing into the core, with the whole path busy
+    for step in range(8):
+        traffic = Traffic(case)
+        traffic.open()
+        sequence += 1
+        frame = host_bound_frame(0, sequence)
+        start, end = traffic.send(0, frame, at=0, good=False,
+                                  expect=lambda out, frame, kind, options: options | optional)
+        traffic.control_at(end + 5 * step, lambda: case.reset_pin(200, model=False), case.model_reset_pin,
+                           effect_delay=0)
+        traffic.close()
+        case.write_reg("CONTROL", 0)
+        traffic = Traffic(case)
+        traffic.open()
+        check_frames(traffic, 0)
+        traffic.close()
+
+    # From a random state: random traffic for a random time, then each reset kind
+    for kind in ("pin", "core", "both"):
+        traffic = Traffic(case)
+        traffic.open()
+        for port in range(3):
+            case.sources[port].append((OP_RANDOM_WAIT << 24) | 5000)
+            for count in range(4):
+                sequence += 1
+                traffic.send(port, host_bound_frame(port, sequence, length=60 + 12 * count), good=False,
+                             expect=lambda out, frame, kind, options: options | optional)
+        case.control.append((OP_RANDOM_WAIT << 24) | 20000)
+        traffic.close()
+        # These run after the traffic phase's drain in the program, so the random state is the drain's
+        if kind in ("core", "both"):
+            case.write_reg("CONTROL", 0x01)
+        if kind in ("pin", "both"):
+            case.reset_pin(200)
+        case.write_reg("CONTROL", 0)
+        traffic = Traffic(case)
+        traffic.open()
+        check_frames(traffic, 0)
+        traffic.close()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "tcp": case_tcp,
+    "sd": case_sd,
+    "forward": case_forward,
+    "errors": case_errors,
+    "filter": case_filter,
+    "spi": case_spi,
+    "resets": case_resets,
+    "reset_sweep": case_reset_sweep,
+    "bist": case_bist,
+    "overload": case_overload,
+}
+
+
+def main():
+    directory = ROOT / "tests" / "cases"
+    directory.mkdir(parents=True, exist_ok=True)
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        case = CASES[name]()
+        path = case.write_file(directory, "tests/gen_cases.py")
+        print(f"{path.relative_to(ROOT)}: {case.expected_frames} expected frames")
+
+
+if __name__ == "__main__":
+    main()
