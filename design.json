@@ -26,6 +26,7 @@
     "rtl/msg_filter.sv",
     "rtl/sd_table.sv",
     "rtl/resp_builder.sv",
+    "rtl/tcp_append.sv",
     "rtl/tcp_tracker.sv",
     "rtl/spi_slave.sv",
     "rtl/csr.sv",
@@ -59,6 +60,9 @@
   "bench": {
     "top": "sfe_tb",
     "files": [
+      "tb/sfe_tb_pkg.sv",
+      "tb/rmii_source.sv",
+      "tb/rmii_sink.sv",
       "tb/sfe_tb.sv"
     ],
     "inc": [],
@@ -78,7 +82,8 @@
       "+test=reset_sweep +seed=1",
       "+test=bist",
       "+test=overload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sfe_model.py",
