@@ -82,9 +82,11 @@ Ethernet ports
 --------------
 
 Every port is a full-duplex 100 Mb/s RMII MAC. The receiver waits for ``crs_dv`` to be low before it accepts a frame,
-so a frame already on the line when the port leaves reset is ignored. It then starts a frame at the SFD after any
-number of preamble dibits, checks the FCS and strips the preamble, the SFD and the FCS. Frames are counted in bytes
-from the first destination MAC byte to the end of the payload, without the FCS.
+so a frame already on the line when the port leaves reset is ignored. A single ref_clk cycle with ``crs_dv`` low
+inside a frame does not end it, since RMII toggles ``crs_dv`` at the end of carrier, so frames on the line must be
+separated by the usual interframe gap. It then starts a frame at the SFD after any number of preamble dibits, checks
+the FCS and strips the preamble, the SFD and the FCS. Frames are counted in bytes from the first destination MAC byte
+to the end of the payload, without the FCS.
 
 A received frame is bad when its FCS is wrong, ``rx_er`` was high during it, it ends on a part byte, it is shorter
 than 60 bytes, it is longer than 1518 bytes (the receiver then closes it at that size and ignores the rest), or it
@@ -96,7 +98,37 @@ empty in mid-frame, is sent to its end with an inverted FCS.
 
 The core takes one 32-bit word a cycle from the four receivers in turn. No core unit spends more than 40 core cycles
 on one minimum-size frame. Four ports at line rate bring one minimum-size frame each every 201 core cycles, so they
-use at most 160 of every 201 cycles of any unit.
+use at most 160 of every 201 cycles of any unit. The words of a frame arrive over its whole time on the line, so
+only the work after its last word can make frames wait for each other. Four minimum-size requests whose last FCS
+dibits arrive on one ref_clk edge, one on each port, are therefore answered at most 3 x (40 - 15) = 75 core cycles
+later than a single uncontended request.
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+Core latencies are counted from the cycle in which a frame's last word leaves its receive FIFO to the cycle in
+which a word enters a transmit FIFO. The MACs add their own latency at the pins, with these limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - MAC
+     - Limit
+     - Made of
+   * - Receive
+     - The last word can leave the receive FIFO 3 ref_clk cycles plus 3 core_clk cycles after the ref_clk edge
+       that samples the last FCS dibit
+     - End of carrier seen, last word written, two-flop synchronizer of the write pointer
+   * - Transmit
+     - The first preamble dibit is launched FIFO_DEPTH - 1 core_clk cycles plus 4 ref_clk cycles after the
+       frame's first word enters the transmit FIFO, with one word a cycle after it
+     - Start with a full FIFO or the frame's last word, two-flop synchronizer of the write pointer, start decision
+       and output register
+
+With FIFO_DEPTH at 8 the two MACs together take 7 ref_clk and 10 core_clk cycles, 223.3 ns. A response latency
+measured at the pins, from the ref_clk edge that samples the request's last FCS dibit to the edge that launches the
+response's first preamble dibit, less 223.3 ns, is the core latency in core cycles.
 
 Frame handling
 --------------
@@ -297,7 +329,11 @@ The filter holds 512 rows in SRAM and 16 overflow entries in flip-flops, all wit
    * - 20:15
      - sd slot
      - Subscription group 0 to 63
-   * - 14:0
+   * - 14:7
+     - response length
+     - TCP payload length in bytes of the template's response (its IPv4 total length minus 40). Used only by
+       the TCP endpoint, 0 elsewhere
+   * - 6:0
      - reserved
      - Written as 0
 
@@ -400,9 +436,11 @@ reset. A response takes the counter's value when its descriptor is accepted, and
 the first response of a port after a core reset carries identification 0. A dropped response takes no value.
 
 A descriptor holds the template number and the request's fields. The builder reads the map when it accepts a
-descriptor and serves one response at a time, the oldest first among ports whose transmitter is free. Without
-contention, the first word of a UDP response enters the transmit FIFO within 12 core cycles of the cycle in which
-the request's last word leaves its receive FIFO. The Ethernet header goes out while the checksums are being patched.
+descriptor. It keeps one response in progress for each transmitter, takes a port's descriptors oldest first, and
+builds the responses of different ports at the same time, one word a cycle to whichever transmit FIFO has room.
+Without contention, the first word of a UDP response enters the transmit FIFO within 12 core cycles of the cycle in
+which the request's last word leaves its receive FIFO. The Ethernet header goes out while the checksums are being
+patched.
 
 Subscriptions
 -------------
@@ -540,24 +578,29 @@ the rest again as the start of the next message.
    * - Segment in phase COPY
      - Also forwarded to the host, from the segment that completed the header on
    * - Message complete in phase ANSWER
-     - Response from the entry's template with the message's IDs. The send sequence advances by the template's
-       TCP payload length (its IPv4 total length minus 40)
+     - Response from the entry's template with the message's IDs. The send sequence advances by the response
+       length of the filter entry, which software sets to the template's TCP payload length
    * - Message complete in phase COPY
-     - SOME/IP port, response from template TCP_ERR_TMPL with the message's IDs. DoIP port, plain acknowledgement
+     - SOME/IP port, response from template TCP_ERR_TMPL with the message's IDs, and the send sequence advances
+       by 16. DoIP port, plain acknowledgement
    * - Any other appended segment
      - Plain acknowledgement (template ACK)
 
-A completed message releases its slot and returns the phase to NONE. A freed entry is written with CONN_KEY = 0 and
-its CONN_STATE row unchanged, and releases its slot. Slot s holds the message bytes from its byte 0 in REASM rows
-s*64 to s*64+63, 8 bytes a row, big-endian. Only the bytes of the message are written, and the rest of a row keeps
-its old contents. The slot allocation is cleared by the core reset, so connection rows with a phase other than NONE
-must be cleared by software across a core reset. A response dropped by RESP_DROP still advances the tracker, so the
-client then sees a gap in the chip's sequence space.
+The error template must hold a SOME/IP header without payload (16 bytes of TCP payload), and the response length of
+every RESPOND entry of a served port must equal its template's TCP payload length, because the chip advances its send
+sequence by these values and not by what the template holds. A completed message releases its slot and returns the
+phase to NONE. A freed entry is written with CONN_KEY = 0 and its CONN_STATE row unchanged, and releases its slot.
+Slot s holds the message bytes from its byte 0 in REASM rows s*64 to s*64+63, 8 bytes a row, big-endian. Only the
+bytes of the message are written, and the rest of a row keeps its old contents. The slot allocation is cleared by the
+core reset, so connection rows with a phase other than NONE must be cleared by software across a core reset. A
+response dropped by RESP_DROP still advances the tracker, so the client then sees a gap in the chip's sequence space.
 
-The tracker takes one segment of each port at a time. A segment whose entry is still held by another port's
-segment, which has not yet written its rows back, is not processed. It goes to the host without a response and
-counts TRK_BUSY, and the client sends it again. Both rows are written back within 4 core cycles after the segment's
-last word.
+The tracker takes one segment of each port at a time. A segment holds its entry from the word that carries its TCP
+ports (bytes 34 to 37) until its rows are written back, within 4 core cycles after its last word. A segment whose
+entry is held by another port's segment when its own port word arrives is not processed. It goes to the host without
+a response and counts TRK_BUSY, and the client sends it again. The segment that holds the entry is handled as if it
+were alone. When the port words of two segments arrive within a few cycles of each other, either may hold the
+entry.
 
 SPI
 ---
@@ -694,13 +737,13 @@ transaction (6.4 us at 10 MHz) and releases at the end of the transaction that c
    * - ``rst_n``
      - Every flip-flop. Registers take their reset values, so CONTROL = 0x1F holds the core and every port in soft
        reset. Counters and overflow entries read 0. SRAM contents are not changed, and are unknown after power-up
-     - Low for at least 200 ns with both clocks running. The RMII outputs stay low, ``spi_miso`` stays low and no
-       input is taken. ``spi_cs_n`` may fall 50 ns after ``rst_n`` rises, and that first transaction is carried out
+     - Low for at least 200 ns with both clocks running. From the end of that time until ``rst_n`` rises the
+       RMII outputs and ``spi_miso`` are low and no input is taken. ``spi_cs_n`` may fall 50 ns after ``rst_n`` rises, and that first transaction is carried out
        in full
    * - Port soft reset (CONTROL bit n+1)
      - MAC n and both its FIFOs. A frame that port n was receiving is closed inside the chip with an error and is
        counted nowhere. A frame that port n was sending is abandoned, and a frame being cut through from port n ends
-       with an inverted FCS
+       with up to four bytes of zeros and an inverted FCS
      - The receiver ignores the line and the transmitter sends nothing. Frames for port n are discarded and no new
        frame starts for it. After the release the first frame whose carrier begins after the receiver has seen the
        line idle is received
@@ -728,7 +771,8 @@ The table gives the outcome wherever two requests can reach one row or resource 
    * - SPI table access and a pipeline access to one SRAM
      - The pipeline goes first and the SPI access takes the next idle cycle. A lookup in that cycle sees the old row
    * - Two segments for one connection entry
-     - The second, arriving before the first has written back, counts TRK_BUSY and goes to the host unprocessed
+     - One whose port word arrives while the other holds the entry (from its port word to its write-back) counts
+       TRK_BUSY and goes to the host unprocessed. The other is handled as if alone
    * - Subscription refresh and the expiry scan on one row
      - The refresh's write wins. The scan reads a row again when a write to it is pending, so no decrement is lost
        or applied to a stale value
@@ -743,7 +787,8 @@ The table gives the outcome wherever two requests can reach one row or resource 
      - The fan-out frame takes each of its transmitters at its next frame boundary and waits until it holds them
        all
    * - Responses of several ports
-     - The builder serves the oldest descriptor among ports whose transmitter is free
+     - Built at the same time, one word a cycle to whichever transmit FIFO has room. A port's own responses leave
+       oldest first
    * - Respond verdict with both descriptors of its port full
      - Dropped and counted in RESP_DROP
    * - BIST start against traffic

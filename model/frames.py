@@ -316,9 +316,9 @@ def filter_hash(kind, key):
     return ((key & 0x1FF) ^ ((key >> 9) & 0x1FF) ^ ((key >> 18) & 0x1FF) ^ high) & 0x1FF
 
 
-def filter_row(kind, key, action, template=0, sd_slot=0, valid=True):
+def filter_row(kind, key, action, template=0, sd_slot=0, valid=True, response_length=0):
     return ((int(valid) << 63) | ((kind & 3) << 61) | ((key & 0xFFFFFFFF) << 29) | ((action & 7) << 26)
-            | ((template & 31) << 21) | ((sd_slot & 63) << 15))
+            | ((template & 31) << 21) | ((sd_slot & 63) << 15) | ((response_length & 0xFF) << 7))
 
 
 def filter_fields(row):
@@ -329,6 +329,7 @@ def filter_fields(row):
         "action": (row >> 26) & 7,
         "template": (row >> 21) & 31,
         "sd_slot": (row >> 15) & 63,
+        "response_length": (row >> 7) & 0xFF,
     }
 
 
@@ -347,8 +348,8 @@ class FilterTable:
         self.rows = {}
         self.overflow = []
 
-    def add(self, kind, key, action, template=0, sd_slot=0):
-        row = filter_row(kind, key, action, template, sd_slot)
+    def add(self, kind, key, action, template=0, sd_slot=0, response_length=0):
+        row = filter_row(kind, key, action, template, sd_slot, response_length=response_length)
         index = filter_hash(kind, key)
         if index not in self.rows:
             self.rows[index] = row
@@ -452,6 +453,12 @@ def template_map(row):
 def template_row_number(template, row):
     """Global TEMPLATE row (0..1023) of a template's row."""
     return template * 32 + row
+
+
+def tcp_payload_length(frame):
+    """TCP payload length of a TCP frame (IPv4 total length - 40), as written into a filter entry's response length."""
+    ip_start = 14 + frame_shift(frame[12:14] == be16(ETHERTYPE_VLAN))
+    return ((frame[ip_start + 2] << 8) | frame[ip_start + 3]) - 40
 
 
 def template_writes(template, kind, frame, tagged=None):

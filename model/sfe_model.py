@@ -6,6 +6,7 @@ import frames as fr
 
 HOST_PORT = 3
 HEAD_BUFFER_BYTES = 128
+ERROR_RESPONSE_LENGTH = 16
 ALL_RESETS = 0x1F
 
 
@@ -70,6 +71,7 @@ class Slot:
     fill: int = 0
     total: int = 0
     template: int = 0
+    response_length: int = 0
 
 
 class SfeModel:
@@ -454,13 +456,6 @@ class SfeModel:
         value = self.registers["TCP_TEMPLATES"]
         return {"synack": value & 31, "ack": (value >> 8) & 31, "finack": (value >> 16) & 31, "rst": (value >> 24) & 31}
 
-    def _template_payload(self, template):
-        info = self.template_info(template)
-        start = fr.template_row_number(template, 0)
-        body = b"".join(self.template[start + row].to_bytes(8, "big") for row in range(1, 32))
-        ip_start = 14 + fr.frame_shift(info["tagged"])
-        return ((body[ip_start + 2] << 8) | body[ip_start + 3]) - 40
-
     def _free_entry(self, index):
         key = fr.conn_key_fields(self.conn_key[index])
         if key["phase"] != fr.PHASE_NONE:
@@ -566,12 +561,13 @@ class SfeModel:
             self._tcp_respond(port, ctx, templates["finack"], send_seq, next_expected, resp_full)
             return to_host
 
-        # Acknowledge or answer
+        # Acknowledge or answer; the send sequence advances by the response length of the filter entry, or by 16 for
+        # the error response, which is a SOME/IP header without payload
         if answer is None:
-            template, message = templates["ack"], None
+            template, message, advance = templates["ack"], None, 0
         else:
-            template, message = answer
-        self.conn_state[index] = fr.conn_state_row(next_expected, send_seq + self._template_payload(template))
+            template, message, advance = answer
+        self.conn_state[index] = fr.conn_state_row(next_expected, (send_seq + advance) & 0xFFFFFFFF)
         self._tcp_respond(port, ctx, template, send_seq, next_expected, resp_full, message=message)
         return to_host
 
@@ -606,6 +602,7 @@ class SfeModel:
                 if hit and hit["action"] == fr.ACTION_RESPOND:
                     phase = fr.PHASE_ANSWER
                     slot.template = hit["template"]
+                    slot.response_length = hit["response_length"]
                 else:
                     phase = fr.PHASE_COPY
         if phase in (fr.PHASE_ANSWER, fr.PHASE_COPY) and consumed < len(payload):
@@ -619,9 +616,9 @@ class SfeModel:
             header = self._read_slot(slot_number, 0, 16)
             message = (int.from_bytes(header[0:4], "big"), int.from_bytes(header[8:12], "big"))
             if phase == fr.PHASE_ANSWER:
-                answer = (slot.template, message)
+                answer = (slot.template, message, slot.response_length)
             elif not doip:
-                answer = (self.registers["TCP_ERR_TMPL"] & 31, message)
+                answer = (self.registers["TCP_ERR_TMPL"] & 31, message, ERROR_RESPONSE_LENGTH)
             del self.slots[slot_number]
             phase = fr.PHASE_NONE
         old = fr.conn_key_fields(self.conn_key[index])

@@ -48,7 +48,7 @@ def make_chip():
     chip.set_reg("VLAN_ID1", (1 << 31) | 101)
     table = fr.FilterTable()
     table.add(fr.KIND_METHOD, fr.someip_key(SERVICE, METHOD), fr.ACTION_RESPOND, template=0)
-    table.add(fr.KIND_METHOD, fr.someip_key(SERVICE, TCP_METHOD), fr.ACTION_RESPOND, template=7)
+    table.add(fr.KIND_METHOD, fr.someip_key(SERVICE, TCP_METHOD), fr.ACTION_RESPOND, template=7, response_length=24)
     table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(SERVICE, EVENTGROUP), fr.ACTION_RESPOND, template=5, sd_slot=3)
     table.add(fr.KIND_METHOD, fr.someip_key(SERVICE, EVENT), fr.ACTION_FANOUT, sd_slot=3)
     chip.load(table.writes())
@@ -222,3 +222,19 @@ def test_host_rules_and_long_segments():
     message = fr.someip(fr.someip_key(SERVICE, TCP_METHOD), 1, fr.SOMEIP_REQUEST, b"\x44" * 100)
     outputs = chip.receive(0, segment(5001, isn + 1, fr.TCP_ACK, message, client_port=50001))
     assert sorted(kind for _, _, kind in outputs) == ["forward", "response"]
+
+
+def test_tcp_send_sequence_follows_filter_response_length():
+    chip = make_chip()
+    table = fr.FilterTable()
+    table.add(fr.KIND_METHOD, fr.someip_key(SERVICE, TCP_METHOD), fr.ACTION_RESPOND, template=7, response_length=100)
+    chip.load(table.writes())
+    chip.receive(0, segment(1000, 0, fr.TCP_SYN))
+    isn = fr.isn(0x10000000, fr.conn_index(CLIENT_IP, 50000))
+    chip.receive(0, segment(1001, isn + 1, fr.TCP_ACK))
+    message = fr.someip(fr.someip_key(SERVICE, TCP_METHOD), 1, fr.SOMEIP_REQUEST)
+    chip.receive(0, segment(1001, isn + 1, fr.TCP_ACK, message))
+    assert chip.connection(CLIENT_IP, 50000)["send_seq"] == isn + 1 + 100
+    unknown = fr.someip(fr.someip_key(SERVICE, 0x0099), 2, fr.SOMEIP_REQUEST)
+    chip.receive(0, segment(1001 + len(message), isn + 101, fr.TCP_ACK, unknown))
+    assert chip.connection(CLIENT_IP, 50000)["send_seq"] == isn + 1 + 100 + 16

@@ -4,7 +4,8 @@
 // its own clock gate, opened by that word's write enable. Read data comes
 // straight from the word at the read pointer, so it is valid whenever
 // read_empty is low. read_frame_ready tells a transmitter that the FIFO is
-// full or holds the end of a frame (top data bit set).
+// full or holds the end of a frame, a word with either of the top two bits
+// (last, or error alone for an abandoned frame).
 
 module async_fifo #(
   parameter int WIDTH = 36,
@@ -29,28 +30,33 @@ module async_fifo #(
 
   logic [ADDR:0]      write_bin;
   logic [ADDR:0]      write_gray;
-  logic [ADDR:0]      write_bin_next;
-  logic [ADDR:0]      write_gray_next;
+  logic [ADDR:0]      write_bin_step;
+  logic [ADDR:0]      write_gray_step;
+  logic [ADDR:0]      full_gray;
   logic [ADDR:0]      read_gray_synced;
   logic               write_accept;
   logic [ADDR:0]      read_bin;
   logic [ADDR:0]      read_gray;
   logic [ADDR:0]      read_bin_next;
-  logic [ADDR:0]      read_gray_next;
+  logic [ADDR:0]      read_bin_step;
+  logic [ADDR:0]      read_gray_step;
   logic [ADDR:0]      write_gray_synced;
   logic               read_accept;
   logic [ADDR:0]      write_bin_synced;
   logic [ADDR:0]      read_level_next;
   logic [DEPTH-1:0]   held_next;
-  logic [DEPTH-1:0]   word_last;
+  logic [DEPTH-1:0]   word_ends;
   logic [WIDTH-1:0]   words [DEPTH];
   logic [DEPTH-1:0]   word_enable;
   logic [DEPTH-1:0]   word_clk;
 
   // Write pointer
+  // The flags for both outcomes are compared from registers, so the late write
+  // request only selects between them.
   assign write_accept = write_valid & ~write_full;
-  assign write_bin_next = write_bin + {{ADDR{1'b0}}, write_accept};
-  assign write_gray_next = (write_bin_next >> 1) ^ write_bin_next;
+  assign write_bin_step = write_bin + 1'b1;
+  assign write_gray_step = (write_bin_step >> 1) ^ write_bin_step;
+  assign full_gray = {~read_gray_synced[ADDR:ADDR-1], read_gray_synced[ADDR-2:0]};
 
   // Full is held high through reset, so no write is taken then.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -58,10 +64,12 @@ module async_fifo #(
       write_bin <= '0;
       write_gray <= '0;
       write_full <= 1'b1;
+    end else if (write_accept) begin
+      write_bin <= write_bin_step;
+      write_gray <= write_gray_step;
+      write_full <= (write_gray_step == full_gray);
     end else begin
-      write_bin <= write_bin_next;
-      write_gray <= write_gray_next;
-      write_full <= (write_gray_next == {~read_gray_synced[ADDR:ADDR-1], read_gray_synced[ADDR-2:0]});
+      write_full <= (write_gray == full_gray);
     end
   end
 
@@ -93,25 +101,28 @@ module async_fifo #(
       end
 
       assign words[i] = word;
-      assign word_last[i] = word[WIDTH-1];
+      assign word_ends[i] = word[WIDTH-1] | word[WIDTH-2];
       assign held_next[i] = ({1'b0, i[ADDR-1:0] - read_bin_next[ADDR-1:0]} < read_level_next);
     end
   endgenerate
 
   // Read pointer
   assign read_accept = read_enable & ~read_empty;
-  assign read_bin_next = read_bin + {{ADDR{1'b0}}, read_accept};
-  assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
+  assign read_bin_step = read_bin + 1'b1;
+  assign read_gray_step = (read_bin_step >> 1) ^ read_bin_step;
+  assign read_bin_next = read_accept ? read_bin_step : read_bin;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
       read_empty <= 1'b1;
+    end else if (read_accept) begin
+      read_bin <= read_bin_step;
+      read_gray <= read_gray_step;
+      read_empty <= (read_gray_step == write_gray_synced);
     end else begin
-      read_bin <= read_bin_next;
-      read_gray <= read_gray_next;
-      read_empty <= (read_gray_next == write_gray_synced);
+      read_empty <= (read_gray == write_gray_synced);
     end
   end
 
@@ -142,7 +153,7 @@ module async_fifo #(
     if (!read_rst_n) begin
       read_frame_ready <= 1'b0;
     end else begin
-      read_frame_ready <= (read_level_next == (ADDR + 1)'(DEPTH)) | (|(held_next & word_last));
+      read_frame_ready <= (read_level_next == (ADDR + 1)'(DEPTH)) | (|(held_next & word_ends));
     end
   end
 

@@ -218,6 +218,11 @@ module frame_parser
       next.vlan_tagged = tag_here;
     end
 
+    // A second tag leaves the frame without the single tag that the VLAN rule needs
+    if ((index == 6'd4) && vlan_tagged && (data[31:16] == 16'h8100)) begin
+      next.vlan_tagged = 1'b0;
+    end
+
     if (at_ethertype) begin
       next.ipv4 = ethertype_ok;
       if (!ethertype_ok) begin

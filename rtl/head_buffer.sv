@@ -82,7 +82,7 @@ module head_buffer
 
   assign arrive = word_valid && (word_port == 2'(PORT)) && !port_reset;
   assign stored = write_pointer - read_pointer;
-  assign empty = (stored == 6'd0);
+  assign empty = (write_pointer == read_pointer);
 
   // Verdict of the frame at the head
   assign head_valid = (verdict_count != 3'd0);

@@ -128,6 +128,7 @@ module msg_filter
         overflow_result.action = (overflow[entry][28:26] <= 3'd4) ? action_t'(overflow[entry][28:26]) : ACTION_HOST;
         overflow_result.template_number = overflow[entry][25:21];
         overflow_result.sd_slot = overflow[entry][20:15];
+        overflow_result.response_length = overflow[entry][14:7];
       end
     end
   end
@@ -230,6 +231,7 @@ module msg_filter
       result.action = (row[28:26] <= 3'd4) ? action_t'(row[28:26]) : ACTION_HOST;
       result.template_number = row[25:21];
       result.sd_slot = row[20:15];
+      result.response_length = row[14:7];
     end
   end
 
@@ -288,6 +290,7 @@ module msg_filter
       overflow <= '0;
     end else begin
       tbl_ack <= 1'b0;
+      tbl_rdata <= '0;
       if (tbl_ack) begin
         tbl_busy <= 1'b0;
       end else if (overflow_access || issue_table) begin
@@ -307,7 +310,6 @@ module msg_filter
 
       if (row_write_done) begin
         tbl_ack <= 1'b1;
-        tbl_rdata <= '0;
       end
 
       if (row_read_done) begin

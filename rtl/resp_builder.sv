@@ -2,7 +2,7 @@
 //
 // Each port has two descriptor slots. A queued descriptor reads its template map at once, and a fixed pipeline adds the
 // substituted fields to the map's checksum bases, so both checksums are in the slot a few cycles later. On a grant the
-// port's oldest slot becomes active, its frame rows are read into a three-row buffer, and a shared word stage substitutes
+// port's oldest slot becomes active, its frame rows are read into a two-row buffer, and a shared word stage substitutes
 // addresses, IDs, sequence numbers and checksums into one word a cycle for one of the active ports.
 
 module resp_builder
@@ -45,7 +45,9 @@ module resp_builder
   output logic [63:0]       bist_rdata_tmpl1
 );
 
-  localparam int ROW_BUFFER = 3;
+  // Two frame rows for each port. A word may be taken from the SRAM output register in the cycle its row arrives, so
+  // the first eight words of a response lose one cycle at most. Later words follow the TX FIFO, far slower.
+  localparam int ROW_BUFFER = 2;
 
   // Request fields of a slot
   typedef struct packed {
@@ -57,12 +59,7 @@ module resp_builder
     logic [15:0] dst_port;
     logic [31:0] message_id;
     logic [31:0] request_id;
-    logic [15:0] sd_service;
-    logic [15:0] sd_eventgroup;
-    logic [23:0] sd_ttl;
-    logic [31:0] tcp_seq;
-    logic [31:0] tcp_ack;
-    logic [15:0] ident;
+    logic [63:0] extra;
   } request_t;
 
   // Template map fields of a slot
@@ -81,19 +78,19 @@ module resp_builder
   // The template number of the request is not part of any word
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] compose(
-    input logic [5:0]     index,
+    input logic [5:0]     position,
+    input logic           vid_word,
     input template_kind_t kind,
-    input logic           vlan_tagged,
     input logic [31:0]    template_data,
     input request_t       request,
     /* verilator lint_on UNUSEDSIGNAL */
+    input logic [15:0] ident,
     input logic [47:0] local_mac,
     input logic [31:0] local_ip,
     input logic [15:0] ip_checksum,
     input logic [15:0] l4_checksum
   );
     logic [31:0] data;
-    logic [5:0]  position;
     logic        tcp;
     logic        someip;
     logic        sd;
@@ -102,32 +99,29 @@ module resp_builder
     someip = kind == TMPL_UDP_SOMEIP;
     sd = kind == TMPL_UDP_SD_ACK;
 
-    // Untagged word position
-    position = (vlan_tagged && index >= 6'd4) ? index - 6'd1 : index;
-
     data = template_data;
-    if (vlan_tagged && index == 6'd3) begin
+    if (vid_word) begin
       data = {template_data[31:12], request.vid};
     end else begin
       case (position)
         6'd0: data = request.dst_mac[47:16];
         6'd1: data = {request.dst_mac[15:0], local_mac[47:32]};
         6'd2: data = local_mac[31:0];
-        6'd4: data = {template_data[31:16], request.ident};
+        6'd4: data = {template_data[31:16], ident};
         6'd6: data = {ip_checksum, local_ip[31:16]};
         6'd7: data = {local_ip[15:0], request.dst_ip[31:16]};
         6'd8: data = {request.dst_ip[15:0], request.src_port};
-        6'd9: data = {request.dst_port, tcp ? request.tcp_seq[31:16] : template_data[15:0]};
+        6'd9: data = {request.dst_port, tcp ? request.extra[63:48] : template_data[15:0]};
         6'd10: begin
           if (tcp) begin
-            data = {request.tcp_seq[15:0], request.tcp_ack[31:16]};
+            data = request.extra[47:16];
           end else begin
             data = {l4_checksum, someip ? request.message_id[31:16] : template_data[15:0]};
           end
         end
         6'd11: begin
           if (tcp) begin
-            data = {request.tcp_ack[15:0], template_data[15:0]};
+            data = {request.extra[15:0], template_data[15:0]};
           end else if (someip) begin
             data = {request.message_id[15:0], template_data[15:0]};
           end
@@ -163,22 +157,22 @@ module resp_builder
         end
         6'd17: begin
           if (sd) begin
-            data = {template_data[31:16], request.sd_service};
+            data = {template_data[31:16], request.extra[63:48]};
           end
         end
         6'd18: begin
           if (sd) begin
-            data = {template_data[31:8], request.sd_ttl[23:16]};
+            data = {template_data[31:8], request.extra[23:16]};
           end
         end
         6'd19: begin
           if (sd) begin
-            data = {request.sd_ttl[15:0], template_data[15:0]};
+            data = {request.extra[15:0], template_data[15:0]};
           end
         end
         6'd20: begin
           if (sd) begin
-            data = {request.sd_eventgroup, template_data[15:0]};
+            data = {request.extra[47:32], template_data[15:0]};
           end
         end
         default: begin
@@ -204,23 +198,32 @@ module resp_builder
     end
   end
 
+  // The SD entry fields and the TCP numbers share one field of a slot. The filter sends the group that the request's
+  // class does not use as zeros, and a template of the other group's kind is outside the specification.
+  logic [63:0] desc_extra;
+
+  assign desc_extra = {desc.tcp_seq, desc.tcp_ack} | {desc.sd_service, desc.sd_eventgroup, 8'h0, desc.sd_ttl};
+
   // Descriptor accept
   logic       accept;
   logic       accept_second;
   logic [2:0] accept_slot;
   logic       accept_memory;
-  logic [15:0] ident;
 
   assign accept = desc_valid && !desc_full[desc.port] && !port_reset[desc.port];
   assign accept_second = slot_valid[{desc.port, 1'b0}];
   assign accept_slot = {desc.port, accept_second};
   assign accept_memory = desc.template_number[4];
 
+  // IPv4 identification counter of each port, taken at accept. A slot does not keep its value: the served slot is
+  // always the oldest of its port, so its value is the counter minus the number of slots the port holds.
+  logic [3:0][15:0] ident;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ident <= '0;
     end else if (accept) begin
-      ident <= ident + 16'd1;
+      ident[desc.port] <= ident[desc.port] + 16'd1;
     end
   end
 
@@ -285,19 +288,26 @@ module resp_builder
   logic [3:0][4:0]    row_next;
   logic [3:0][1:0]    buffer_count;
   logic [3:0][1:0]    buffer_pending;
-  logic [3:0][1:0]    buffer_write;
-  logic [3:0][1:0]    buffer_read;
+  logic [3:0]         buffer_write;
+  logic [3:0]         buffer_read;
   logic [3:0][ROW_BUFFER-1:0][63:0] buffer;
   logic [3:0][2:0]    active_slot;
   logic [3:0]         active_memory;
   logic [3:0]         row_wanted;
+  logic [3:0]         row_arrive;
+  logic [3:0]         row_pop;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      active_slot[port] = {2'(port), active_second[port]};
+      active_memory[port] = slot_request[active_slot[port]].template_number[4];
+    end
+  end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       logic [4:0] last_row;
 
-      active_slot[port] = {2'(port), active_second[port]};
-      active_memory[port] = slot_request[active_slot[port]].template_number[4];
       last_row = 5'd1 + 5'((slot_map[active_slot[port]].length - 9'd1) >> 3);
       row_wanted[port] = active[port] && (2'(buffer_count[port] + buffer_pending[port]) < 2'(ROW_BUFFER))
                          && (slot_mapped[active_slot[port]] ? row_next[port] <= last_row : row_next[port] <= 5'd4);
@@ -418,6 +428,7 @@ module resp_builder
       tbl_rdata <= '0;
     end else begin
       tbl_ack <= 1'b0;
+      tbl_rdata <= '0;
       if (tbl_ack) begin
         tbl_busy <= 1'b0;
       end else if (|issue_table) begin
@@ -425,7 +436,6 @@ module resp_builder
       end
       if (table_write_done) begin
         tbl_ack <= 1'b1;
-        tbl_rdata <= '0;
       end
       for (int memory = 0; memory < 2; memory++) begin
         if (tag_table[memory][3]) begin
@@ -448,10 +458,8 @@ module resp_builder
   logic [16:0] sum_ports;
   logic [16:0] sum_message;
   logic [16:0] sum_request;
-  logic [16:0] sum_sd_entry;
-  logic [16:0] sum_sd_ttl;
-  logic [16:0] sum_sequence;
-  logic [16:0] sum_acknowledge;
+  logic [16:0] sum_extra_high;
+  logic [16:0] sum_extra_low;
   logic [15:0] sum_ident;
 
   // Second stage
@@ -459,8 +467,7 @@ module resp_builder
   logic [15:0] sum_ports_2;
   logic [15:0] sum_message_2;
   logic [15:0] sum_request_2;
-  logic [16:0] sum_sd;
-  logic [16:0] sum_tcp;
+  logic [16:0] sum_extra;
   logic [15:0] sum_ident_2;
 
   // Third stage
@@ -468,8 +475,7 @@ module resp_builder
   logic [16:0] sum_common;
   logic [15:0] sum_message_3;
   logic [15:0] sum_request_3;
-  logic [15:0] sum_sd_3;
-  logic [15:0] sum_tcp_3;
+  logic [15:0] sum_extra_3;
 
   // Fourth stage, with the map
   logic [16:0] sum_ip;
@@ -530,34 +536,29 @@ module resp_builder
     sum_ports <= {1'b0, desc.src_port} + {1'b0, desc.dst_port};
     sum_message <= {1'b0, desc.message_id[31:16]} + {1'b0, desc.message_id[15:0]};
     sum_request <= {1'b0, desc.request_id[31:16]} + {1'b0, desc.request_id[15:0]};
-    sum_sd_entry <= {1'b0, desc.sd_service} + {1'b0, desc.sd_eventgroup};
-    sum_sd_ttl <= {9'h0, desc.sd_ttl[23:16]} + {1'b0, desc.sd_ttl[15:0]};
-    sum_sequence <= {1'b0, desc.tcp_seq[31:16]} + {1'b0, desc.tcp_seq[15:0]};
-    sum_acknowledge <= {1'b0, desc.tcp_ack[31:16]} + {1'b0, desc.tcp_ack[15:0]};
-    sum_ident <= ident;
+    sum_extra_high <= {1'b0, desc_extra[63:48]} + {1'b0, desc_extra[47:32]};
+    sum_extra_low <= {1'b0, desc_extra[31:16]} + {1'b0, desc_extra[15:0]};
+    sum_ident <= ident[desc.port];
 
     sum_addresses <= {1'b0, fold(sum_source_ip)} + {1'b0, fold(sum_destination_ip)};
     sum_ports_2 <= fold(sum_ports);
     sum_message_2 <= fold(sum_message);
     sum_request_2 <= fold(sum_request);
-    sum_sd <= {1'b0, fold(sum_sd_entry)} + {1'b0, fold(sum_sd_ttl)};
-    sum_tcp <= {1'b0, fold(sum_sequence)} + {1'b0, fold(sum_acknowledge)};
+    sum_extra <= {1'b0, fold(sum_extra_high)} + {1'b0, fold(sum_extra_low)};
     sum_ident_2 <= sum_ident;
 
     sum_ip_part <= {1'b0, fold(sum_addresses)} + {1'b0, sum_ident_2};
     sum_common <= {1'b0, fold(sum_addresses)} + {1'b0, sum_ports_2};
     sum_message_3 <= sum_message_2;
     sum_request_3 <= sum_request_2;
-    sum_sd_3 <= fold(sum_sd);
-    sum_tcp_3 <= fold(sum_tcp);
+    sum_extra_3 <= fold(sum_extra);
 
     sum_ip <= {1'b0, fold(sum_ip_part)} + {1'b0, map_row[50:35]};
     sum_l4_base <= {1'b0, fold(sum_common)} + {1'b0, map_row[34:19]};
     sum_l4_ids <= {1'b0, map_ids ? sum_message_3 : 16'h0} + {1'b0, map_request ? sum_request_3 : 16'h0};
-    if (map_new.kind == TMPL_UDP_SD_ACK) begin
-      sum_l4_other <= sum_sd_3;
-    end else if (map_new.kind == TMPL_TCP_CTRL || map_new.kind == TMPL_TCP_SOMEIP || map_new.kind == TMPL_TCP_PLAIN) begin
-      sum_l4_other <= sum_tcp_3;
+    if (map_new.kind == TMPL_UDP_SD_ACK || map_new.kind == TMPL_TCP_CTRL || map_new.kind == TMPL_TCP_SOMEIP
+        || map_new.kind == TMPL_TCP_PLAIN) begin
+      sum_l4_other <= sum_extra_3;
     end else begin
       sum_l4_other <= 16'h0;
     end
@@ -615,13 +616,6 @@ module resp_builder
       .gated_clk   (map_clk)
     );
 
-    clk_gate u_sums_gate (
-      .clk         (clk),
-      .enable      (load_sums[slot]),
-      .test_enable (test_enable),
-      .gated_clk   (sums_clk)
-    );
-
     always_ff @(posedge request_clk) begin
       request_kept.template_number <= desc.template_number;
       request_kept.vid <= desc.vid;
@@ -631,13 +625,15 @@ module resp_builder
       request_kept.dst_port <= desc.dst_port;
       request_kept.message_id <= desc.message_id;
       request_kept.request_id <= desc.request_id;
-      request_kept.sd_service <= desc.sd_service;
-      request_kept.sd_eventgroup <= desc.sd_eventgroup;
-      request_kept.sd_ttl <= desc.sd_ttl;
-      request_kept.tcp_seq <= desc.tcp_seq;
-      request_kept.tcp_ack <= desc.tcp_ack;
-      request_kept.ident <= ident;
+      request_kept.extra <= desc_extra;
     end
+
+    clk_gate u_sums_gate (
+      .clk         (clk),
+      .enable      (load_sums[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (sums_clk)
+    );
 
     always_ff @(posedge map_clk) begin
       map_kept <= map_new;
@@ -654,10 +650,15 @@ module resp_builder
     assign slot_l4_checksum[slot] = l4_kept;
   end
 
-  // Word queues towards the scheduler, two words for each port
+  // Word queues towards the scheduler, three words for each port. A word is counted when the word stage picks it and
+  // written a cycle later, so the output looks only at written words, and the third word covers that cycle.
+  localparam int QUEUE_WORDS = 3;
+
   logic [3:0][1:0]  queue_count;
-  logic [3:0]       queue_head;
-  word_t [3:0][1:0] queue;
+  logic [3:0][1:0]  queue_written;
+  logic [3:0][1:0]  queue_head;
+  logic [3:0][1:0]  queue_tail;
+  word_t [3:0][QUEUE_WORDS-1:0] queue;
   logic [1:0]       output_pointer;
   logic [1:0]       output_port;
   logic             output_valid;
@@ -667,7 +668,7 @@ module resp_builder
     output_valid = 1'b0;
     output_port = output_pointer;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (queue_count[2'(output_pointer + 2'(offset))] != 2'd0) begin
+      if (queue_written[2'(output_pointer + 2'(offset))] != 2'd0) begin
         output_valid = 1'b1;
         output_port = 2'(output_pointer + 2'(offset));
       end
@@ -689,17 +690,36 @@ module resp_builder
     end
   end
 
-  // Word stage: one word a cycle for one active port
-  logic [3:0] word_ready;
-  logic [1:0] word_pointer;
-  logic       word_valid;
-  logic [1:0] word_port;
+  // Word stage, first cycle: pick one active port and register what its word needs. Every candidate is made from
+  // registers before the pick, so the pick drives only narrow selects.
+  logic [3:0]        word_ready;
+  logic [1:0]        word_pointer;
+  logic              word_valid;
+  logic [1:0]        word_port;
+  map_t [3:0]        candidate_map;
+  logic [3:0][31:0]  candidate_template;
+  logic [3:0]        candidate_last;
+  logic [3:0][1:0]   candidate_bytes;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      word_ready[port] = active[port] && queue_count[port] != 2'd2 && !port_reset[port]
+      logic [63:0] candidate_row;
+      logic [6:0]  word_count;
+
+      candidate_map[port] = slot_map[active_slot[port]];
+      candidate_row = (buffer_count[port] == 2'd0) ? row[active_memory[port]] : buffer[port][buffer_read[port]];
+      candidate_template[port] = word_index[port][0] ? candidate_row[31:0] : candidate_row[63:32];
+      word_count = 7'((candidate_map[port].length + 9'd3) >> 2);
+      candidate_last[port] = word_index[port] >= 6'd3 && {1'b0, word_index[port]} == word_count - 7'd1;
+      candidate_bytes[port] = candidate_last[port] ? 2'(candidate_map[port].length - 9'd1) : 2'd3;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      word_ready[port] = active[port] && queue_count[port] != 2'(QUEUE_WORDS)
                          && (word_index[port] < 6'd3
-                             || (slot_mapped[active_slot[port]] && buffer_count[port] != 2'd0
+                             || (slot_mapped[active_slot[port]] && (buffer_count[port] != 2'd0 || row_arrive[port])
                                  && (word_index[port] < 6'd6 || slot_summed[active_slot[port]])));
     end
     word_valid = 1'b0;
@@ -720,41 +740,70 @@ module resp_builder
     end
   end
 
-  logic [2:0]  word_slot;
-  map_t        word_map;
-  logic [63:0] word_row;
-  logic [31:0] word_template;
-  logic [6:0]  word_count;
-  logic        word_last;
-  logic        word_pop;
-  word_t       word;
+  logic [5:0] word_position;
+  logic       word_last;
+  logic       word_pop;
 
-  assign word_slot = active_slot[word_port];
-  assign word_map = slot_map[word_slot];
-  assign word_row = buffer[word_port][buffer_read[word_port]];
-  assign word_template = word_index[word_port][0] ? word_row[31:0] : word_row[63:32];
-  assign word_count = 7'((word_map.length + 9'd3) >> 2);
-  assign word_last = word_index[word_port] >= 6'd3 && {1'b0, word_index[word_port]} == word_count - 7'd1;
+  assign word_position = (candidate_map[word_port].vlan_tagged && word_index[word_port] >= 6'd4)
+                         ? word_index[word_port] - 6'd1 : word_index[word_port];
+  assign word_last = candidate_last[word_port];
   assign word_pop = word_index[word_port] >= 6'd3 && (word_index[word_port][0] || word_last);
 
-  assign word.last = word_last;
+  // Word stage, second cycle: substitution into the queue
+  logic                 compose_valid;
+  logic [1:0]           compose_port;
+  logic [2:0]           compose_slot;
+  logic [5:0]           compose_position;
+  logic                 compose_vid_word;
+  template_kind_t       compose_kind;
+  logic [31:0]          compose_template;
+  logic                 compose_last;
+  logic [1:0]           compose_bytes;
+  logic [15:0]          compose_ident;
+  word_t                word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compose_valid <= 1'b0;
+    end else begin
+      compose_valid <= word_valid && !port_reset[word_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compose_port <= word_port;
+    compose_slot <= active_slot[word_port];
+    compose_position <= word_position;
+    compose_vid_word <= candidate_map[word_port].vlan_tagged && word_index[word_port] == 6'd3;
+    compose_kind <= candidate_map[word_port].kind;
+    compose_template <= candidate_template[word_port];
+    compose_last <= word_last;
+    compose_bytes <= candidate_bytes[word_port];
+  end
+
+  assign compose_ident = ident[compose_port] - 16'(slot_valid[{compose_port, 1'b0}])
+                         - 16'(slot_valid[{compose_port, 1'b1}]);
+  assign word.last = compose_last;
   assign word.error = 1'b0;
-  assign word.bytes = word_last ? 2'(word_map.length - 9'd1) : 2'd3;
-  assign word.data = compose(word_index[word_port], word_map.kind, word_map.vlan_tagged, word_template,
-                             slot_request[word_slot], cfg.local_mac, cfg.local_ip, slot_ip_checksum[word_slot],
-                             slot_l4_checksum[word_slot]);
+  assign word.bytes = compose_bytes;
+  assign word.data = compose(compose_position, compose_vid_word, compose_kind, compose_template,
+                             slot_request[compose_slot], compose_ident, cfg.local_mac, cfg.local_ip,
+                             slot_ip_checksum[compose_slot], slot_l4_checksum[compose_slot]);
 
   // Pushes, pops and row arrivals of each port
   logic [3:0] queue_push;
   logic [3:0] queue_pop;
-  logic [3:0] row_arrive;
-  logic [3:0] row_pop;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       queue_push[port] = word_valid && word_port == 2'(port);
       queue_pop[port] = output_taken && output_port == 2'(port);
       row_pop[port] = queue_push[port] && word_pop;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
       row_arrive[port] = 1'b0;
       for (int memory = 0; memory < 2; memory++) begin
         if (tag_row[memory][3] && tag_port[memory][3] == 2'(port)) begin
@@ -765,19 +814,35 @@ module resp_builder
   end
 
   // Queue updates
+  logic [3:0] queue_write;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      queue_write[port] = compose_valid && compose_port == 2'(port) && !port_reset[port];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_written <= '0;
       queue_head <= '0;
+      queue_tail <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         if (port_reset[port]) begin
           queue_count[port] <= '0;
-          queue_head[port] <= 1'b0;
+          queue_written[port] <= '0;
+          queue_head[port] <= '0;
+          queue_tail[port] <= '0;
         end else begin
           queue_count[port] <= queue_count[port] + 2'(queue_push[port]) - 2'(queue_pop[port]);
+          queue_written[port] <= queue_written[port] + 2'(queue_write[port]) - 2'(queue_pop[port]);
           if (queue_pop[port]) begin
-            queue_head[port] <= !queue_head[port];
+            queue_head[port] <= (queue_head[port] == 2'(QUEUE_WORDS - 1)) ? 2'd0 : queue_head[port] + 2'd1;
+          end
+          if (queue_write[port]) begin
+            queue_tail[port] <= (queue_tail[port] == 2'(QUEUE_WORDS - 1)) ? 2'd0 : queue_tail[port] + 2'd1;
           end
         end
       end
@@ -786,8 +851,8 @@ module resp_builder
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (word_valid && word_port == 2'(port)) begin
-        queue[port][queue_head[port] ^ (queue_count[port] != 2'd0)] <= word;
+      if (queue_write[port]) begin
+        queue[port][queue_tail[port]] <= word;
       end
     end
   end
@@ -804,16 +869,16 @@ module resp_builder
         if (port_reset[port] || (resp_grant[port] && resp_pending[port])) begin
           buffer_count[port] <= '0;
           buffer_pending[port] <= '0;
-          buffer_write[port] <= '0;
-          buffer_read[port] <= '0;
+          buffer_write[port] <= 1'b0;
+          buffer_read[port] <= 1'b0;
         end else begin
           buffer_count[port] <= buffer_count[port] + 2'(row_arrive[port]) - 2'(row_pop[port]);
           buffer_pending[port] <= buffer_pending[port] + 2'(row_issued[port]) - 2'(row_arrive[port]);
           if (row_arrive[port]) begin
-            buffer_write[port] <= (buffer_write[port] == 2'(ROW_BUFFER - 1)) ? 2'd0 : buffer_write[port] + 2'd1;
+            buffer_write[port] <= !buffer_write[port];
           end
           if (row_pop[port]) begin
-            buffer_read[port] <= (buffer_read[port] == 2'(ROW_BUFFER - 1)) ? 2'd0 : buffer_read[port] + 2'd1;
+            buffer_read[port] <= !buffer_read[port];
           end
         end
       end
@@ -833,8 +898,9 @@ module resp_builder
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      // A descriptor may be granted in the cycle it is accepted
       resp_pending[port] = !active[port] && queue_count[port] == 2'd0 && !port_reset[port]
-                           && (slot_valid[2 * port] || slot_valid[2 * port + 1]);
+                           && (slot_valid[2 * port] || slot_valid[2 * port + 1] || (accept && desc.port == 2'(port)));
       finish[port] = word_valid && word_port == 2'(port) && word_last;
     end
   end
@@ -851,7 +917,7 @@ module resp_builder
           active[port] <= 1'b0;
         end else if (resp_grant[port] && resp_pending[port]) begin
           active[port] <= 1'b1;
-          active_second[port] <= older[port];
+          active_second[port] <= (slot_valid[2 * port] || slot_valid[2 * port + 1]) ? older[port] : accept_second;
           word_index[port] <= '0;
           row_next[port] <= 5'd2;
         end else begin

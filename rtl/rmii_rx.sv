@@ -180,7 +180,11 @@ module rmii_rx
         word <= {hold[31:24], 24'h000000};
         word_bytes <= 3'd1;
       end else if (!word_full) begin
-        word[31 - 8 * word_bytes[1:0] -: 8] <= hold[31:24];
+        case (word_bytes[1:0])
+          2'd1: word[23:16] <= hold[31:24];
+          2'd2: word[15:8] <= hold[31:24];
+          default: word[7:0] <= hold[31:24];
+        endcase
         word_bytes <= word_bytes + 3'd1;
       end
     end

@@ -3,7 +3,9 @@
 // words byte by byte, zero padding up to 60 bytes and the FCS, followed by the
 // inter-frame gap. The FCS is sent inverted when the last word carries the
 // error flag or the FIFO runs empty in mid-frame, and after such an underrun
-// the rest of the frame is read from the FIFO and dropped.
+// the rest of the frame is read from the FIFO and dropped. A word with the
+// error flag but not last marks an abandoned frame: none of its bytes are
+// sent, and the frame ends there with padding and an inverted FCS.
 
 module rmii_tx
   import crc32_pkg::*;
@@ -48,6 +50,8 @@ module rmii_tx
   logic        padded;
   logic        load_word;
   logic        underrun;
+  logic        abandon;
+  logic        word_abandoned;
   logic        corrupt;
   logic        discard;
   logic [31:0] crc;
@@ -63,6 +67,8 @@ module rmii_tx
   // and the frame started with words in it.
   assign load_word = (state == TX_PREAMBLE && count == PREAMBLE_LAST) | (state == TX_DATA && word_end && !word_last && !tx_empty);
   assign underrun = (state == TX_DATA) & word_end & ~word_last & tx_empty;
+  assign word_abandoned = tx_data[34] & ~tx_data[35];
+  assign abandon = (state == TX_DATA) & load_word & word_abandoned;
   assign tx_read = load_word | discard;
 
   // Frame state
@@ -86,9 +92,9 @@ module rmii_tx
         end
         TX_DATA: begin
           count <= '0;
-          if (word_end && (word_last || underrun) && padded) begin
+          if (word_end && (word_last || underrun || abandon) && padded) begin
             state <= TX_FCS;
-          end else if (word_end && (word_last || underrun)) begin
+          end else if (word_end && (word_last || underrun || abandon)) begin
             state <= TX_PAD;
           end
         end
@@ -159,12 +165,12 @@ module rmii_tx
         corrupt <= 1'b0;
       end else if (load_word && tx_data[35] && tx_data[34]) begin
         corrupt <= 1'b1;
-      end else if (underrun) begin
+      end else if (underrun || abandon) begin
         corrupt <= 1'b1;
       end
       if (underrun) begin
         discard <= 1'b1;
-      end else if (discard && !tx_empty && tx_data[35]) begin
+      end else if (discard && !tx_empty && (tx_data[35] || tx_data[34])) begin
         discard <= 1'b0;
       end
     end

@@ -306,6 +306,7 @@ module sd_table
       tbl_rdata <= '0;
     end else begin
       tbl_ack <= 1'b0;
+      tbl_rdata <= '0;
       if (tbl_ack) begin
         tbl_busy <= 1'b0;
       end else if (issue_table) begin
@@ -313,7 +314,6 @@ module sd_table
       end
       if (issue_table && tbl_req.write) begin
         tbl_ack <= 1'b1;
-        tbl_rdata <= '0;
       end
       if (tag_table[3]) begin
         tbl_ack <= 1'b1;

@@ -1,27 +1,24 @@
 // Byte realignment of one payload word into the reassembly banks
 
 module tcp_append (
-  input  logic [31:0]      data,
-  input  logic [1:0]       lane_start,
-  input  logic [2:0]       byte_count,
-  input  logic [9:0]       offset,
-  input  logic [4:0]       slot,
-  output logic [3:0]       bank_write,
-  output logic [3:0][8:0]  bank_address,
-  output logic [3:0][63:0] bank_data,
-  output logic [3:0][63:0] bank_mask
+  input  logic [31:0]     data,
+  input  logic [1:0]      lane_start,
+  input  logic [2:0]      byte_count,
+  input  logic [9:0]      offset,
+  input  logic [4:0]      slot,
+  output logic [31:0]     word,
+  output logic [3:0]      bank_write,
+  output logic [3:0][8:0] bank_address,
+  output logic [3:0][7:0] bank_bytes
 );
 
-  logic [31:0]  payload;
-  logic [3:0]   payload_bytes;
-  logic [127:0] window_data;
-  logic [15:0]  window_bytes;
-  logic [6:0]   row_low;
-  logic [6:0]   row_high;
-  logic [7:0]   low_bytes;
-  logic [7:0]   high_bytes;
-  logic [63:0]  low_mask;
-  logic [63:0]  high_mask;
+  logic [31:0] payload;
+  logic [3:0]  payload_bytes;
+  logic [15:0] window_bytes;
+  logic [6:0]  row_low;
+  logic [6:0]  row_high;
+  logic [7:0]  low_bytes;
+  logic [7:0]  high_bytes;
 
   // Payload bytes to the top of the word
   assign payload = data << {lane_start, 3'b000};
@@ -36,8 +33,10 @@ module tcp_append (
     endcase
   end
 
+  // Every bank row is written with this word twice, so byte k of the word lands on lanes k and k + 4
+  assign word = (payload >> {offset[1:0], 3'b000}) | (payload << {~offset[1:0] + 2'd1, 3'b000});
+
   // Two rows starting at the row of the first byte
-  assign window_data = {payload, 96'd0} >> {offset[2:0], 3'b000};
   assign window_bytes = {payload_bytes, 12'd0} >> offset[2:0];
 
   // A slot ends at byte 512: later bytes are never written
@@ -46,31 +45,20 @@ module tcp_append (
   assign low_bytes = offset[9] ? 8'd0 : window_bytes[15:8];
   assign high_bytes = (offset[9] || row_high[6]) ? 8'd0 : window_bytes[7:0];
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      low_mask[63 - 8 * lane -: 8] = {8{low_bytes[7 - lane]}};
-      high_mask[63 - 8 * lane -: 8] = {8{high_bytes[7 - lane]}};
-    end
-  end
-
   // Rows are interleaved over the banks
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank] = 1'b0;
-      bank_address[bank] = 9'd0;
-      bank_data[bank] = 64'd0;
-      bank_mask[bank] = 64'd0;
+      bank_address[bank] = {slot, row_low[5:2]};
+      bank_bytes[bank] = 8'd0;
       if (row_low[1:0] == bank[1:0] && low_bytes != 8'd0) begin
         bank_write[bank] = 1'b1;
-        bank_address[bank] = {slot, row_low[5:2]};
-        bank_data[bank] = window_data[127:64];
-        bank_mask[bank] = low_mask;
+        bank_bytes[bank] = low_bytes;
       end
       if (row_high[1:0] == bank[1:0] && high_bytes != 8'd0) begin
         bank_write[bank] = 1'b1;
         bank_address[bank] = {slot, row_high[5:2]};
-        bank_data[bank] = window_data[63:0];
-        bank_mask[bank] = high_mask;
+        bank_bytes[bank] = high_bytes;
       end
     end
   end

@@ -38,8 +38,9 @@ module tx_scheduler
     MODE_CLOSE    = 2'd3
   } mode_t;
 
-  // Ends a frame whose source went into reset, so the TX MAC sends a bad FCS
-  localparam word_t CLOSE_WORD = '{last: 1'b1, error: 1'b1, bytes: 2'd3, data: 32'h0};
+  // Ends a frame whose source went into reset. The error flag without last tells the TX MAC to close the frame
+  // with a bad FCS and to send no byte of this word, so what leaves is a cut copy of the frame.
+  localparam word_t ABORT_WORD = '{last: 1'b0, error: 1'b1, bytes: 2'd0, data: 32'h0};
 
   mode_t      mode [4];
   logic [1:0] source [4];
@@ -150,7 +151,7 @@ module tx_scheduler
           tx_write[d] = response_take && (resp_port == 2'(d)) && !port_reset[d] && !response_discard[d];
         end
         MODE_CLOSE: begin
-          tx_data[d] = CLOSE_WORD;
+          tx_data[d] = ABORT_WORD;
           tx_write[d] = !tx_full[d] && !port_reset[d];
         end
         default: begin
@@ -240,7 +241,7 @@ module tx_scheduler
       frame_event <= 4'b0;
     end else begin
       for (int d = 0; d < 4; d++) begin
-        frame_event[d] <= tx_write[d] && tx_data[d].last;
+        frame_event[d] <= tx_write[d] && (tx_data[d].last || tx_data[d].error);
       end
     end
   end

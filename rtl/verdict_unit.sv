@@ -73,7 +73,6 @@ module verdict_unit
     logic          fan_done;
     logic [2:0]    fan_mask;
     logic          track_done;
-    tcp_decision_t decision;
     logic          verdict_sent;
     logic          unmapped;
     logic          no_subscriber;
@@ -113,6 +112,7 @@ module verdict_unit
     input logic [11:0]      vid,
     input progress_t        progress,
     /* verilator lint_on UNUSEDSIGNAL */
+    input logic             forward_host,
     input logic             ended,
     input logic             good,
     input logic             limit,
@@ -196,7 +196,7 @@ module verdict_unit
         CLASS_TCP_SERVED: begin
           if (progress.track_done) begin
             choice.ready = 1'b1;
-            choice.verdict.forward_mask = progress.decision.forward_host ? 4'b1000 : 4'b0000;
+            choice.verdict.forward_mask = forward_host ? 4'b1000 : 4'b0000;
           end
         end
         default: begin
@@ -259,6 +259,46 @@ module verdict_unit
     assign snapshot[port] = kept;
   end
 
+  // Tracker decision of the ended frame; the host port has no served TCP
+  tcp_decision_t [3:0] decision;
+
+  for (genvar port = 0; port < 3; port++) begin : g_decision
+    logic          load;
+    logic          gated_clk;
+    tcp_decision_t kept;
+
+    assign load = trk_done_valid && trk_done_port == port;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      kept <= trk_decision;
+    end
+
+    assign decision[port] = kept;
+  end
+
+  assign decision[HOST_PORT] = '0;
+
+  // An ended frame's record with this cycle's lookup result, so that its verdict and actions need not wait a cycle
+  progress_t [3:0] close_now;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      close_now[port] = close[port];
+      if (result_valid && result_port == 2'(port) && close_valid[port] && close[port].lookup_wait) begin
+        close_now[port].lookup_wait = 1'b0;
+        close_now[port].lookup_done = 1'b1;
+        close_now[port].result = result;
+      end
+    end
+  end
+
   // Head buffer verdicts, ended frame first
   logic [3:0]    send_close;
   logic [3:0]    send_front;
@@ -268,10 +308,10 @@ module verdict_unit
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       close_choice[port] = choose(2'(port) == HOST_PORT, snapshot[port].frame_class, snapshot[port].vlan_tagged,
-                                  snapshot[port].vid, close[port], 1'b1, close_good[port],
-                                  hb_open_limit[port] && close[port].long_frame, vlan);
+                                  snapshot[port].vid, close_now[port], decision[port].forward_host, 1'b1,
+                                  close_good[port], hb_open_limit[port] && close[port].long_frame, vlan);
       front_choice[port] = choose(2'(port) == HOST_PORT, ctx[port].frame_class, ctx[port].vlan_tagged, ctx[port].vid,
-                                  front[port], 1'b0, 1'b1, hb_open_limit[port] && front[port].long_frame, vlan);
+                                  front[port], 1'b0, 1'b0, 1'b1, hb_open_limit[port] && front[port].long_frame, vlan);
       send_close[port] = close_valid[port] && !close[port].verdict_sent && close_choice[port].ready;
       send_front[port] = (!close_valid[port] || close[port].verdict_sent) && !front[port].verdict_sent
                          && front_choice[port].ready;
@@ -336,7 +376,7 @@ module verdict_unit
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      finish_ready[port] = close_valid[port] && (close[port].verdict_sent || send_close[port]) && !close[port].lookup_wait
+      finish_ready[port] = close_valid[port] && (close[port].verdict_sent || send_close[port]) && !close_now[port].lookup_wait
                            && !close[port].fan_wait
                            && (snapshot[port].frame_class != CLASS_TCP_SERVED || close[port].track_done)
                            && !port_reset[port];
@@ -361,11 +401,14 @@ module verdict_unit
 
   // Actions of the finishing frame, which read only part of its record
   /* verilator lint_off UNUSEDSIGNAL */
-  progress_t   finish;
-  snapshot_t   finish_request;
+  progress_t     finish;
+  snapshot_t     finish_request;
+  tcp_decision_t finish_decision;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        finish_host;
   logic        finish_good;
+  logic        finish_tcp;
+  logic        finish_sd;
   logic        respond;
   logic        filtered;
   logic        subscribe;
@@ -374,10 +417,13 @@ module verdict_unit
   logic [13:0] ttl14;
   action_t     action;
 
-  assign finish = close[finish_port];
+  assign finish = close_now[finish_port];
   assign finish_request = snapshot[finish_port];
   assign finish_host = finish_port == HOST_PORT;
   assign finish_good = close_good[finish_port];
+  assign finish_tcp = finish_request.frame_class == CLASS_TCP_SERVED;
+  assign finish_sd = finish_request.frame_class == CLASS_SD;
+  assign finish_decision = decision[finish_port];
   assign action = finish.result.hit ? finish.result.action : ACTION_HOST;
 
   // A frame can finish in the cycle that sends its verdict
@@ -411,8 +457,8 @@ module verdict_unit
         end
         CLASS_TCP_SERVED: begin
           if (!finish_host && finish.track_done) begin
-            respond = finish.decision.respond;
-            template_number = finish.decision.template_number;
+            respond = finish_decision.respond;
+            template_number = finish_decision.template_number;
           end
         end
         default: begin
@@ -450,15 +496,19 @@ module verdict_unit
     desc.dst_ip <= finish_request.src_ip;
     desc.src_port <= finish_request.dst_port;
     desc.dst_port <= finish_request.src_port;
-    desc.message_id <= finish_request.message_id;
-    desc.request_id <= finish_request.request_id;
-    desc.sd_service <= finish_request.sd_service;
-    desc.sd_eventgroup <= finish_request.sd_eventgroup;
-    desc.sd_ttl <= finish_request.sd_ttl;
-    desc.tcp_seq <= finish.decision.seq;
-    desc.tcp_ack <= finish.decision.ack;
+    desc.message_id <= finish_tcp ? finish_decision.message_id : finish_request.message_id;
+    desc.request_id <= finish_tcp ? finish_decision.request_id : finish_request.request_id;
+
+    // SD and TCP fields go out as zeros for other classes, since the builder keeps both groups in one field
+    desc.sd_service <= finish_sd ? finish_request.sd_service : 16'h0;
+    desc.sd_eventgroup <= finish_sd ? finish_request.sd_eventgroup : 16'h0;
+    desc.sd_ttl <= finish_sd ? finish_request.sd_ttl : 24'h0;
+    desc.tcp_seq <= finish_tcp ? finish_decision.seq : 32'h0;
+    desc.tcp_ack <= finish_tcp ? finish_decision.ack : 32'h0;
+
     sd_write_address <= {finish.result.sd_slot, finish_port};
-    sd_write_data <= {finish_request.sd_service, finish_request.sd_eventgroup, finish_port, subscribe ? ttl14 : 14'h0};
+    sd_write_data <= {finish_sd ? finish_request.sd_service : 16'h0, finish_sd ? finish_request.sd_eventgroup : 16'h0,
+                      finish_port, subscribe ? ttl14 : 14'h0};
   end
 
   // Counter events
@@ -514,17 +564,6 @@ module verdict_unit
         end
       end
 
-      // Tracker decision, ended frame first
-      if (trk_done_valid && trk_done_port == 2'(port)) begin
-        if (close_valid[port] && snapshot[port].frame_class == CLASS_TCP_SERVED && !close[port].track_done) begin
-          close_next[port].track_done = 1'b1;
-          close_next[port].decision = trk_decision;
-        end else begin
-          front_next[port].track_done = 1'b1;
-          front_next[port].decision = trk_decision;
-        end
-      end
-
       // Verdict sent
       if (send_close[port]) begin
         close_next[port].verdict_sent = 1'b1;
@@ -570,6 +609,12 @@ module verdict_unit
         close_good_next[port] = end_good;
         front_next[port] = '0;
       end
+
+      // Tracker decisions come at or after their frame's end, so they always belong to the ended frame
+      if (trk_done_valid && trk_done_port == 2'(port)) begin
+        close_next[port].track_done = 1'b1;
+      end
+
       if (port_reset[port]) begin
         close_next[port] = '0;
         close_valid_next[port] = 1'b0;

@@ -24,9 +24,9 @@ set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Scan ports, idle in the functional modes
-# scan_in only reaches scan inputs and scan_out only carries the last flop of a chain, so both are timed against core_clk
-# like any other core port, with half a period outside the chip.
-set_input_delay -clock core_clk -max 4.0 [get_ports {scan_in*}]
+# scan_in only reaches scan inputs and scan_out only carries the last flop of a chain, which may sit in any clock domain.
+# They are timed for real in the shift mode, so here they keep a zero outside budget against core_clk.
+set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in*}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in*}]
-set_output_delay -clock core_clk -max 4.0 [get_ports {scan_out*}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out*}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out*}]

@@ -13,10 +13,10 @@ module rmii_sink (
   localparam int MIN_GAP_CYCLES = 48;
 
   logic [1:0] dibits [$];
-  bit in_frame;
-  realtime start_time;
-  int gap_cycles;
-  bit seen_frame;
+  bit in_frame = 1'b0;
+  realtime start_time = 0.0;
+  int gap_cycles = 0;
+  bit seen_frame = 1'b0;
 
   function automatic void close_frame();
     byte unsigned wire_bytes [$];
@@ -67,7 +67,10 @@ module rmii_sink (
 
   // Sample half a period after the launching edge
   always @(negedge ref_clk) begin
-    if (tx_en) begin
+    if (!monitors_on) begin
+      in_frame = 1'b0;
+    end
+    else if (tx_en) begin
       if (!in_frame) begin
         if (seen_frame && gap_cycles < MIN_GAP_CYCLES)
           fail($sformatf("port %0d: interframe gap of %0d ref_clk cycles", port, gap_cycles));

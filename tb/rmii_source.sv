@@ -16,7 +16,7 @@ module rmii_source (
   // RMII inputs change 4 ns after ref_clk, inside the 2 to 10 ns window
   localparam realtime DRIVE_DELAY = 4.0;
 
-  int frames_sent;
+  int frames_sent = 0;
 
   task automatic drive_dibit(logic [1:0] value, logic valid, logic error);
     @(posedge ref_clk);

@@ -9,6 +9,7 @@ module sfe_tb;
   localparam realtime SPI_PERIOD = 100.0;
   localparam realtime SPI_GAP = 200.0;
   localparam realtime RESET_LENGTH = 400.0;
+  localparam realtime RESET_MINIMUM = 200.0;
 
   // Clocks and pads
   logic core_clk;
@@ -60,13 +61,13 @@ module sfe_tb;
   assign tx_en[2] = rmii2_tx_en;
   assign tx_en[3] = rmii3_tx_en;
 
-  bit sources_start;
+  bit sources_start = 1'b0;
   bit source_done [PORTS];
 
   string test_name;
-  int seed;
+  int seed = 1;
   realtime period_ns;
-  int spi_transactions;
+  int spi_transactions = 0;
 
   sfe_chip dut (
     .rmii0_rxd (rmii0_rxd),
@@ -138,9 +139,11 @@ module sfe_tb;
   end
 
   // SPI master, mode 0, 64 bits a transaction
-  task automatic spi_transfer(input logic [63:0] mosi_bits, output logic [63:0] miso_bits);
+  // A transfer of fewer than 64 bits raises spi_cs_n early
+  task automatic spi_transfer(input logic [63:0] mosi_bits, output logic [63:0] miso_bits, input int bits = 64);
+    miso_bits = 64'h0;
     spi_cs_n = 1'b0;
-    for (int index = 63; index >= 0; index--) begin
+    for (int index = 63; index >= 64 - bits; index--) begin
       spi_mosi = mosi_bits[index];
       #(SPI_PERIOD / 2.0);
       spi_sck = 1'b1;
@@ -278,7 +281,15 @@ module sfe_tb;
             fail($sformatf("SPI read of %s: got %0d, expected %0d with %0d frames of port %0d %s missing",
                            counter_name(int'(argument[15:0])), data, expected, skipped[port][stream], port,
                            stream_name(stream)));
+          if (image[pc + 3][1] && skipped[port][stream] == 0)
+            fail($sformatf("SPI read of %s: the overload dropped no frame of port %0d %s",
+                           counter_name(int'(argument[15:0])), port, stream_name(stream)));
           pc += 4;
+        end
+        OP_SPI_CUT: begin
+          logic [63:0] miso_bits;
+          spi_transfer({image[pc + 1], image[pc + 2]}, miso_bits, int'(argument[7:0]));
+          pc += 3;
         end
         OP_SPI_RAW: begin
           logic [63:0] miso_bits;
@@ -343,7 +354,7 @@ module sfe_tb;
       $finish;
     end
     options = image[HEADER_OPTIONS];
-    mac_latency_cycles = int'(options[31:16]);
+    mac_latency_ns = options[31:16] / 10.0;
     load_mac_map(image[HEADER_MAC_MAP]);
     $display("run %s, core_clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
@@ -355,7 +366,10 @@ module sfe_tb;
       end
     join_none
 
-    #(RESET_LENGTH);
+    // Flops start in any state, so the outputs are judged only from the reset's minimum length on
+    #(RESET_MINIMUM);
+    monitors_on = 1'b1;
+    #(RESET_LENGTH - RESET_MINIMUM);
     rst_n = 1'b1;
     sources_start = 1;
     run_control();
@@ -378,7 +392,10 @@ module sfe_tb;
         fail("no uncontended response was measured");
       if (frame_probes == 0)
         fail("no frame cost probe was measured");
-      $display("FIGURE frame_cycles %0d", frame_latency_max + 15);
+      // Four requests that end together wait for each other only where the core serializes frames, so the
+      // last one's extra latency over an uncontended request is three frames' worth of that work
+      $display("FIGURE frame_cycles %0d",
+               15 + $rtoi((frame_pin_max - response_pin_min) / (3.0 * core_period) + 0.999));
       $display("FIGURE response_cycles %0d", response_latency_max);
     end
 

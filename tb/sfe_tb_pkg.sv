@@ -11,6 +11,8 @@ package sfe_tb_pkg;
   localparam int TAGS = 4096;
   localparam int FLAGS = 256;
   localparam int ERROR_LIMIT = 20;
+  localparam int MIN_FRAME_BYTES = 60;
+  localparam int CLOSING_BYTES = 4;
 
   // Case image header
   localparam int HEADER_MAGIC = 0;
@@ -41,6 +43,7 @@ package sfe_tb_pkg;
   localparam logic [7:0] OP_SPI_READ_SKIPS = 8'h13;
   localparam logic [7:0] OP_SPI_RAW = 8'h14;
   localparam logic [7:0] OP_SPI_WRITE_STATUS = 8'h15;
+  localparam logic [7:0] OP_SPI_CUT = 8'h16;
   localparam logic [7:0] OP_RESET_PIN = 8'h20;
   localparam logic [7:0] OP_LOAD_EXPECT = 8'h21;
   localparam logic [7:0] OP_DRAIN = 8'h22;
@@ -72,34 +75,36 @@ package sfe_tb_pkg;
   // push_back on an element of an array of queues inside a function.
   localparam int QUEUE_DEPTH = 4096;
   int expected_offset [PORTS * STREAMS][QUEUE_DEPTH];
-  int expected_head [PORTS * STREAMS];
-  int expected_tail [PORTS * STREAMS];
-  int skipped [PORTS][STREAMS];
-  int corrupted_frames [PORTS];
-  int frames_checked;
-  int error_count;
+  int expected_head [PORTS * STREAMS] = '{default: 0};
+  int expected_tail [PORTS * STREAMS] = '{default: 0};
+  int skipped [PORTS][STREAMS] = '{default: '{default: 0}};
+  int corrupted_frames [PORTS] = '{default: 0};
+  int frames_checked = 0;
+  int error_count = 0;
 
   // MAC address to stream map
   logic [47:0] map_mac [$];
   int map_stream [$];
 
   // Synchronisation between programs
-  bit flags [FLAGS];
-  realtime epoch;
-  bit epoch_valid;
-  realtime last_activity;
+  bit flags [FLAGS] = '{default: 1'b0};
+  realtime epoch = 0.0;
+  bit epoch_valid = 1'b0;
+  realtime last_activity = 0.0;
+  bit monitors_on = 1'b0;
 
   // Latency probes
-  realtime core_period;
+  realtime core_period = 8.333;
   realtime probe_input_time [TAGS];
-  bit probe_input_valid [TAGS];
-  int response_latency_max;
-  int frame_latency_max;
-  int response_probes;
-  int frame_probes;
+  bit probe_input_valid [TAGS] = '{default: 1'b0};
+  int response_latency_max = 0;
+  realtime response_pin_min = 0.0;
+  realtime frame_pin_max = 0.0;
+  int response_probes = 0;
+  int frame_probes = 0;
 
-  // Pin-to-core latency subtracted from every probe, in core cycles
-  int mac_latency_cycles;
+  // Latency of the two MACs at their stated limits, subtracted from every response probe
+  realtime mac_latency_ns = 0.0;
 
   function automatic void fail(string message);
     $display("BENCH FAIL %0t %s", $realtime, message);
@@ -241,11 +246,22 @@ package sfe_tb_pkg;
     return -1;
   endfunction
 
+  // A cut frame is the start of its expected frame, then zeros: the closing word of a frame cut by a reset, and
+  // the transmitter's padding up to 60 bytes
   function automatic bit is_prefix(int offset, byte unsigned frame [$], int length);
-    if (length > entry_length(offset))
+    int matched;
+    bit ignore_ident;
+    ignore_ident = entry_options(offset)[EXPECT_IGNORE_IDENT];
+    matched = 0;
+    while (matched < length && matched < entry_length(offset)
+           && (image_byte(offset + 2, matched) == frame[matched] || (ignore_ident && ident_byte(offset, matched))))
+      matched++;
+    if (matched == length)
+      return 1;
+    if (length > MIN_FRAME_BYTES && length - matched > CLOSING_BYTES)
       return 0;
-    for (int index = 0; index < length; index++)
-      if (image_byte(offset + 2, index) != frame[index])
+    for (int index = matched; index < length; index++)
+      if (frame[index] != 8'h00)
         return 0;
     return 1;
   endfunction
@@ -258,23 +274,27 @@ package sfe_tb_pkg;
   function automatic void record_probe(int offset, realtime start_time, int port);
     int tag;
     int cycles;
+    realtime pin_latency;
     tag = entry_tag(offset);
     if (!probe_input_valid[tag]) begin
       fail($sformatf("port %0d: probe tag %0d has no request time", port, tag));
       return;
     end
-    cycles = $rtoi((start_time - probe_input_time[tag]) / core_period + 0.999) - mac_latency_cycles;
-    $display("probe tag %0d port %0d pin latency %0.1f ns, %0d core cycles after the MAC latency",
-             tag, port, start_time - probe_input_time[tag], cycles);
+    pin_latency = start_time - probe_input_time[tag];
+    cycles = $rtoi((pin_latency - mac_latency_ns) / core_period + 0.999);
+    $display("probe tag %0d port %0d pin latency %0.1f ns, %0d core cycles without the MAC latency",
+             tag, port, pin_latency, cycles);
     if (entry_options(offset)[EXPECT_PROBE_RESPONSE]) begin
       response_probes++;
       if (cycles > response_latency_max)
         response_latency_max = cycles;
+      if (response_probes == 1 || pin_latency < response_pin_min)
+        response_pin_min = pin_latency;
     end
     if (entry_options(offset)[EXPECT_PROBE_FRAME]) begin
       frame_probes++;
-      if (cycles > frame_latency_max)
-        frame_latency_max = cycles;
+      if (pin_latency > frame_pin_max)
+        frame_pin_max = pin_latency;
     end
   endfunction
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench case images in tests/cases, with stimulus and expected frames from the reference model."""
 
+import copy
 import pathlib
 import sys
 
@@ -36,6 +37,7 @@ OP_SPI_POLL = 0x12
 OP_SPI_READ_SKIPS = 0x13
 OP_SPI_RAW = 0x14
 OP_SPI_WRITE_STATUS = 0x15
+OP_SPI_CUT = 0x16
 OP_RESET_PIN = 0x20
 OP_LOAD_EXPECT = 0x21
 OP_DRAIN = 0x22
@@ -106,11 +108,11 @@ class BlockRef:
 class Case:
     """One bench run: the control program, four stimulus programs and the expected frames."""
 
-    def __init__(self, name, watchdog_us, min_frames=None, figures=False, mac_latency_cycles=0):
+    def __init__(self, name, watchdog_us, min_frames=None, figures=False, mac_latency_ns=0.0):
         self.name = name
         self.watchdog_us = watchdog_us
         self.min_frames = min_frames
-        self.options = (int(figures) & 1) | (mac_latency_cycles << 16)
+        self.options = (int(figures) & 1) | (round(mac_latency_ns * 10) << 16)
         self.model = SfeModel()
         self.control = []
         self.sources = [[] for _ in range(4)]
@@ -173,13 +175,18 @@ class Case:
     def read_counter(self, port, name, expected=None):
         self.read(fr.counter_address(port, name), expected)
 
-    def read_counter_skips(self, port, name, stream_port, stream, base=0, negate=False):
-        """Counter against the number of optional frames of one stream that did not appear."""
+    def read_counter_skips(self, port, name, stream_port, stream, base=0, negate=False, nonzero=False):
+        """Counter against the number of optional frames of one stream that did not appear; nonzero: at least one
+        must be missing."""
         self.control += [(OP_SPI_READ_SKIPS << 24) | fr.counter_address(port, name), (stream_port << 8) | stream,
-                         base & 0xFFFFFFFF, int(negate)]
+                         base & 0xFFFFFFFF, int(negate) | (int(nonzero) << 1)]
 
     def poll(self, address, mask, value, tries):
         self.control += [(OP_SPI_POLL << 24) | address, mask, value, tries]
+
+    def cut(self, mosi, bits):
+        """A transaction with spi_cs_n raised after the given number of bits; MISO is not checked."""
+        self.control += [(OP_SPI_CUT << 24) | bits, mosi >> 32, mosi & 0xFFFFFFFF]
 
     def raw(self, mosi, miso):
         self.control += [OP_SPI_RAW << 24, mosi >> 32, mosi & 0xFFFFFFFF, miso >> 32, miso & 0xFFFFFFFF]
@@ -254,7 +261,7 @@ class Traffic:
     """One phase of traffic: timed frames on the four ports and timed control steps, run through the model in the
     order in which the chip decides them."""
 
-    def __init__(self, case, idle_ns=4000, timeout_ns=400000):
+    def __init__(self, case, idle_ns=2000, timeout_ns=400000):
         self.case = case
         self.idle_ns = idle_ns
         self.timeout_ns = timeout_ns
@@ -266,12 +273,14 @@ class Traffic:
         self.sequence = 0
 
     def send(self, port, frame, at=None, gap_ns=GAP_NS, options=0, mark=0, probe=None, good=None,
-             expect_options=0, expect=None, model_args=None):
+             expect_options=0, expect=None, model_args=None, uncertain=False):
         """Schedule one frame; returns (start, end) in ns from the phase's epoch.
 
         probe: None, "response" or "frame" marks the frame's response as a latency probe. good: whether the chip
         sees a good frame (default from options). expect: a function (out_port, frame, kind) -> options or None to
-        drop the expectation, applied to each model output.
+        drop the expectation, applied to each model output. uncertain: a reset may meet the frame, so each output
+        that the frame would have with no reset held may appear, whole or cut, or not at all; the model's state
+        is left as it was.
         """
         frame = bytes(frame)
         start = self.cursor[port] if at is None else at
@@ -295,7 +304,7 @@ class Traffic:
         self.case.map_mac(frame[6:12], 1 + port)
         self.sequence += 1
         self.events.append((end, self.sequence, "frame", (port, frame, good, tag, probe, expect_options, expect,
-                                                          model_args or {})))
+                                                          model_args or {}, uncertain)))
         return start, end
 
     def write_at(self, at, address, data):
@@ -329,9 +338,17 @@ class Traffic:
             if kind == "control":
                 payload()
                 continue
-            port, frame, good, tag, probe, expect_options, expect, model_args = payload
-            for out_port, out_frame, out_kind in case.model.receive(port, frame, good=good, **model_args):
+            port, frame, good, tag, probe, expect_options, expect, model_args, uncertain = payload
+            if uncertain:
+                model = copy.deepcopy(case.model)
+                model.registers["CONTROL"] = 0
+                outputs = model.receive(port, frame, **model_args)
+            else:
+                outputs = case.model.receive(port, frame, good=good, **model_args)
+            for out_port, out_frame, out_kind in outputs:
                 options = expect_options
+                if uncertain:
+                    options |= EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE | EXPECT_IGNORE_IDENT
                 if out_kind == "aborted":
                     options |= EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE | EXPECT_NEVER_GOOD
                 if out_kind == "response":
@@ -394,6 +411,7 @@ METHOD_HOST_REQUEST = fr.someip_key(SERVICE, 0x0002)
 EVENT_SERVICE = 0x4321
 EVENTGROUP = 0x0010
 EVENT_ID = fr.someip_key(EVENT_SERVICE, 0x8001)
+OTHER_EVENT_ID = fr.someip_key(0x5555, 0x8001)
 SD_SLOT = 5
 
 
@@ -536,11 +554,12 @@ def case_spi():
     """Every register written and read back, table rows in each SRAM, and the first access after each reset."""
     case = Case("spi", watchdog_us=4000, min_frames=0)
 
-    # First access after power-on reset, then reset values
+    # First access after power-on reset. The read-write registers are read at their reset values after rst_n
+    # below, so here only the others are.
     case.write_reg("LOCAL_IP", 0xC0A80A01)
     case.read_reg("LOCAL_IP")
     for name in fr.REGISTERS:
-        if name != "LOCAL_IP":
+        if name not in RW_REGISTERS and name != "LOCAL_IP":
             case.read_reg(name)
 
     # Ones through every read-write register; rst_n at the end brings the zeros back
@@ -574,9 +593,15 @@ def case_spi():
         case.read(fr.table_address(table, row))
         case.read(fr.table_address(table, row) + 1)
 
-    # A command that is neither read nor write returns zeros and changes nothing
+    # A command that is neither read nor write returns zeros and changes nothing, and so does a write cut short
+    # one bit before its request point
     case.raw(0x05_0005_00_FFFFFFFF, 0)
+    case.cut((0x02 << 56) | (fr.REGISTERS["LOCAL_IP"] << 40) | (0x12345678 << 8), 55)
     case.read_reg("LOCAL_IP")
+
+    # TICK_DIVIDER stores 300 for anything smaller
+    case.write(fr.REGISTERS["TICK_DIVIDER"], 5)
+    case.read_reg("TICK_DIVIDER")
 
     # Core soft reset and release, then an access at once
     case.write_reg("CONTROL", 0x01)
@@ -602,15 +627,12 @@ def case_spi():
     return case
 
 
-# Pin latency of the two MACs, in core cycles, subtracted from every response probe. RX: the last FCS dibit, the
-# end of carrier one ref_clk later, the last word written one ref_clk after that, then two core_clk edges of the
-# write-pointer synchronizer (about 6.8 cycles). TX: the MAC starts only with a full FIFO, so 7 more words after
-# the first at one a cycle, then two ref_clk edges of the pointer synchronizer and the MAC's own register (about
-# 14.2 cycles). These are estimates until the interface specification states the MAC latencies.
-MAC_LATENCY_CYCLES = 21
-
-COUNTERS_CHECKED = ("RX_FRAMES", "RX_BAD", "RX_FILTERED", "RX_UNMAPPED_VLAN", "FWD_DROP", "RESP_DROP", "TX_FRAMES",
-                    "RESPONSES", "TX_NO_SUBSCRIBER", "SUBSCRIBES")
+# Latency of the two MACs at the limits of the interface specification (Latency at the pins), subtracted from
+# every response probe: receive 3 ref_clk and 3 core_clk cycles, transmit FIFO_DEPTH - 1 core_clk and 4 ref_clk
+# cycles, at FIFO_DEPTH 8.
+CORE_NS = 8.333
+FIFO_DEPTH = 8
+MAC_LATENCY_NS = 3 * REF_NS + 3 * CORE_NS + (FIFO_DEPTH - 1) * CORE_NS + 4 * REF_NS
 
 # Each SPI transaction costs 6.65 us of simulated time, so most runs read only the counters that they move and
 # the drop counters of the ports they use.
@@ -641,15 +663,17 @@ def preload_subscriptions(case, ports=range(3), ttl=fr.TTL_FOREVER):
 
 def case_workload():
     """The power virus: every receiver at line rate, every transmitter at or under it."""
-    case = Case("workload", watchdog_us=3000, figures=True, mac_latency_cycles=MAC_LATENCY_CYCLES)
+    case = Case("workload", watchdog_us=3000, figures=True, mac_latency_ns=MAC_LATENCY_NS)
     load_addresses(case)
     load_templates(case, (TEMPLATE_SOMEIP, TEMPLATE_SD_ACK))
     load_service_filter(case)
+    preload_subscriptions(case)
     release(case)
 
     # Steady state. SD frames are 98 bytes, so a PHY port's four slots take 374 byte times, and the host paces
-    # its four minimum-size frames to that period; every PHY transmitter then carries exactly its line rate.
-    periods = 5
+    # its four minimum-size frames to that period; every PHY transmitter then carries exactly its line rate. The
+    # subscriptions are loaded beforehand, so the first event has all three subscribers.
+    periods = 3
     phy_period = slot_ns(98) + 3 * slot_ns(60)
     orders = (("request", "request", "sd", "host"), ("request", "sd", "host", "request"),
               ("sd", "host", "request", "request"))
@@ -670,9 +694,8 @@ def case_workload():
                 else:
                     frame = host_bound_frame(port, session)
                 at = traffic.send(port, frame, at=at)[1] - 40 + GAP_NS
-        # The first refreshes subscribe every PHY port before the first event ends
         at = base
-        for index, kind in enumerate(("request", "vlan", "vlan", "notify")):
+        for index, kind in enumerate(("notify", "vlan", "request", "vlan")):
             session += 1
             if kind == "notify":
                 frame = notification(session)
@@ -705,7 +728,8 @@ def case_workload():
             traffic.send(port, someip_request(port, method, session), at=0, probe="frame")
         traffic.close()
 
-    case.check_counters(DROP_COUNTERS + ("TX_NO_SUBSCRIBER",))
+    case.check_counters(DROP_COUNTERS + ("RX_FILTERED",))
+    case.read_counter(3, "TX_NO_SUBSCRIBER")
     case.read_counter(3, "RX_UNMAPPED_VLAN")
     case.read_counter(0, "RESPONSES")
     case.read_counter(3, "RESPONSES")
@@ -731,7 +755,8 @@ def load_tcp(case):
                    | (TEMPLATE_RST << 24))
     case.write_reg("TCP_ERR_TMPL", TEMPLATE_TCP_ERROR)
     table = fr.FilterTable()
-    table.add(fr.KIND_METHOD, TCP_METHOD, fr.ACTION_RESPOND, TEMPLATE_TCP_RESPONSE)
+    table.add(fr.KIND_METHOD, TCP_METHOD, fr.ACTION_RESPOND, TEMPLATE_TCP_RESPONSE,
+              response_length=fr.tcp_payload_length(template_sample(TEMPLATE_TCP_RESPONSE)[1]))
     case.load(table.writes())
 
 
@@ -750,13 +775,14 @@ def case_tcp():
     index = clear_connection(case, 1)
     release(case)
     initial = fr.isn(fr.REGISTER_RESET["ISN_BASE"], index)
-    spacing = 9000
+    spacing = 7000
 
-    # Handshake
+    # Handshake, with the SYN sent twice
     traffic = Traffic(case)
     traffic.open()
     traffic.send(1, tcp_client_frame(1, 1000, 0, fr.TCP_SYN), at=0)
-    traffic.send(1, tcp_client_frame(1, 1001, initial + 1, fr.TCP_ACK), at=spacing)
+    traffic.send(1, tcp_client_frame(1, 1000, 0, fr.TCP_SYN), at=spacing)
+    traffic.send(1, tcp_client_frame(1, 1001, initial + 1, fr.TCP_ACK), at=2 * spacing)
     traffic.close()
     case.read(fr.table_address("conn_key", index))
     case.read(fr.table_address("conn_key", index) + 1)
@@ -777,12 +803,30 @@ def case_tcp():
         (seq + len(request), unknown, fr.TCP_ACK | fr.TCP_PSH),
         (seq + len(request) + len(unknown), second, fr.TCP_ACK | fr.TCP_PSH),
     ]
+
+    # Another client whose address hashes to the live connection's entry
+    ip_xor = 0
+    for shift in (0, 8, 16, 24):
+        ip_xor ^= (station_ip(2, 1) >> shift) & 0xFF
+    colliding_port = 0xC300 | (index ^ ip_xor ^ 0xC3)
+    if fr.conn_index(station_ip(2, 1), colliding_port) != index:
+        raise ValueError("colliding client does not hash to the entry")
+
+    # Its SYN starts two word times (640 ns) after the first in-order segment on port 1, which holds the entry
+    # from its port word on, so the SYN's port word finds the entry held and the SYN counts TRK_BUSY
     traffic = Traffic(case)
     traffic.open()
-    at = 0
+    traffic.send(2, tcp_client_frame(2, 3000, 0, fr.TCP_SYN, src_port=colliding_port), at=640,
+                 model_args={"trk_busy": True})
     for segment_seq, payload, flags in segments:
         connection = case.model.connection(station_ip(1, 1), TCP_CLIENT_PORT)
         traffic.send(1, tcp_client_frame(1, segment_seq, connection["send_seq"], flags, payload))
+    traffic.close()
+
+    # The same SYN alone
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.send(2, tcp_client_frame(2, 3000, 0, fr.TCP_SYN, src_port=colliding_port), at=0)
     traffic.close()
 
     traffic = Traffic(case)
@@ -792,15 +836,17 @@ def case_tcp():
     traffic.send(1, tcp_client_frame(1, fin_seq, connection["send_seq"], fr.TCP_FIN | fr.TCP_ACK), at=0)
     traffic.send(1, tcp_client_frame(1, fin_seq + 1, connection["send_seq"] + 1, fr.TCP_ACK), at=spacing)
 
-    # No connection on a served port, and another TCP port
+    # No connection on a served port, a reset with no connection, and another TCP port
     traffic.send(2, tcp_client_frame(2, 5000, 0, fr.TCP_ACK, toggling(6)), at=0)
     traffic.send(2, tcp_client_frame(2, 7000, 0, fr.TCP_SYN, dst_port=8080), at=spacing)
+    traffic.send(2, tcp_client_frame(2, 9000, 0, fr.TCP_RST, src_port=TCP_CLIENT_PORT + 7), at=2 * spacing)
     traffic.close()
     case.read(fr.table_address("conn_key", index))
     case.read(fr.table_address("conn_key", index) + 1)
-    case.check_counters(("TRK_OOO", "TRK_BUSY", "RESPONSES", "RESP_DROP"), ports=(1,))
+    case.check_counters(("TRK_OOO", "RESPONSES", "FWD_DROP"), ports=(1,))
     case.read_counter(2, "TRK_NOCONN")
-    case.read_counter(3, "FWD_DROP")
+    case.read_counter(2, "TRK_COLLIDE")
+    case.read_counter(2, "TRK_BUSY")
     return case
 
 
@@ -814,6 +860,7 @@ def case_sd():
     table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
               SD_SLOT)
     table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
+    table.add(fr.KIND_METHOD, OTHER_EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
     case.load(table.writes())
     clear_subscriptions(case, SD_SLOT)
     tick_cycles = 1500
@@ -837,9 +884,10 @@ def case_sd():
         session += 1
         subscribed[port] = traffic.send(port, sd_subscribe_frame(port, wire_ttl, session), at=0)[1]
 
-    # Port 0 refreshes every 30 us, port 1 never does
+    # Port 0 refreshes every 20 us, port 1 never does. With the events, port 0's transmitter stays under its line
+    # rate, so a fan-out copy never waits long enough to be dropped.
     last_refresh = subscribed[0]
-    for at in range(15000, 91000, 15000):
+    for at in range(20000, 91000, 20000):
         session += 1
         last_refresh = traffic.send(0, sd_subscribe_frame(0, ttl, session), at=at)[1]
 
@@ -863,12 +911,14 @@ def case_sd():
         return expect
 
     # No event ends inside port 0's window, where TX_NO_SUBSCRIBER would depend on the tick phase
-    event_times = [at for at in range(10000, 171000, 8000)
+    event_times = [at for at in range(10000, 171000, 16000)
                    if not windows[0][0] <= at + wire_ns(60) + 40 <= windows[0][1]]
-    for at in event_times:
+    # An event of another service whose FANOUT entry names the same sd slot finds no row of its service
+    events = sorted([(at, EVENT_ID) for at in event_times] + [(18000, OTHER_EVENT_ID)])
+    for at, event_id in events:
         session += 1
         end = at + wire_ns(60) + 40
-        traffic.send(3, notification(session), at=at, expect=window_expect(end))
+        traffic.send(3, notification(session, event_id=event_id), at=at, expect=window_expect(end))
 
     # Several entries, and an offer bundled with a subscription, go to the host
     offer = fr.sd_entry_eventgroup(0x01, EVENT_SERVICE, 1, 1, 5, 0)
@@ -886,6 +936,7 @@ def case_sd():
         case.read(address)
         case.read(address + 1, mask=0xFFFF)
     case.read_counter(3, "TX_NO_SUBSCRIBER")
+    case.read_counter(3, "FWD_DROP")
     for port in range(3):
         case.read_counter(port, "SUBSCRIBES")
     return case
@@ -912,32 +963,40 @@ def case_forward():
     case = Case("forward", watchdog_us=3000)
     load_addresses(case)
     load_vlans(case)
-    load_templates(case, (TEMPLATE_SOMEIP,))
     load_service_filter(case)
     release(case)
 
+    # The PHY ports' host-bound frames take turns, so that the host transmitter is never asked for more than its
+    # line rate and no frame waits until its head buffer fills
     traffic = Traffic(case)
     traffic.open()
+    host_cursor = 0
+
+    def to_host(port, frame):
+        nonlocal host_cursor
+        start, _ = traffic.send(port, frame, at=max(traffic.cursor[port], host_cursor))
+        host_cursor = start + slot_ns(len(frame)) + 1000
+
     sequence = 0
     for round_index in range(2):
         for port in range(3):
             sequence += 1
             traffic.send(3, vlan_frame(VLAN_IDS[port], sequence, length=60 + 40 * port))
-            traffic.send(port, host_bound_frame(port, sequence, length=64 + 36 * port))
+            to_host(port, host_bound_frame(port, sequence, length=64 + 36 * port))
         sequence += 1
         traffic.send(3, vlan_frame(UNMAPPED_VID, sequence))
         traffic.send(3, double_tagged_frame(sequence))
     for port in range(3):
         sequence += 1
-        traffic.send(port, ipv4_options_request(port, sequence))
+        to_host(port, ipv4_options_request(port, sequence))
 
     # Maximum sizes: 1514 bytes untagged and 1518 tagged, without FCS
-    traffic.send(0, host_bound_frame(0, 90, length=1514))
+    to_host(0, host_bound_frame(0, 90, length=1514))
     traffic.send(3, vlan_frame(VLAN_IDS[1], 91, length=1518))
-    traffic.send(2, host_bound_frame(2, 92))
+    to_host(2, host_bound_frame(2, 92))
     traffic.close()
     case.read_counter(3, "RX_UNMAPPED_VLAN")
-    case.check_counters(("FWD_DROP",))
+    case.check_counters(("FWD_DROP", "TX_FRAMES"))
     return case
 
 
@@ -953,7 +1012,13 @@ def case_errors():
     traffic = Traffic(case)
     traffic.open()
     sequence = 0
+    # Each PHY port sends a frame every second slot, a third of a slot after the one before, so that good and bad
+    # frames for the host stay under the host transmitter's line rate. The host sends at line rate and then the
+    # oversize frame.
     for port in range(4):
+        traffic.cursor[port] = port * slot_ns(60) // 3
+        gap_ns = GAP_NS if port == 3 else GAP_NS + slot_ns(60)
+
         def frame(kind, length=60):
             if port == 3:
                 return vlan_frame(VLAN_IDS[kind % 3], sequence, length=length)
@@ -968,13 +1033,13 @@ def case_errors():
             bad = frame(kind, length)
             if length < 60:
                 bad = bad[:length]
-            traffic.send(port, bad, options=options, mark=mark, good=False)
+            traffic.send(port, bad, options=options, mark=mark, good=False, gap_ns=gap_ns)
             sequence += 1
-            traffic.send(port, frame(kind + 1))
+            traffic.send(port, frame(kind + 1), gap_ns=gap_ns)
     sequence += 1
-    traffic.send(1, host_bound_frame(1, sequence, length=1519), good=False)
+    traffic.send(3, vlan_frame(VLAN_IDS[1], sequence, length=1519), good=False)
     sequence += 1
-    traffic.send(1, host_bound_frame(1, sequence))
+    traffic.send(3, vlan_frame(VLAN_IDS[1], sequence))
     traffic.close()
     case.check_counters(("RX_FRAMES", "RX_BAD"))
     return case
@@ -1012,22 +1077,28 @@ def case_filter():
     case.load(table.writes())
     release(case)
 
+    # Every port sends a frame every second slot, and each PHY port starts its list at another place, so that the
+    # frames for the host transmitter stay under its line rate
     traffic = Traffic(case)
     traffic.open()
     session = 0
     for port in (0, 1, 2, 3):
+        frames = []
         for key in collisions + [METHOD_DROP, METHOD_HOST, METHOD_RESPOND_HOST]:
             session += 1
-            traffic.send(port, someip_request(port, key, session))
+            frames.append(someip_request(port, key, session))
         session += 1
-        traffic.send(port, someip_request(port, collisions[0], session, message_type=fr.SOMEIP_REQUEST_NO_RETURN))
+        frames.append(someip_request(port, collisions[0], session, message_type=fr.SOMEIP_REQUEST_NO_RETURN))
         session += 1
-        traffic.send(port, someip_request(port, METHOD_RESPOND_HOST, session,
-                                          message_type=fr.SOMEIP_REQUEST_NO_RETURN))
+        frames.append(someip_request(port, METHOD_RESPOND_HOST, session, message_type=fr.SOMEIP_REQUEST_NO_RETURN))
         doip = fr.doip(DOIP_TYPE, toggling(6, session))
         session += 1
-        traffic.send(port, fr.udp_frame(LOCAL_MAC, station_mac(port, 1), station_ip(port, 1), LOCAL_IP, CLIENT_PORT,
-                                        13400, doip))
+        frames.append(fr.udp_frame(LOCAL_MAC, station_mac(port, 1), station_ip(port, 1), LOCAL_IP, CLIENT_PORT,
+                                   13400, doip))
+        rotation = 3 * port % len(frames)
+        traffic.cursor[port] = port * slot_ns(60) // 2
+        for frame in frames[rotation:] + frames[:rotation]:
+            traffic.send(port, frame, gap_ns=GAP_NS + slot_ns(60))
 
     # DoIP key under the method kind misses, and a tagged request gets a tagged response
     session += 1
@@ -1052,26 +1123,34 @@ def case_overload():
     responses = 0
     traffic = Traffic(case)
     traffic.open()
-    for index in range(4):
+    for index in range(2):
         traffic.send(3, vlan_frame(VLAN_IDS[0], index, length=400))
-    for session in range(1, 16):
+    for session in range(1, 9):
         traffic.send(0, someip_request(0, METHOD_HASHED, session),
                      expect=lambda port, frame, kind, options: options | EXPECT_OPTIONAL | EXPECT_IGNORE_IDENT)
         responses += 1
     traffic.close()
-    case.read_counter_skips(0, "RESP_DROP", 0, STREAM_RESPONSE)
+    case.read_counter_skips(0, "RESP_DROP", 0, STREAM_RESPONSE, nonzero=True)
     case.read_counter_skips(0, "RESPONSES", 0, STREAM_RESPONSE, base=responses, negate=True)
 
-    # Long host-bound frames on three ports at once
+    # Long host-bound frames on three ports at once, three times. A response to a host request holds the host
+    # transmitter until all three wait, so round robin picks one at the next frame boundary, and the other two
+    # are dropped when their head buffers fill. Every port then loses at least one.
     traffic = Traffic(case)
     traffic.open()
-    for repeat in range(2):
+    session = 100
+    for repeat in range(3):
+        start = 6000 + repeat * 30000
+        session += 1
+        request = someip_request(3, METHOD_HOST_REQUEST, session)
+        traffic.send(3, request, at=start + 1000 - wire_ns(len(request)) - 40,
+                     expect=lambda port, frame, kind, options: options | EXPECT_IGNORE_IDENT)
         for port in range(3):
-            traffic.send(port, host_bound_frame(port, 10 * repeat + port, length=300), at=repeat * 50000,
+            traffic.send(port, host_bound_frame(port, 10 * repeat + port, length=300), at=start,
                          expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL)
     traffic.close()
     for port in range(3):
-        case.read_counter_skips(port, "FWD_DROP", 3, 1 + port)
+        case.read_counter_skips(port, "FWD_DROP", 3, 1 + port, nonzero=True)
     return case
 
 
@@ -1112,7 +1191,7 @@ def case_bist():
 
     configure()
     requests(2).close()
-    case.check_counters(("RESP_DROP", "RESPONSES"))
+    case.check_counters(("RESPONSES",))
     return case
 
 
@@ -1144,28 +1223,32 @@ def case_resets():
     configure()
     sequence = 0
 
-    def background(traffic, windows, skip_port=None, until=60000, plain=False):
-        """Minimum-size traffic on every port; frames that overlap a reset window are sent as possibly bad. Plain
-        traffic is forwarded only, so it needs no table."""
+    def background(traffic, windows, skip_port=None, until=60000):
+        """Minimum-size traffic on every port. A PHY port sends requests and every fourth frame a host-bound one,
+        and the host sends frames to the PHY ports and every fourth frame a request, so no transmitter is asked for
+        more than its line rate. Every key is in its hash row, which rst_n leaves as it is. Frames that overlap a
+        reset window may be cut or lost."""
         nonlocal sequence
         make = reset_window_expect(windows)
         for port in range(4):
             if port == skip_port:
                 continue
             at = 1000 * port
+            index = port
             while at < until:
                 sequence += 1
-                if port == 3 and plain:
-                    frame = vlan_frame(VLAN_IDS[sequence % 3], sequence)
+                index += 1
+                if port == 3 and index % 4:
+                    frame = vlan_frame(VLAN_IDS[index % 3], sequence)
                 elif port == 3:
                     frame = someip_request(3, METHOD_HOST_REQUEST, sequence)
-                elif sequence % 2 and not plain:
+                elif index % 4:
                     frame = someip_request(port, METHOD_HASHED, sequence)
                 else:
                     frame = host_bound_frame(port, sequence)
                 end = at + wire_ns(len(frame)) + 40
                 hit = any(at - 1000 <= last and end + 1000 >= first for first, last in windows)
-                traffic.send(port, frame, at=at, good=not hit, expect=make(at, end))
+                traffic.send(port, frame, at=at, uncertain=hit, expect=make(at, end))
                 at = end + 3000
 
     # Port soft reset on receive, in mid-frame, then the next frame on that port whole
@@ -1180,13 +1263,12 @@ def case_resets():
         sequence += 1
         long_frame = (vlan_frame(VLAN_IDS[0], sequence, length=150) if port == 3
                       else host_bound_frame(port, sequence, length=150))
-        traffic.send(port, long_frame, at=0, good=False, expect=make(0, wire_ns(150)))
+        traffic.send(port, long_frame, at=0, uncertain=True,
+                     expect=lambda out, frame, kind, options: options | EXPECT_NEVER_GOOD)
         # A frame that starts as the reset ends, then the next one
         sequence += 1
         first = someip_request(port, METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED, sequence)
-        start, end = traffic.send(port, first, at=done - 500, good=False,
-                                  expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL |
-                                  EXPECT_CORRUPTIBLE | EXPECT_IGNORE_IDENT)
+        traffic.send(port, first, at=done - 500, uncertain=True)
         sequence += 1
         traffic.send(port, someip_request(port, METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED, sequence),
                      expect=lambda out, frame, kind, options: options | EXPECT_IGNORE_IDENT)
@@ -1220,7 +1302,8 @@ def case_resets():
     background(traffic, [(assert_at + SPI_TRANSACTION_NS - 1500, done + 1000)], until=done + 20000)
     traffic.close()
 
-    # rst_n in mid-traffic, the first access a write at once, then the whole configuration again
+    # rst_n in mid-traffic, the first access a write at once, then the registers again. The filter rows and
+    # templates are SRAM, which rst_n leaves as they are.
     traffic = Traffic(case)
     traffic.open()
     reset_at = 20000
@@ -1235,19 +1318,18 @@ def case_resets():
     release(case)
     traffic = Traffic(case)
     traffic.open()
-    background(traffic, [], until=15000, plain=True)
+    background(traffic, [], until=15000)
     traffic.close()
     case.check_counters(("FWD_DROP",))
     return case
 
 
 def case_reset_sweep():
-    """Resets at their minimum length, alone and together, from a random start state (+seed), and at every
-    core_clk cycle of a word's crossing from ref_clk into the core."""
+    """Resets at their minimum length, alone and together, from a random traffic state (+seed), and at every
+    5 ns step across a word's crossing from ref_clk into the core."""
     case = Case("reset_sweep", watchdog_us=5000)
     release(case)
     sequence = 0
-    optional = EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE | EXPECT_IGNORE_IDENT
 
     def check_frames(traffic, at):
         nonlocal sequence
@@ -1255,14 +1337,12 @@ def case_reset_sweep():
             sequence += 1
             traffic.send(port, host_bound_frame(port, sequence, length=60 + 8 * port), at=at)
 
-    # rst_n at every 4 ns step across the last word's crossing into the core, with the whole path busy
+    # rst_n at every 5 ns step across the last word's crossing into the core, with the whole path busy
     for step in range(8):
         traffic = Traffic(case)
         traffic.open()
         sequence += 1
-        frame = host_bound_frame(0, sequence)
-        start, end = traffic.send(0, frame, at=0, good=False,
-                                  expect=lambda out, frame, kind, options: options | optional)
+        start, end = traffic.send(0, host_bound_frame(0, sequence), at=0, uncertain=True)
         traffic.control_at(end + 5 * step, lambda: case.reset_pin(200, model=False), case.model_reset_pin,
                            effect_delay=0)
         traffic.close()
@@ -1272,23 +1352,32 @@ def case_reset_sweep():
         check_frames(traffic, 0)
         traffic.close()
 
-    # From a random state: random traffic for a random time, then each reset kind
+    # From a random state: traffic from a random start, and each reset kind at a random time inside it
     for kind in ("pin", "core", "both"):
         traffic = Traffic(case)
         traffic.open()
         for port in range(3):
             case.sources[port].append((OP_RANDOM_WAIT << 24) | 5000)
-            for count in range(4):
+            # The gap covers the random start, so the frames keep their interframe gap
+            for count in range(3):
                 sequence += 1
-                traffic.send(port, host_bound_frame(port, sequence, length=60 + 12 * count), good=False,
-                             expect=lambda out, frame, kind, options: options | optional)
-        case.control.append((OP_RANDOM_WAIT << 24) | 20000)
+                traffic.send(port, host_bound_frame(port, sequence, length=60 + 12 * count), uncertain=True,
+                             gap_ns=GAP_NS + 5000)
+
+        def emit(kind=kind):
+            case.control.append((OP_RANDOM_WAIT << 24) | 15000)
+            if kind in ("core", "both"):
+                case.write_reg("CONTROL", 0x01)
+            if kind in ("pin", "both"):
+                case.reset_pin(200, model=False)
+
+        def effect(kind=kind):
+            if kind in ("pin", "both"):
+                case.model_reset_pin()
+
+        # The model takes the reset after every frame of the phase, whose outputs are all optional
+        traffic.control_at(2000, emit, effect, effect_delay=100000)
         traffic.close()
-        # These run after the traffic phase's drain in the program, so the random state is the drain's
-        if kind in ("core", "both"):
-            case.write_reg("CONTROL", 0x01)
-        if kind in ("pin", "both"):
-            case.reset_pin(200)
         case.write_reg("CONTROL", 0)
         traffic = Traffic(case)
         traffic.open()

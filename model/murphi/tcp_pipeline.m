@@ -34,6 +34,10 @@ type
 
   context_state_t: enum { CONTEXT_IDLE, CONTEXT_READ, CONTEXT_READY, CONTEXT_DRAIN };
 
+  -- the finishing step that the ports share: start, header read and
+  -- lookup, decision, write-back, decision out
+  finish_state_t: enum { FINISH_IDLE, FINISH_START, FINISH_LOOKUP, FINISH_DECIDE, FINISH_WRITE, FINISH_DONE };
+
   context_t: record
     state: context_state_t;
     connection: connection_t;
@@ -41,8 +45,13 @@ type
     write: boolean;
     new_row: row_t;
     lookup: boolean;
-    lookup_count: 0..LOOKUP_MIN + LOOKUP_WAIT;
     release: boolean;
+  end;
+
+  finisher_t: record
+    state: finish_state_t;
+    port: port_t;
+    lookup_count: 0..LOOKUP_MIN + LOOKUP_WAIT;
   end;
 
   frame_t: record
@@ -79,6 +88,7 @@ var
   end;
   context: array [port_t] of context_t;
   skip: array [port_t] of boolean;
+  finisher: finisher_t;
   request: request_t;
   sram_output: output_t;
   read_register: output_t;
@@ -156,7 +166,6 @@ begin
         entry.write := true;
         if frame[port].kind = SEGMENT_LAST then
           entry.lookup := true;
-          entry.lookup_count := 0;
           entry.new_row.slot := false;
           entry.release := true;
         endif;
@@ -174,7 +183,7 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
     -- parameters that matter only at a frame's class word take one value otherwise
     (source != PORTS & !frame[source].active |
      kind = SEGMENT_SYN & connection = CONNECTION_A) &
-    (filter_ready | exists p: port_t do context[p].state = CONTEXT_DRAIN & context[p].lookup endexists)
+    (filter_ready | finisher.state = FINISH_LOOKUP)
   ==>
   var
     next_frame: array [port_t] of frame_t;
@@ -182,17 +191,19 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
     next_stage0: record valid: boolean; port: port_t; word: word_t; last: boolean; end;
     next_context: array [port_t] of context_t;
     next_skip: array [port_t] of boolean;
+    next_finisher: finisher_t;
     next_request: request_t;
     next_sram_output: output_t;
     next_read_register: output_t;
     read_port: port_t;
     read_wanted: boolean;
-    granted: boolean;
+    taken: boolean;
   begin
     next_frame := frame;
     next_class := class_pending;
     next_context := context;
     next_skip := skip;
+    next_finisher := finisher;
     undefine next_stage0;
     next_stage0.valid := false;
     undefine next_request;
@@ -270,45 +281,67 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
       endif;
     endif;
 
-    -- filter lookup
-    for p: port_t do
-      if context[p].state = CONTEXT_DRAIN & context[p].lookup then
-        if context[p].lookup_count >= LOOKUP_MIN & filter_ready |
-           context[p].lookup_count = LOOKUP_MIN + LOOKUP_WAIT then
-          next_context[p].lookup := false;
-        else
-          next_context[p].lookup_count := context[p].lookup_count + 1;
-        endif;
-      endif;
-    endfor;
-
-    -- SRAM request: read first, then one write-back, then SPI
-    granted := false;
+    -- SRAM request: the read first, then the finishing step's write-back
     if read_wanted then
       next_request.operation := OP_READ;
       next_request.port := read_port;
-      granted := true;
     endif;
-    for p: port_t do
-      if !granted & context[p].state = CONTEXT_DRAIN & !context[p].lookup then
-        if context[p].write then
-          -- the write-back checks: no lost update, next expected is what was appended
-          assert context[p].new_row.owner = OWNER_NONE |
-                 context[p].new_row.next_expected = appended[context[p].connection]
-                 "write-back differs from the appended stream";
-          next_request.operation := OP_WRITE;
-          next_request.port := p;
-          next_request.data := context[p].new_row;
-          granted := true;
-          if context[p].release then
-            assert !slot_free "slot released twice";
-            slot_free := true;
-          endif;
+
+    -- finishing step: one drained segment at a time, lowest port first
+    switch finisher.state
+    case FINISH_IDLE:
+      taken := false;
+      for p: port_t do
+        if !taken & context[p].state = CONTEXT_DRAIN then
+          next_finisher.state := FINISH_START;
+          next_finisher.port := p;
+          taken := true;
         endif;
-        -- the lock ends when the write is registered; a later read is behind it
-        ClearContext(next_context[p]);
+      endfor;
+    case FINISH_START:
+      if context[finisher.port].lookup then
+        next_finisher.state := FINISH_LOOKUP;
+        next_finisher.lookup_count := 0;
+      else
+        next_finisher.state := FINISH_DECIDE;
       endif;
-    endfor;
+    case FINISH_LOOKUP:
+      -- header read and filter lookup
+      if finisher.lookup_count >= LOOKUP_MIN & filter_ready |
+         finisher.lookup_count = LOOKUP_MIN + LOOKUP_WAIT then
+        next_context[finisher.port].lookup := false;
+        next_finisher.state := FINISH_DECIDE;
+        undefine next_finisher.lookup_count;
+      else
+        next_finisher.lookup_count := finisher.lookup_count + 1;
+      endif;
+    case FINISH_DECIDE:
+      if context[finisher.port].write then
+        next_finisher.state := FINISH_WRITE;
+      else
+        next_finisher.state := FINISH_DONE;
+      endif;
+    case FINISH_WRITE:
+      if !read_wanted then
+        -- the write-back checks: no lost update, next expected is what was appended
+        assert context[finisher.port].new_row.owner = OWNER_NONE |
+               context[finisher.port].new_row.next_expected = appended[context[finisher.port].connection]
+               "write-back differs from the appended stream";
+        next_request.operation := OP_WRITE;
+        next_request.port := finisher.port;
+        next_request.data := context[finisher.port].new_row;
+        if context[finisher.port].release then
+          assert !slot_free "slot released twice";
+          slot_free := true;
+        endif;
+        next_finisher.state := FINISH_DONE;
+      endif;
+    case FINISH_DONE:
+      -- the lock ends when the decision is out, after the write is registered
+      ClearContext(next_context[finisher.port]);
+      undefine next_finisher;
+      next_finisher.state := FINISH_IDLE;
+    endswitch;
 
     -- gap counters of ports between frames
     for p: port_t do
@@ -349,6 +382,7 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
     stage0 := next_stage0;
     context := next_context;
     skip := next_skip;
+    finisher := next_finisher;
     request := next_request;
     sram_output := next_sram_output;
     read_register := next_read_register;
@@ -367,6 +401,8 @@ begin
   endfor;
   undefine stage0;
   stage0.valid := false;
+  undefine finisher;
+  finisher.state := FINISH_IDLE;
   undefine request;
   request.operation := OP_NONE;
   undefine sram_output;
