@@ -113,6 +113,28 @@ module sfe_core
     assign port_reset[port] = !port_core_rst_n[port];
   end
 
+  // Port reset copies, one register per unit
+  // Each port reset clears per-port state in every pipeline unit, thousands of flops in all, so each unit gets its own
+  // registered copy and the buffer tree behind one flop stays inside that unit.
+  localparam int RESET_COPIES = 7;
+  localparam int COPY_ARBITER = 0;
+  localparam int COPY_PARSER = 1;
+  localparam int COPY_FILTER = 2;
+  localparam int COPY_TRACKER = 3;
+  localparam int COPY_BUILDER = 4;
+  localparam int COPY_SCHEDULER = 5;
+  localparam int COPY_HEAD = 6;
+
+  logic [RESET_COPIES-1:0][3:0] port_reset_copy;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_reset_copy <= '1;
+    end else begin
+      port_reset_copy <= {RESET_COPIES{port_reset}};
+    end
+  end
+
   // RMII MACs and FIFOs
   logic [3:0][1:0]  rxd;
   logic [3:0]       crs_dv;
@@ -308,7 +330,7 @@ module sfe_core
   rx_arbiter u_arbiter (
     .clk        (clk),
     .rst_n      (pipe_rst_n),
-    .port_reset (port_reset),
+    .port_reset (port_reset_copy[COPY_ARBITER]),
     .fifo_empty (rx_fifo_empty),
     .fifo_data  (rx_fifo_data),
     .port_ready (port_ready),
@@ -322,7 +344,7 @@ module sfe_core
     .clk         (clk),
     .rst_n       (pipe_rst_n),
     .test_enable (scan_en),
-    .port_reset  (port_reset),
+    .port_reset  (port_reset_copy[COPY_PARSER]),
     .cfg         (cfg),
     .in_valid    (arb_valid),
     .in_port     (arb_port),
@@ -373,7 +395,7 @@ module sfe_core
     .clk               (clk),
     .rst_n             (pipe_rst_n),
     .table_rst_n       (core_rst_n),
-    .port_reset        (port_reset),
+    .port_reset        (port_reset_copy[COPY_FILTER]),
     .test_enable       (scan_en),
     .cfg               (cfg),
     .key_valid         (key_valid),
@@ -445,7 +467,7 @@ module sfe_core
     .clk                   (clk),
     .rst_n                 (pipe_rst_n),
     .table_rst_n           (core_rst_n),
-    .port_reset            (port_reset),
+    .port_reset            (port_reset_copy[COPY_TRACKER]),
     .test_enable           (scan_en),
     .cfg                   (cfg),
     .word_valid            (word_valid),
@@ -497,7 +519,7 @@ module sfe_core
     .clk              (clk),
     .rst_n            (pipe_rst_n),
     .table_rst_n      (core_rst_n),
-    .port_reset       (port_reset),
+    .port_reset       (port_reset_copy[COPY_BUILDER]),
     .test_enable      (scan_en),
     .cfg              (cfg),
     .desc_valid       (desc_valid),
@@ -534,7 +556,7 @@ module sfe_core
       .clk           (clk),
       .rst_n         (pipe_rst_n),
       .test_enable   (scan_en),
-      .port_reset    (port_reset[port]),
+      .port_reset    (port_reset_copy[COPY_HEAD][port]),
       .word_valid    (word_valid),
       .word_port     (word_port),
       .word          (word),
@@ -559,7 +581,7 @@ module sfe_core
   tx_scheduler u_scheduler (
     .clk          (clk),
     .rst_n        (pipe_rst_n),
-    .port_reset   (port_reset),
+    .port_reset   (port_reset_copy[COPY_SCHEDULER]),
     .fwd_request  (fwd_request),
     .fwd_mask     (fwd_mask),
     .fwd_valid    (fwd_valid),

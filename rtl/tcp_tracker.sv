@@ -914,6 +914,7 @@ module tcp_tracker
   logic [31:0] finish_message_id;
   logic [31:0] finish_request_id;
   logic        finish_complete;
+  logic        finish_header_completes;
   logic [10:0] finish_taken;
   logic        finish_header_bad;
   logic        finish_answer;
@@ -1045,6 +1046,7 @@ module tcp_tracker
   // Whether the message completes, and the bytes taken, are registered ahead of the decision
   always_ff @(posedge clk) begin
     if (finish_state == FINISH_START) begin
+      finish_header_completes <= current_header_completes;
       finish_complete <= 1'b0;
       finish_taken <= current_length;
     end
@@ -1069,7 +1071,7 @@ module tcp_tracker
   assign decide_isn = cfg.isn_base ^ {port_index[finish_port], 24'd0};
   assign decide_complete = finish_complete;
   assign decide_taken = {1'b0, finish_taken};
-  assign decide_phase_after = current_header_completes ? (finish_answer ? PHASE_ANSWER : PHASE_COPY) : current_phase;
+  assign decide_phase_after = finish_header_completes ? (finish_answer ? PHASE_ANSWER : PHASE_COPY) : current_phase;
 
   always_comb begin
     decide_key_state = port_tcp_state[finish_port];
@@ -1125,7 +1127,7 @@ module tcp_tracker
       RULE_DATA: begin
         decide_respond = 1'b1;
         decide_write = 1'b1;
-        if (current_header_completes && finish_header_bad) begin
+        if (finish_header_completes && finish_header_bad) begin
           decide_key_free = 1'b1;
           decide_release = 1'b1;
           decide_forward = 1'b1;

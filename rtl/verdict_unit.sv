@@ -285,20 +285,6 @@ module verdict_unit
 
   assign decision[HOST_PORT] = '0;
 
-  // An ended frame's record with this cycle's lookup result, so that its verdict and actions need not wait a cycle
-  progress_t [3:0] close_now;
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      close_now[port] = close[port];
-      if (result_valid && result_port == 2'(port) && close_valid[port] && close[port].lookup_wait) begin
-        close_now[port].lookup_wait = 1'b0;
-        close_now[port].lookup_done = 1'b1;
-        close_now[port].result = result;
-      end
-    end
-  end
-
   // Head buffer verdicts, ended frame first
   logic [3:0]    send_close;
   logic [3:0]    send_front;
@@ -308,8 +294,8 @@ module verdict_unit
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       close_choice[port] = choose(2'(port) == HOST_PORT, snapshot[port].frame_class, snapshot[port].vlan_tagged,
-                                  snapshot[port].vid, close_now[port], decision[port].forward_host, 1'b1,
-                                  close_good[port], hb_open_limit[port] && close[port].long_frame, vlan);
+                                  snapshot[port].vid, close[port], decision[port].forward_host, 1'b1, close_good[port],
+                                  hb_open_limit[port] && close[port].long_frame, vlan);
       front_choice[port] = choose(2'(port) == HOST_PORT, ctx[port].frame_class, ctx[port].vlan_tagged, ctx[port].vid,
                                   front[port], 1'b0, 1'b0, 1'b1, hb_open_limit[port] && front[port].long_frame, vlan);
       send_close[port] = close_valid[port] && !close[port].verdict_sent && close_choice[port].ready;
@@ -376,7 +362,7 @@ module verdict_unit
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      finish_ready[port] = close_valid[port] && (close[port].verdict_sent || send_close[port]) && !close_now[port].lookup_wait
+      finish_ready[port] = close_valid[port] && (close[port].verdict_sent || send_close[port]) && !close[port].lookup_wait
                            && !close[port].fan_wait
                            && (snapshot[port].frame_class != CLASS_TCP_SERVED || close[port].track_done)
                            && !port_reset[port];
@@ -417,7 +403,7 @@ module verdict_unit
   logic [13:0] ttl14;
   action_t     action;
 
-  assign finish = close_now[finish_port];
+  assign finish = close[finish_port];
   assign finish_request = snapshot[finish_port];
   assign finish_host = finish_port == HOST_PORT;
   assign finish_good = close_good[finish_port];
