@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of sfe_chip in Icarus: no output may be unknown after rst_n has acted."""
+"""Four-state reset simulation of sfe_chip in Icarus: no output may be unknown after rst_n has acted.
+
+Icarus does not read every SystemVerilog form that the RTL uses, so Yosys elaborates the RTL first (read_slang and proc, no
+optimisation beyond removing unused wires) and Icarus simulates that Verilog with the kit's cell and SRAM models."""
 import argparse
 import json
 import os
@@ -30,9 +33,26 @@ def main():
 
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
+
+    # Elaboration
+    libs = [pdk / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
+            pdk / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+    libs += [pdk / "sg13g2_sram" / "lib" / f"{name}_typ_1p20V_25C.lib" for name in design["macros"]]
+    elaborated = build / "sfe_chip_elaborated.v"
+    script = "".join(f"read_liberty -lib {path}; " for path in libs)
+    script += "read_slang " + " ".join(str(path) for path in sources) + f" --top {design['top']}; "
+    script += f"hierarchy -top {design['top']}; proc; bwmuxmap; opt_clean; write_verilog -noattr {elaborated}"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=1200)
+    (build / "elaborate.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not elaborated.exists():
+        print(result.stdout + result.stderr)
+        print("RESET SIM FAIL: elaboration")
+        return 1
+
     image = build / "reset_sim.vvp"
+    kit.insert(0, pdk / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v")
     compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "reset_sim_tb",
-                       str(ROOT / "scripts" / "reset_sim_tb.sv")] + [str(path) for path in sources + kit]
+                       str(ROOT / "scripts" / "reset_sim_tb.sv"), str(elaborated)] + [str(path) for path in kit]
     result = subprocess.run(compile_command, capture_output=True, text=True, timeout=600)
     (build / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:

@@ -34,7 +34,7 @@ module reset_sim_tb;
       checked = checked + 1;
       if ($isunknown({txd, tx_en, spi_miso, scan_out})) begin
         if (unknown < 10) begin
-          $display("UNKNOWN at %0t ns: txd=%b tx_en=%b spi_miso=%b scan_out=%b", $time, txd, tx_en, spi_miso, scan_out);
+          $display("UNKNOWN at %0t: txd=%b tx_en=%b spi_miso=%b scan_out=%b", $time, txd, tx_en, spi_miso, scan_out);
         end
         unknown = unknown + 1;
       end
