@@ -1,0 +1,92 @@
+# Chaves-SFE flow settings, read by OpenROAD-flow-scripts and by the flow's own stages
+
+SFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME = sfe_chip
+export DESIGN_NICKNAME = sfe_chip
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(addprefix $(SFE_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(SFE_ROOT)/design.json"))["files"]))'))
+export SDC_FILE ?= $(SFE_ROOT)/sdc/sfe_func.sdc
+
+# SRAM views, read in place from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(SFE_ROOT)/flow/scripts/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+
+# Input pads would otherwise serve ABC as buffers, and the platform's list
+# already bars the clock gate that the RTL instantiates by name.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Floorplan
+export DIE_WIDTH = 2960
+export CORE_UTILIZATION = 52
+
+# Core height, fixed at RTL freeze. Until then the floorplan derives it from
+# the synthesized area at the utilization above.
+export CORE_HEIGHT =
+export IO_OFFSET = 320
+export CORE_RING_CLEARANCE = 35
+export MANUFACTURING_GRID = 0.005
+
+# Bands and macros
+# The port band (MACs and FIFOs above their pads) and the logic band above it
+# hold no macro. The columns hang from the core's north edge, north to south.
+export PORT_BAND_HEIGHT = 250
+export LOGIC_BAND_HEIGHT = 550
+export MACRO_WEST_COLUMN = u_reasm0 u_reasm2 u_conn_key u_filter u_tmpl0
+export MACRO_EAST_COLUMN = u_reasm1 u_reasm3 u_conn_state u_subscr u_tmpl1
+export MACRO_CHANNEL = 80
+export MACRO_HALO = 10
+export MACRO_MOUTH = 60
+
+# Power grid
+# TopMetal2 straps are twice as dense over the port and logic bands, where
+# activity is highest and the supply pads are furthest away.
+export PDN_RING_WIDTH = 10
+export PDN_RING_SPACING = 4
+export PDN_RING_OFFSET = 4
+export PDN_TM1_WIDTH = 3
+export PDN_TM1_PITCH = 60
+export PDN_TM2_WIDTH = 6
+export PDN_TM2_PITCH = 60
+export PDN_TM2_BAND_PITCH = 30
+export PDN_MACRO_M5_WIDTH = 2
+export PDN_MACRO_M5_PITCH = 20
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
