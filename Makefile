@@ -34,7 +34,7 @@ early: place
 
 # Floorplan and scan targets on the placed database
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py
+	openroad -python -exit scripts/check_floorplan.py
 
 # Four-state reset simulation
 reset-sim:

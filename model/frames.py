@@ -342,11 +342,13 @@ def eventgroup_key(service, eventgroup):
 
 
 class FilterTable:
-    """Places entries at their hash row, or in the first free overflow entry when that row is taken."""
+    """Places entries at their hash row, or in the first free overflow entry when that row is taken. Overflow
+    entries are taken from first_overflow on, wrapping round, so that a test can use any of the 16."""
 
-    def __init__(self):
+    def __init__(self, first_overflow=0):
         self.rows = {}
-        self.overflow = []
+        self.overflow = {}
+        self.first_overflow = first_overflow
 
     def add(self, kind, key, action, template=0, sd_slot=0, response_length=0):
         row = filter_row(kind, key, action, template, sd_slot, response_length=response_length)
@@ -356,15 +358,16 @@ class FilterTable:
             return ("filter", index)
         if len(self.overflow) >= 16:
             raise ValueError(f"overflow table full at kind {kind} key {key:#010x}")
-        self.overflow.append(row)
-        return ("overflow", len(self.overflow) - 1)
+        entry = (self.first_overflow + len(self.overflow)) % 16
+        self.overflow[entry] = row
+        return ("overflow", entry)
 
     def writes(self):
         result = []
         for index in sorted(self.rows):
             result += table_writes("filter", index, self.rows[index])
-        for entry, row in enumerate(self.overflow):
-            result += table_writes("overflow", entry, row)
+        for entry in sorted(self.overflow):
+            result += table_writes("overflow", entry, self.overflow[entry])
         return result
 
 

@@ -2,8 +2,8 @@
 //
 // Each port has two descriptor slots. A queued descriptor reads its template map at once, and a fixed pipeline adds the
 // substituted fields to the map's checksum bases, so both checksums are in the slot a few cycles later. On a grant the
-// port's oldest slot becomes active, its frame rows are read into a two-row buffer, and a shared word stage substitutes
-// addresses, IDs, sequence numbers and checksums into one word a cycle for one of the active ports.
+// port's oldest slot becomes active, its frame rows are read into a two-row buffer, and a shared two-cycle word stage
+// picks one active port a cycle and substitutes addresses, IDs, sequence numbers and checksums into its next word.
 
 module resp_builder
   import sfe_pkg::*;

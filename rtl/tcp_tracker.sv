@@ -151,7 +151,7 @@ module tcp_tracker
     stage1_index <= stage0_index;
   end
 
-  // Per-port segment state; served segments come from the PHY ports alone
+  // Segment state of each PHY port, the only ports with served segments
   port_state_t [2:0]       port_state;
   rule_t [2:0]             port_rule;
   logic [2:0][7:0]         port_index;
@@ -665,6 +665,7 @@ module tcp_tracker
   logic        setup_in_order;
   logic        setup_pure_ack;
   logic        setup_needs_slot;
+  logic        setup_syn_take;
   rule_t       setup_rule;
 
   assign setup_port = stage0_port;
@@ -716,6 +717,8 @@ module tcp_tracker
     end
   end
 
+  assign setup_syn_take = !port_offset_bad[setup_port] && port_state[setup_port] == PORT_READY && !setup_rst
+                       && setup_syn && !setup_ack && port_tcp_state[setup_port] == TCP_FREE;
   assign setup_needs_slot = setup_valid && setup_rule == RULE_DATA && port_phase[setup_port] == PHASE_NONE;
 
   // Fill of the message in progress
@@ -840,8 +843,9 @@ module tcp_tracker
         if (setup_needs_slot) begin
           port_slot[port] <= slot_lowest;
         end
-        if (setup_rule == RULE_SYN_TAKE) begin
-          port_next[port] <= setup_frame.tcp_seq + 32'd1;
+        // A SYN that takes a free entry keeps its own sequence number; the decision adds 1
+        if (setup_syn_take) begin
+          port_next[port] <= setup_frame.tcp_seq;
         end
       end
     end
@@ -927,25 +931,36 @@ module tcp_tracker
   event_t      finish_event;
   logic        lookup_busy;
 
-  // Context of the segment being finished
+  // Context of the segment being finished, copied in the start cycle to keep the port select off later paths
+  rule_t       start_rule;
+  logic [11:0] start_fill_end;
+  logic        start_header_completes;
+  logic        start_needs_header;
   rule_t       current_rule;
   logic [1:0]  current_phase;
   logic [9:0]  current_fill;
   logic [10:0] current_length;
   logic        current_doip;
+  logic        current_fin;
   logic [11:0] current_fill_end;
-  logic        current_header_completes;
-  logic        current_needs_header;
 
-  assign current_rule = port_rule[finish_port];
-  assign current_phase = port_phase[finish_port];
-  assign current_fill = port_fill[finish_port];
-  assign current_length = port_length[finish_port];
-  assign current_doip = port_doip[finish_port];
-  assign current_fill_end = {2'd0, current_fill} + {1'b0, current_length};
-  assign current_header_completes = current_rule == RULE_DATA && !current_phase[1]
-                                 && current_fill_end >= (current_doip ? 12'd8 : 12'd16);
-  assign current_needs_header = current_header_completes || (current_rule == RULE_DATA && current_phase[1]);
+  assign start_rule = port_rule[finish_port];
+  assign start_fill_end = {2'd0, port_fill[finish_port]} + {1'b0, port_length[finish_port]};
+  assign start_header_completes = start_rule == RULE_DATA && !port_phase[finish_port][1]
+                               && start_fill_end >= (port_doip[finish_port] ? 12'd8 : 12'd16);
+  assign start_needs_header = start_header_completes || (start_rule == RULE_DATA && port_phase[finish_port][1]);
+
+  always_ff @(posedge clk) begin
+    if (finish_state == FINISH_START) begin
+      current_rule <= start_rule;
+      current_phase <= port_phase[finish_port];
+      current_fill <= port_fill[finish_port];
+      current_length <= port_length[finish_port];
+      current_doip <= port_doip[finish_port];
+      current_fin <= port_fin[finish_port];
+      current_fill_end <= start_fill_end;
+    end
+  end
 
   // Header fields
   logic [31:0] header_length;
@@ -955,11 +970,11 @@ module tcp_tracker
   logic        header_lookup;
 
   assign header_length = bank_read_q[0][31:0];
-  assign header_bad = current_header_completes && (header_length > 32'd504 || (!current_doip && header_length < 32'd8));
+  assign header_bad = finish_header_completes && (header_length > 32'd504 || (!current_doip && header_length < 32'd8));
   assign header_total = header_length[9:0] + 10'd8;
   assign header_complete = current_fill_end >= {2'd0, header_total};
   assign header_lookup = !header_bad
-                      && (current_header_completes || (current_phase == PHASE_ANSWER && header_complete));
+                      && (finish_header_completes || (current_phase == PHASE_ANSWER && header_complete));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -985,7 +1000,7 @@ module tcp_tracker
           FINISH_START: begin
             if (!port_good[finish_port]) begin
               finish_state <= FINISH_DONE;
-            end else if (current_needs_header) begin
+            end else if (start_needs_header) begin
               finish_state <= FINISH_HEADER;
             end else begin
               finish_state <= FINISH_DECIDE;
@@ -1035,20 +1050,19 @@ module tcp_tracker
     end
   end
 
-  assign trk_key.kind = port_doip[finish_port] ? KIND_DOIP : KIND_METHOD;
-  assign trk_key.key = port_doip[finish_port] ? {16'd0, finish_message_id[15:0]} : finish_message_id;
+  assign trk_key.kind = current_doip ? KIND_DOIP : KIND_METHOD;
+  assign trk_key.key = current_doip ? {16'd0, finish_message_id[15:0]} : finish_message_id;
 
-  // Header and lookup of the message
   logic finish_decide_now;
 
   assign finish_decide_now = finish_state == FINISH_DECIDE;
 
-  // Whether the message completes, and the bytes taken, are registered ahead of the decision
+  // Header, lookup result, and whether the message completes, registered ahead of the decision
   always_ff @(posedge clk) begin
     if (finish_state == FINISH_START) begin
-      finish_header_completes <= current_header_completes;
+      finish_header_completes <= start_header_completes;
       finish_complete <= 1'b0;
-      finish_taken <= current_length;
+      finish_taken <= port_length[finish_port];
     end
     if (finish_state == FINISH_HEADER_WAIT && header_copy_tag) begin
       finish_message_id <= bank_read_q[0][63:32];
@@ -1091,6 +1105,7 @@ module tcp_tracker
       RULE_SYN_TAKE: begin
         decide_respond = 1'b1;
         decide_template = cfg.synack_template;
+        decide_step = 12'd1;
         decide_advance = 8'd1;
         decide_key_state = TCP_SYN_RCVD;
         decide_key_phase = PHASE_NONE;
@@ -1134,7 +1149,7 @@ module tcp_tracker
           decide_template = cfg.rst_template;
         end else begin
           decide_forward = decide_phase_after == PHASE_COPY;
-          decide_step = decide_taken + {11'd0, port_fin[finish_port]};
+          decide_step = decide_taken + {11'd0, current_fin};
           if (decide_complete) begin
             decide_release = 1'b1;
             decide_key_phase = PHASE_NONE;
@@ -1149,7 +1164,7 @@ module tcp_tracker
             decide_fill_write = 1'b1;
             decide_key_phase = decide_phase_after == PHASE_NONE ? PHASE_HEADER : decide_phase_after;
           end
-          if (port_fin[finish_port]) begin
+          if (current_fin) begin
             decide_template = cfg.finack_template;
             decide_advance = 8'd1;
             decide_key_state = TCP_LAST_ACK;

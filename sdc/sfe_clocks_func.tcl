@@ -13,7 +13,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Test mode off
 # The test clock muxes and reset bypasses select their functional inputs, and scan shift is off.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# Scan shift off, in sign-off only
+# The flow leaves scan_en free, so that the shift paths between scan flops get their hold repair in the same session.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Crossings between the three functional clocks
 # The clocks are mutually asynchronous. Gray pointers, synchronizer inputs and the SPI held data keep a bound of one core_clk

@@ -68,3 +68,22 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test_mode every reset comes straight from rst_n through the synchronizer bypass, held inactive by the tester during shift"
+
+# Port budgets that the specification leaves to the design
+# The scan ports carry nothing in the functional modes, and in the scan modes the tester applies every input and strobes every
+# output with a fifth of the 50 ns scan period outside the chip.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

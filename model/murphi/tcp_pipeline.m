@@ -35,8 +35,9 @@ type
   context_state_t: enum { CONTEXT_IDLE, CONTEXT_READ, CONTEXT_READY, CONTEXT_DRAIN };
 
   -- the finishing step that the ports share: start, header read and
-  -- lookup, decision, write-back, decision out
-  finish_state_t: enum { FINISH_IDLE, FINISH_START, FINISH_LOOKUP, FINISH_DECIDE, FINISH_WRITE, FINISH_DONE };
+  -- lookup, decision, sequence addition, write-back, decision out
+  finish_state_t: enum { FINISH_IDLE, FINISH_START, FINISH_LOOKUP, FINISH_DECIDE, FINISH_ADD, FINISH_WRITE,
+                         FINISH_DONE };
 
   context_t: record
     state: context_state_t;
@@ -316,6 +317,13 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
         next_finisher.lookup_count := finisher.lookup_count + 1;
       endif;
     case FINISH_DECIDE:
+      next_finisher.state := FINISH_ADD;
+    case FINISH_ADD:
+      -- the decided slot release takes effect here, ahead of the write-back
+      if context[finisher.port].release then
+        assert !slot_free "slot released twice";
+        slot_free := true;
+      endif;
       if context[finisher.port].write then
         next_finisher.state := FINISH_WRITE;
       else
@@ -330,10 +338,6 @@ ruleset source: source_t; kind: segment_kind_t; connection: connection_t; filter
         next_request.operation := OP_WRITE;
         next_request.port := finisher.port;
         next_request.data := context[finisher.port].new_row;
-        if context[finisher.port].release then
-          assert !slot_free "slot released twice";
-          slot_free := true;
-        endif;
         next_finisher.state := FINISH_DONE;
       endif;
     case FINISH_DONE:
