@@ -165,6 +165,26 @@ module mbist_ctrl
     end
   end
 
+  // Read data of the SRAM under test
+  // The SRAM outputs take most of the period, so the select is a registered one-hot and the path is one AND-OR level.
+  logic [9:0]  sram_onehot;
+  logic [63:0] selected_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_onehot <= '0;
+    end else begin
+      sram_onehot <= 10'(1) << issue_sram;
+    end
+  end
+
+  always_comb begin
+    selected_rdata = '0;
+    for (int index = 0; index < 10; index++) begin
+      selected_rdata = selected_rdata | (bist_rdata[index] & {64{sram_onehot[index]}});
+    end
+  end
+
   // Read check pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,7 +196,7 @@ module mbist_ctrl
       check_valid <= {check_valid[0], issue_valid && issue_read};
       check_value <= {check_value[0], issue_value};
       check_sram <= {check_sram[0], issue_sram};
-      captured <= bist_rdata[check_sram[0]];
+      captured <= selected_rdata;
     end
   end
 
