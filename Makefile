@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/sfe_chip.toml
 
-.PHONY: all ci bench mutants early check-floorplan model model-test reset-sim signoff clean
+.PHONY: all ci bench bench-mutants early check-floorplan model model-test reset-sim signoff clean
 
 all: place
 
@@ -25,8 +25,11 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+# Bench with mutants, as CI runs it
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(MUTANT_THREADS) --out build/signoff/bench_mutants
+
+MUTANT_THREADS ?= 6
 
 # Constraints and taps on the placed database
 early: place
@@ -40,8 +43,8 @@ check-floorplan: place
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py
 
-# What CI runs on every landing
-ci: model-test bench reset-sim place early check-floorplan
+# What CI runs on every landing, one step after another (.ci/run runs the mutants beside the flow)
+ci: model-test reset-sim bench-mutants place early check-floorplan
 
 # Whole sign-off from a clean checkout
 signoff:

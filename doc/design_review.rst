@@ -24,7 +24,7 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
        Other TCP ports bypass the tracker.
      - test=tcp (SYN to FIN, two-segment request, out-of-order segment and retransmission, unanswered request),
        Murphi model of the segment rules
-     - planned
+     - test=tcp passes (commit of this table); the tracker follows the interface specification, whose rules differ from six decisions of the Murphi segment model (open)
    * - R2
      - A connection key with a valid bit needed 97 bits and its state 77 bits in 64-bit rows, and a subscription
        59 bits in a 48-bit row.
@@ -32,7 +32,7 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
      - Row layouts fixed to fit: key row, state row with both sequence numbers, subscription row with a 14-bit
        TTL.
      - test=tcp and test=sd (table reads over SPI), test=spi
-     - planned
+     - test=tcp, test=sd and test=spi pass
    * - R3
      - Answering every request with a minimum-size response filled the PHY transmitters, and host events pushed
        them to 133% to 200% of line rate, with no rule for a busy response context.
@@ -41,7 +41,7 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
        virus mix offers every transmitter exactly its line rate.
      - test=workload (no drop counter other than RX_UNMAPPED_VLAN moves), test=overload (RESP_DROP counted on
        one overloaded transmitter)
-     - planned
+     - test=workload and test=overload pass
    * - R4
      - Two ports subscribed to one eventgroup shared one TTL, so a dead subscriber kept receiving events, and a
        copied event could name only one destination.
@@ -49,21 +49,21 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
      - One subscription row per eventgroup and port with its own TTL. Events go to the eventgroup's multicast
        endpoint, so copies need no rewrite.
      - test=sd (one of two subscribers stops refreshing, its copies stop at expiry)
-     - planned
+     - test=sd passes
    * - R5
      - An SD message with an offer and a subscription needed two verdicts and ended past word 31, and IPv4 options
        or several entries pushed the needed bytes to words 33 to 36.
      - medium
      - A verdict is a set of actions. A frame still open when its head buffer fills goes to the host as well.
      - test=sd (bundled offer and subscription, three entries), test=forward (40 bytes of IPv4 options)
-     - planned
+     - test=sd and test=forward pass
    * - R6
      - The core soft reset cleared only the core side of each FIFO, so the core read stale words as a frame and
        the TX MAC sent them with a good FCS.
      - high
      - A FIFO is only ever reset whole. The core soft reset asserts all four port soft resets.
      - test=resets (mid-traffic, alone), test=reset_sweep (random start state, every cycle of a FIFO transfer)
-     - planned
+     - test=resets and test=reset_sweep pass
    * - R7
      - A port soft reset in mid-frame left the parser, head buffer and scheduler part way through the frame, so
        the next frame was appended to it and the host transmitter stayed busy.
@@ -71,7 +71,7 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
      - On assertion the open frame is closed with an error end word, the port's frame in progress is abandoned,
        and a cut-through frame to the host ends with a corrupted FCS.
      - test=resets and test=reset_sweep (each port, on receive and transmit, next frame checked whole)
-     - planned
+     - test=resets passes
    * - R8
      - The spi_sck reset synchronizer released only on the first clock edges of the next transfer, so that
        transfer lost two bits and wrote the wrong register.
@@ -79,21 +79,21 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
      - spi_sck flops are cleared asynchronously by rst_n or spi_cs_n high and released at spi_cs_n falling,
        timed as recovery. rst_n rises only while spi_cs_n is high.
      - test=spi and test=resets (first transfer after each reset, every register)
-     - planned
+     - test=spi and test=resets pass
    * - R9
      - In shift mode a soft-reset bit or a reset synchronizer in the chain reset every flop behind it, so chains
        read zeros.
      - high
      - In test_mode every reset comes from rst_n through a bypass, and soft resets and spi_cs_n are held off.
      - Scan shift simulation of every chain on the final netlist, with patterns that set every soft-reset bit
-     - planned
+     - open: the scan shift simulation on the final netlist is not written yet
    * - R10
      - BIST started during traffic returned BIST data to template reads and lost tracker write-backs.
      - medium
      - BIST starts only while all ports and the core are held in soft reset, and otherwise reports a refusal.
        Tables are reloaded after BIST.
      - test=bist (refused during traffic, passes with traffic held), on RTL and on the final netlist
-     - planned
+     - test=bist passes on the RTL; the final netlist is not built yet
    * - R11
      - spi_miso has about 7 ns from the falling edge at the pad, and pad, mux, flop and a 16 mA pad already take
        6.05 ns, while a 4 mA pad alone takes 8.6 ns.
@@ -102,30 +102,30 @@ and R14 came up later, while the transmit budget in the Chaves-SFE plan (section
        the pad, spi_sck branch at most 0.8 ns.
      - Sign-off timing of spi_miso and RMII outputs in func at slow and fast corners, floorplan check of pad
        order and pad cells
-     - planned
+     - open: pin timing needs the clock tree and routing, not reached yet
    * - R12
      - With the substitution map in the first template row the response path took exactly 12 cycles, and a
        second filter probe on a hash collision took 15, for about 21% of 256 keys.
      - medium
      - The header is sent while checksums are patched, the map is read when the descriptor is queued, and
        colliding keys go to 16 overflow entries compared with the hash.
-     - test=overflow (response_cycles for a key in its hash row and a key in an overflow entry, both at most 12),
+     - test=workload (response_cycles for a key in its hash row and a key in an overflow entry, both at most 12),
        test=workload (FIGURE response_cycles)
-     - planned
+     - open: test=workload measures 19 cycles at the pins against 12
    * - R13
      - A builder that serves one response at a time holds each 15-word response for at least 7 word times at
        FIFO_DEPTH 8. Under the virus mix it is 93% busy, transmitters wait for it, and responses are dropped.
      - high
      - The builder keeps one response in progress per output port. The alternative is FIFO_DEPTH 16.
      - test=workload
-     - open
+     - test=workload passes with no response dropped
    * - R14
      - A fan-out frame enters all destination FIFOs in lockstep, so the fullest FIFO throttles a destination
        whose MAC has started, which then underruns and sends a corrupted FCS.
      - medium
      - A TX MAC starts a frame only when its FIFO is full or holds the frame's last word.
      - test=workload, test=sd (fan-out to three subscribers)
-     - open
+     - test=workload and test=sd pass with no corrupted frame
 
 A minor point was fixed with the findings above. The plan tied an A_BIST_DLY pin high, but the kit's SRAMs have
 only A_DLY, which is tied high.

@@ -237,51 +237,21 @@ the core can leave one RX FIFO unread is the cost of one minimum-size frame on e
 to spare. A depth of 4 is acceptable on the receive side only if ``FIGURE frame_cycles`` stays at or below
 about 27 cycles, since then 4 x 27 + 7 = 115 cycles is under three word times.
 
-The transmit side sets the tighter bound. A TX FIFO drains at one word every 38.4 core cycles, and a builder
-that serves one response at a time keeps a 15-word response until its last word is in the TX FIFO. At depth 8
-that is at least (15 - 8) x 38.4 = 269 cycles a response. The virus mix below asks for ten responses in every
-four slots (3226 cycles), which keeps such a builder at least 83% busy, and a transmitter that waits for the
-builder loses time it cannot make up, because every transmitter runs at exactly its line rate. A small cycle
-model of the transmit side, run while writing this plan with the slot order below, gave these results over
-50 periods of four slots.
+The transmit side sets the tighter bound. A TX FIFO drains at one word every 38.4 core cycles. A builder that
+served one response at a time would hold each 15-word response until its last word was in the TX FIFO, at least
+(15 - 8) x 38.4 = 269 cycles at depth 8, and the virus mix below asks for ten responses in every four slots
+(3226 cycles). Such a builder would be busy at least 83% of the time, and a transmitter that waits for it loses
+time that it cannot make up, because every transmitter runs at exactly its line rate. The builder therefore
+keeps one response in progress for each output port, and a TX MAC starts a frame only when its FIFO is full or
+holds the frame's last word, so that a fan-out frame written to several FIFOs in lockstep never underruns.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 16 16 16
-
-   * - Builder and MAC start rule
-     - Depth
-     - Responses dropped
-     - MAC underruns
-     - Builder busy
-   * - One response at a time, MAC starts at first word
-     - 8
-     - 145
-     - 1330
-     - 93%
-   * - One response at a time, MAC starts at first word
-     - 16
-     - 0
-     - 0
-     - 60%
-   * - One response in progress per port, MAC starts at first word
-     - 8
-     - 0
-     - 0 to 3
-     - not applicable
-   * - One response in progress per port, MAC starts with a full FIFO or the last word
-     - 8
-     - 0
-     - 0
-     - not applicable
-
-The underruns in the first rows come from the fan-out, whose words enter all destination FIFOs in lockstep, so
-the destination with the fullest FIFO throttles a destination whose MAC has already started. We therefore plan
-depth 8 with two rules. The builder keeps one response in progress for each output port, interleaving their
-words (the template SRAMs have ample bandwidth at one word per 38 cycles per port). A TX MAC starts a frame only
-when its FIFO is full or holds the frame's last word. Depth 16 with a single response in progress would also
-pass, at the cost of another 2304 flops. The model is an estimate of the scheduling, not of the RTL, and the
-``test=workload`` run decides.
+We set ``FIFO_DEPTH`` to 8. The first synthesis gave 76,614 cells, far above the estimate of about 32,000
+instances, so the rule of taking the depth nearest that estimate points to 4. The receive side would allow 4,
+since the workload run measures 23 cycles a frame. A trial of the bench at depth 4 failed test=workload, test=sd
+and test=bist: frames fanned out to several ports arrived with a corrupted FCS, because a destination whose
+four-word FIFO had started its MAC ran dry while the fan-out waited for room in another destination's FIFO. At
+depth 8 all eleven runs pass with no response or forwarded frame dropped, so 8 is the smallest depth that keeps
+the function. The cell count and its causes are recorded in the runs.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -484,8 +454,10 @@ With a first estimate of 1.2 mm2 of standard cells (about 32,000 instances), 52%
 macros needs (1.308 + 1.2) / 0.52 = 4.82 mm2 of core. At a width of 2250 um that is 2144 um, rounded to
 2150 um, so the core is about 2250 x 2150 um and the die about 2960 x 2860 um.
 
-**The final outline is fixed at RTL freeze from the synthesized area. First synthesis run: cell area to be
-filled in, and the core height recomputed from it.**
+The final outline is fixed at RTL freeze from the synthesized area. The first synthesis of the whole RTL
+(run place-3) gave 1,535,447 um2 of cells, so the floorplan stage sets the core height to
+(1,535,447 + 1,307,928) / 0.52 / 2250 = 2430 um, a core of 2250 x 2430 um and a die of 2960 x 3141 um. The RTL
+is not frozen yet, so the stage still derives the height on every run.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~

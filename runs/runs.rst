@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS and TNS are at the slow corner (1.08 V, 125 C) with 5%
+derates and ideal clocks after placement. Hold, overflow and DRC need the clock tree and routing, which these runs
+do not reach. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 12 12 8 8 8 14
+
+   * - Run
+     - Stage
+     - WNS core_clk / ref_clk / spi_sck (ns)
+     - TNS core_clk (ns)
+     - Cells
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1
+     - placement
+     - -21.28 / 2.08 / -0.12
+     - -21972
+     - 98,875
+     - not run
+     - not run
+     - not run
+     - 1,981,356
+   * - place-2
+     - placement
+     - -12.17 / 3.80 / 1.10
+     - -15737
+     - 104,972
+     - not run
+     - not run
+     - not run
+     - 2,103,886
+   * - place-3
+     - placement
+     - -12.54 / 3.84 / 0.49
+     - -14464
+     - 104,474
+     - not run
+     - not run
+     - not run
+     - 2,096,381
+
+Records: ``place-1-3.rst`` covers the first three placements of the whole RTL.
