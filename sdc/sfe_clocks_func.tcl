@@ -18,6 +18,9 @@ set_case_analysis 0 [get_ports test_mode]
 # The flow leaves scan_en free, so that the shift paths between scan flops get their hold repair in the same session.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 }
 
 # Crossings between the three functional clocks
