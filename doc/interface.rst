@@ -476,6 +476,13 @@ connections, acknowledges in-order data, answers complete requests and closes, a
 the client and the chip always agree on both sequence spaces. TCP frames from the host port and TCP to other ports
 bypass the tracker. TCP checksums are not verified.
 
+The rules below are what the chip does. They do not yet follow the decisions that the TCP segment model checks
+(model/murphi/README.rst, Decisions) for a lost or repeated handshake or close segment and for a restarted client.
+A RST frees its entry at any sequence number, no acknowledgement number is checked, a SYN from the entry's own
+client outside SYN_RCVD counts TRK_COLLIDE, data in SYN_RCVD and a FIN or data in LAST_ACK count TRK_NOCONN, and a
+FIN on the segment that completes a request gets the FIN-ACK alone. Such a client can recover only through the
+host.
+
 A connection lives in row ``index = ip[7:0] ^ ip[15:8] ^ ip[23:16] ^ ip[31:24] ^ port[7:0] ^ port[15:8]`` of the two
 connection tables, from the client's address and port.
 

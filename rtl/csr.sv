@@ -296,7 +296,9 @@ module csr
       logic counter_clk;
 
       assign clear = register_write && is_counter && taken_address[5:4] == 2'(port) && taken_address[3:0] == 4'(number);
-      assign enable = clear || (count_event[port][number] && counter[port][number] != 16'hFFFF);
+      // The gated clock also runs during reset, so the counter clears on a clock edge even where the reset net was
+      // already low when simulation started.
+      assign enable = !rst_n || clear || (count_event[port][number] && counter[port][number] != 16'hFFFF);
 
       clk_gate u_gate (
         .clk         (clk),

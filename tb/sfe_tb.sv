@@ -10,6 +10,7 @@ module sfe_tb;
   localparam realtime SPI_GAP = 200.0;
   localparam realtime RESET_LENGTH = 400.0;
   localparam realtime RESET_MINIMUM = 200.0;
+  localparam realtime RESET_TO_SPI = 50.0;
 
   // Clocks and pads
   logic core_clk;
@@ -139,18 +140,25 @@ module sfe_tb;
   end
 
   // SPI master, mode 0, 64 bits a transaction
-  // A transfer of fewer than 64 bits raises spi_cs_n early
-  task automatic spi_transfer(input logic [63:0] mosi_bits, output logic [63:0] miso_bits, input int bits = 64);
-    miso_bits = 64'h0;
+  // A transfer of fewer than 64 bits raises spi_cs_n early, and one of more than 64 continues with extra_bits
+  task automatic spi_transfer(input logic [63:0] mosi_bits, output logic [63:0] miso_bits, input int bits = 64,
+                              input logic [63:0] extra_bits = 64'h0);
+    logic [127:0] long_mosi;
+    logic [127:0] long_miso;
+    long_mosi = {mosi_bits, extra_bits};
+    long_miso = 128'h0;
     spi_cs_n = 1'b0;
-    for (int index = 63; index >= 64 - bits; index--) begin
-      spi_mosi = mosi_bits[index];
+    for (int index = 127; index >= 128 - bits; index--) begin
+      spi_mosi = long_mosi[index];
       #(SPI_PERIOD / 2.0);
       spi_sck = 1'b1;
-      miso_bits[index] = spi_miso;
+      long_miso[index] = spi_miso;
       #(SPI_PERIOD / 2.0);
       spi_sck = 1'b0;
     end
+    miso_bits = long_miso[127:64];
+    if (long_miso[63:0] !== 64'h0)
+      fail($sformatf("SPI: MISO 0x%016h after bit 64, expected 0", long_miso[63:0]));
     #(SPI_PERIOD / 2.0);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -177,6 +185,7 @@ module sfe_tb;
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;
+    #(RESET_TO_SPI);
   endtask
 
   task automatic drain(realtime idle_time, realtime timeout);
@@ -291,6 +300,15 @@ module sfe_tb;
           spi_transfer({image[pc + 1], image[pc + 2]}, miso_bits, int'(argument[7:0]));
           pc += 3;
         end
+        OP_SPI_LONG: begin
+          logic [63:0] miso_bits;
+          spi_transfer({image[pc + 1], image[pc + 2]}, miso_bits, 64 + int'(argument[7:0]),
+                       {image[pc + 3], image[pc + 4]});
+          if (miso_bits[7:0] !== image[pc + 5][7:0])
+            fail($sformatf("SPI transaction of %0d bits: status 0x%02h, expected 0x%02h", 64 + argument[7:0],
+                           miso_bits[7:0], image[pc + 5][7:0]));
+          pc += 6;
+        end
         OP_SPI_RAW: begin
           logic [63:0] miso_bits;
           spi_transfer({image[pc + 1], image[pc + 2]}, miso_bits);
@@ -329,13 +347,19 @@ module sfe_tb;
     string path;
     logic [31:0] options;
 
-    rst_n = 1'b0;
+    // Simulated flops clear only on an edge of their asynchronous reset, so rst_n and spi_cs_n start inactive
+    // and fall here, which clears every flop from any start state as the level would in silicon
+    rst_n = 1'b1;
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'h0;
+    #(1.0);
+    rst_n = 1'b0;
+    #(1.0);
+    spi_cs_n = 1'b1;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test given");
@@ -371,6 +395,7 @@ module sfe_tb;
     monitors_on = 1'b1;
     #(RESET_LENGTH - RESET_MINIMUM);
     rst_n = 1'b1;
+    #(RESET_TO_SPI);
     sources_start = 1;
     run_control();
     close_expectations();

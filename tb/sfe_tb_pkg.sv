@@ -44,6 +44,7 @@ package sfe_tb_pkg;
   localparam logic [7:0] OP_SPI_RAW = 8'h14;
   localparam logic [7:0] OP_SPI_WRITE_STATUS = 8'h15;
   localparam logic [7:0] OP_SPI_CUT = 8'h16;
+  localparam logic [7:0] OP_SPI_LONG = 8'h17;
   localparam logic [7:0] OP_RESET_PIN = 8'h20;
   localparam logic [7:0] OP_LOAD_EXPECT = 8'h21;
   localparam logic [7:0] OP_DRAIN = 8'h22;

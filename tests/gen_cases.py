@@ -38,6 +38,7 @@ OP_SPI_READ_SKIPS = 0x13
 OP_SPI_RAW = 0x14
 OP_SPI_WRITE_STATUS = 0x15
 OP_SPI_CUT = 0x16
+OP_SPI_LONG = 0x17
 OP_RESET_PIN = 0x20
 OP_LOAD_EXPECT = 0x21
 OP_DRAIN = 0x22
@@ -187,6 +188,15 @@ class Case:
     def cut(self, mosi, bits):
         """A transaction with spi_cs_n raised after the given number of bits; MISO is not checked."""
         self.control += [(OP_SPI_CUT << 24) | bits, mosi >> 32, mosi & 0xFFFFFFFF]
+
+    def long_write(self, address, data, extra, extra_bits=64):
+        """A write that goes on for extra_bits more bits (extra, left-aligned in 64), which must change nothing
+        and read MISO 0."""
+        mosi = (0x02 << 56) | (address << 40) | ((data & 0xFFFFFFFF) << 8)
+        extra = (extra << (64 - extra_bits)) & ((1 << 64) - 1)
+        self.control += [(OP_SPI_LONG << 24) | extra_bits, mosi >> 32, mosi & 0xFFFFFFFF, extra >> 32,
+                         extra & 0xFFFFFFFF, STATUS_ACCEPTED]
+        self.model.write(address, data)
 
     def raw(self, mosi, miso):
         self.control += [OP_SPI_RAW << 24, mosi >> 32, mosi & 0xFFFFFFFF, miso >> 32, miso & 0xFFFFFFFF]
@@ -519,10 +529,10 @@ def someip_request(port, message_id, session, client=1, message_type=fr.SOMEIP_R
                         SOMEIP_PORT, message, vid=vid, ident=ident)
 
 
-def sd_subscribe_frame(port, ttl, session, service=EVENT_SERVICE, eventgroup=EVENTGROUP, client=1):
+def sd_subscribe_frame(port, ttl, session, service=EVENT_SERVICE, eventgroup=EVENTGROUP, client=1, vid=None):
     message = fr.sd_subscribe(service, eventgroup, ttl, station_ip(port, client), EVENT_PORT, session=session)
     return fr.udp_frame(LOCAL_MAC, station_mac(port, client), station_ip(port, client), LOCAL_IP, SD_PORT,
-                        SD_PORT, message)
+                        SD_PORT, message, vid=vid)
 
 
 def host_bound_frame(port, sequence, length=60, client=2):
@@ -599,6 +609,11 @@ def case_spi():
     case.cut((0x02 << 56) | (fr.REGISTERS["LOCAL_IP"] << 40) | (0x12345678 << 8), 55)
     case.read_reg("LOCAL_IP")
 
+    # A write that goes on for 64 more bits that look like a write to another register
+    case.long_write(fr.REGISTERS["SD_PORT"], 0x4321, (0x02 << 56) | (fr.REGISTERS["DOIP_PORT"] << 40) | (0x5A5A << 8))
+    case.read_reg("SD_PORT")
+    case.read_reg("DOIP_PORT")
+
     # TICK_DIVIDER stores 300 for anything smaller
     case.write(fr.REGISTERS["TICK_DIVIDER"], 5)
     case.read_reg("TICK_DIVIDER")
@@ -639,8 +654,9 @@ MAC_LATENCY_NS = 3 * REF_NS + 3 * CORE_NS + (FIFO_DEPTH - 1) * CORE_NS + 4 * REF
 DROP_COUNTERS = ("RX_BAD", "FWD_DROP", "RESP_DROP")
 
 
-def load_service_filter(case, extra=()):
-    table = fr.FilterTable()
+def load_service_filter(case, extra=(), first_overflow=0):
+    """The service's keys; the runs put the overflow key into different overflow entries."""
+    table = fr.FilterTable(first_overflow)
     table.add(fr.KIND_METHOD, METHOD_HASHED, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
     table.add(fr.KIND_METHOD, METHOD_OVERFLOW, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
     table.add(fr.KIND_METHOD, METHOD_HOST_REQUEST, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
@@ -666,7 +682,7 @@ def case_workload():
     case = Case("workload", watchdog_us=3000, figures=True, mac_latency_ns=MAC_LATENCY_NS)
     load_addresses(case)
     load_templates(case, (TEMPLATE_SOMEIP, TEMPLATE_SD_ACK))
-    load_service_filter(case)
+    load_service_filter(case, first_overflow=14)
     preload_subscriptions(case)
     release(case)
 
@@ -795,11 +811,12 @@ def case_tcp():
     second = fr.someip(TCP_METHOD, 0x00010003, payload=toggling(8, 1))
     ack = initial + 1
     seq = 1001
+    # The request is split after 11 bytes, so the last words of its segments carry 1 and 3 payload bytes
     segments = [
-        (seq, request[:10], fr.TCP_ACK | fr.TCP_PSH),
-        (seq + 10, request[10:], fr.TCP_ACK | fr.TCP_PSH),
+        (seq, request[:11], fr.TCP_ACK | fr.TCP_PSH),
+        (seq + 11, request[11:], fr.TCP_ACK | fr.TCP_PSH),
         (seq + len(request) + 100, toggling(8), fr.TCP_ACK | fr.TCP_PSH),
-        (seq + 10, request[10:], fr.TCP_ACK | fr.TCP_PSH),
+        (seq + 11, request[11:], fr.TCP_ACK | fr.TCP_PSH),
         (seq + len(request), unknown, fr.TCP_ACK | fr.TCP_PSH),
         (seq + len(request) + len(unknown), second, fr.TCP_ACK | fr.TCP_PSH),
     ]
@@ -880,14 +897,16 @@ def case_sd():
     ttl = 3
     session = 100
     subscribed = {}
+    # Port 2's subscription carries a VLAN tag
     for port, wire_ttl in ((0, ttl), (1, ttl), (2, 0xFFFFFF)):
         session += 1
-        subscribed[port] = traffic.send(port, sd_subscribe_frame(port, wire_ttl, session), at=0)[1]
+        frame = sd_subscribe_frame(port, wire_ttl, session, vid=0x0C8 if port == 2 else None)
+        subscribed[port] = traffic.send(port, frame, at=0)[1]
 
     # Port 0 refreshes every 20 us, port 1 never does. With the events, port 0's transmitter stays under its line
     # rate, so a fan-out copy never waits long enough to be dropped.
     last_refresh = subscribed[0]
-    for at in range(20000, 91000, 20000):
+    for at in range(20000, 51000, 20000):
         session += 1
         last_refresh = traffic.send(0, sd_subscribe_frame(0, ttl, session), at=at)[1]
 
@@ -897,11 +916,11 @@ def case_sd():
     for port, (start, end) in windows.items():
         traffic.control_at(int(end), lambda: None, expire(port), effect_delay=0)
 
-    # StopSubscribe from port 2 at 200 us
+    # StopSubscribe from port 2 at 60 us
     session += 1
-    traffic.send(2, sd_subscribe_frame(2, 0, session), at=100000)
+    traffic.send(2, sd_subscribe_frame(2, 0, session), at=60000)
 
-    # Events every 10 us, and after every subscription has gone
+    # Events every 16 us, and after every subscription has gone
     def window_expect(end_time):
         def expect(out_port, frame, kind, options):
             window = windows.get(out_port)
@@ -911,7 +930,7 @@ def case_sd():
         return expect
 
     # No event ends inside port 0's window, where TX_NO_SUBSCRIBER would depend on the tick phase
-    event_times = [at for at in range(10000, 171000, 16000)
+    event_times = [at for at in range(10000, 123000, 16000)
                    if not windows[0][0] <= at + wire_ns(60) + 40 <= windows[0][1]]
     # An event of another service whose FANOUT entry names the same sd slot finds no row of its service
     events = sorted([(at, EVENT_ID) for at in event_times] + [(18000, OTHER_EVENT_ID)])
@@ -928,7 +947,7 @@ def case_sd():
         session += 1
         message = fr.sd_message(entries, option, session=session)
         frame = fr.udp_frame(LOCAL_MAC, station_mac(1, 1), station_ip(1, 1), LOCAL_IP, SD_PORT, SD_PORT, message)
-        traffic.send(1, frame, at=(100000 if len(entries) == 32 else 115000))
+        traffic.send(1, frame, at=(60000 if len(entries) == 32 else 75000))
     traffic.close()
 
     for port in range(3):
@@ -963,7 +982,7 @@ def case_forward():
     case = Case("forward", watchdog_us=3000)
     load_addresses(case)
     load_vlans(case)
-    load_service_filter(case)
+    load_service_filter(case, first_overflow=7)
     release(case)
 
     # The PHY ports' host-bound frames take turns, so that the host transmitter is never asked for more than its
@@ -1006,7 +1025,7 @@ def case_errors():
     load_addresses(case)
     load_vlans(case)
     load_templates(case, (TEMPLATE_SOMEIP,))
-    load_service_filter(case)
+    load_service_filter(case, first_overflow=5)
     release(case)
 
     traffic = Traffic(case)
@@ -1066,7 +1085,7 @@ def case_filter():
                                if fr.someip_key(SERVICE, method) not in collisions
                                and fr.filter_hash(fr.KIND_METHOD, fr.someip_key(SERVICE, method))
                                == fr.filter_hash(fr.KIND_METHOD, METHOD_HASHED)))
-    table = fr.FilterTable()
+    table = fr.FilterTable(first_overflow=10)
     for key in collisions[:3]:
         table.add(fr.KIND_METHOD, key, fr.ACTION_RESPOND, TEMPLATE_SOMEIP)
     table.add(fr.KIND_METHOD, METHOD_DROP, fr.ACTION_DROP)
@@ -1117,7 +1136,7 @@ def case_overload():
     load_addresses(case)
     load_vlans(case)
     load_templates(case, (TEMPLATE_SOMEIP,))
-    load_service_filter(case)
+    load_service_filter(case, first_overflow=9)
     release(case)
 
     responses = 0
@@ -1161,7 +1180,7 @@ def case_bist():
     def configure():
         load_addresses(case)
         load_templates(case, (TEMPLATE_SOMEIP,))
-        load_service_filter(case)
+        load_service_filter(case, first_overflow=12)
         release(case)
 
     def requests(count):
@@ -1217,7 +1236,7 @@ def case_resets():
         load_addresses(case)
         load_vlans(case)
         load_templates(case, (TEMPLATE_SOMEIP,))
-        load_service_filter(case)
+        load_service_filter(case, first_overflow=3)
         release(case)
 
     configure()
