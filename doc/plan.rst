@@ -240,7 +240,7 @@ about 27 cycles, since then 4 x 27 + 7 = 115 cycles is under three word times.
 The transmit side sets the tighter bound. A TX FIFO drains at one word every 38.4 core cycles. A builder that
 served one response at a time would hold each 15-word response until its last word was in the TX FIFO, at least
 (15 - 8) x 38.4 = 269 cycles at depth 8, and the virus mix below asks for ten responses in every four slots
-(3226 cycles). Such a builder would be busy at least 83% of the time, and a transmitter that waits for it loses
+(374 byte times, 3590 cycles). Such a builder would be busy at least 75% of the time, and a transmitter that waits for it loses
 time that it cannot make up, because every transmitter runs at exactly its line rate. The builder therefore
 keeps one response in progress for each output port, and a TX MAC starts a frame only when its FIFO is full or
 holds the frame's last word, so that a fan-out frame written to several FIFOs in lockstep never underruns.
@@ -596,9 +596,10 @@ Memory BIST tests one SRAM at a time, so it draws less SRAM power than the expir
 Power virus
 -----------
 
-Every receiver runs at line rate with minimum-size frames, and every transmitter is offered exactly its line
-rate. All four receivers start their slots on the same ref_clk cycle, and the pattern repeats every four slots.
-The ``test=workload`` run sends exactly this order (slots counted from 0).
+Every receiver runs at line rate with its frames back to back, and no transmitter is offered more than its line
+rate. The SD subscription and its acknowledgement are 98 bytes, not 60, so the four slots of a PHY port take
+3 x 84 + 122 = 374 byte times, and the host paces its four slots to the same period. All four receivers start
+their slots on the same ref_clk cycle, and the pattern repeats every four slots. The ``test=workload`` run sends exactly this order (slots counted from 0).
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +631,9 @@ The ``test=workload`` run sends exactly this order (slots counted from 0).
      - Request B
      - Tagged frame on an unused VLAN
 
-Requests are UDP SOME/IP requests to RESPOND methods, and every template is 60 bytes. Each PHY transmitter then
-carries three responses and one event copy per four slots, and the host transmitter three forwarded frames and
-one response. Payload bytes toggle every word. The run sets TICK_DIVIDER to its minimum of 300, so that the
+Requests are UDP SOME/IP requests to RESPOND methods with 60-byte response templates, and the subscription
+acknowledgement is 98 bytes. Each PHY transmitter then carries two 84-byte responses, one 122-byte acknowledgement
+and one 84-byte event copy in every 374 byte times, exactly its line rate, and the host transmitter three
+forwarded frames and one response, 336 of its 374 byte times. Payload bytes toggle every word. The run sets TICK_DIVIDER to its minimum of 300, so that the
 expiry scan runs almost all the time, and subscribes with a TTL that does not expire during the run. No drop
 counter other than RX_UNMAPPED_VLAN may move.
