@@ -46,4 +46,5 @@ do not reach. Areas are standard-cell areas without the SRAMs (1,307,928 um2) an
      - not run
      - 2,096,381
 
-Records: ``place-1-3.rst`` covers the first three placements of the whole RTL.
+Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``fifo-depth-4.rst`` the bench
+trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input.
