@@ -87,6 +87,14 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Setup repair after placement
+# The worst 1% of the violating endpoints get at most 5 passes each, which
+# bounds the run time while the RTL still misses by nanoseconds. With 5% and
+# 30 passes, repair was still trading buffers on one endpoint after 680
+# iterations and 7 minutes, stuck at -5.58 ns.
+export TNS_END_PERCENT = 1
+export SETUP_REPAIR_PASSES = 5
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

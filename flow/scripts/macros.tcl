@@ -31,10 +31,11 @@ foreach side {west east} names [list $::env(MACRO_WEST_COLUMN) $::env(MACRO_EAST
   set top $core_top
   foreach name $names {
     # A numbered name also matches the unnumbered instance in that index of
-    # a generate loop (u_reasm0 as g_bank[0].u_reasm).
+    # a generate loop or an instance array (u_reasm0 as g_bank[0].u_reasm or
+    # u_reasm[0]).
     set pattern "(^|\\.)$name\\."
     if { [regexp {^(.*[^0-9])([0-9]+)$} $name -> base index] } {
-      append pattern "|\\\[$index\\\]\\.$base\\."
+      append pattern "|\\\[$index\\\]\\.$base\\.|(^|\\.)$base\\\[$index\\\]\\."
     }
     set matches {}
     foreach inst $srams {

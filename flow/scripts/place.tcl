@@ -1,4 +1,4 @@
-# Legal placement, the flow's checks and placed timing
+# Legal placement, timing repair, the flow's checks and placed figures
 source $::env(SFE_FLOW)/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $build/3_2_scan_stitch.odb
@@ -63,12 +63,20 @@ if { [regexp {Warning: There (is|are) [^\n]*} $setup_log line] } {
   error "check_setup: $line"
 }
 
-# Repair and legalize
+# Electrical repair
 # The weakest buffer took about 1 ns a stage on long fanout nets at the slow
 # corner, so the repair trees start at the next size.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 estimate_parasitics -placement
 log_cmd repair_design
+log_cmd detailed_placement
+
+# Setup repair
+# Both corners are loaded, and repair works on the worse slack of the two.
+estimate_parasitics -placement
+log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+
+# Legalize
 global_connect
 log_cmd detailed_placement
 optimize_mirroring
@@ -89,30 +97,37 @@ foreach net {VDD VSS} {
 write_db $build/3_place.odb
 write_def $build/3_place.def
 
-# Placed timing at the slow corner
+# Placed timing
+# Setup at the slow corner and hold at the fast one, with ideal clocks and the
+# SDC's derates, one figure per clock.
 estimate_parasitics -placement
-set timing [open $build/3_place_timing.rpt w]
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set worst ""
+proc clock_slack { clock corner delay } {
+  set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+  if { [llength $worst] == 0 } {
+    return [list null 0.0]
+  }
+  set worst_slack [get_property [lindex $worst 0] slack]
+
+  # Each search frees the paths of the one before.
   set total 0.0
-  foreach path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
-    set slack [get_property $path slack]
-    if { $worst == "" } {
-      set worst $slack
-    }
-    if { $slack < 0 } {
-      set total [expr { $total + $slack }]
-    }
+  foreach path [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set total [expr { $total + [get_property $path slack] }]
   }
-  if { $worst == "" } {
-    set worst none
-  } else {
-    set worst [format %.3f $worst]
-  }
-  set line [format "Placed timing, slow corner: %-10s WNS %s ns, TNS %.3f ns" $name $worst $total]
+  return [list [format %.3f $worst_slack] [format %.3f $total]]
+}
+set timing [open $build/3_place_timing.rpt w]
+set clock_figures {}
+foreach clock_object [get_clocks *] {
+  set clock [get_name $clock_object]
+  lassign [clock_slack $clock slow max] setup_worst setup_total
+  lassign [clock_slack $clock fast min] hold_worst hold_total
+  set line [format "Placed timing: %-8s setup WNS %s ns, TNS %s ns (slow), hold WNS %s ns (fast)" \
+    $clock $setup_worst $setup_total $hold_worst]
   puts $line
   puts $timing $line
+  lappend clock_figures [format {"%s": {"setup_wns_ns": %s, "setup_tns_ns": %s, "hold_wns_ns": %s, "hold_tns_ns": %s}} \
+    $clock $setup_worst $setup_total $hold_worst $hold_total]
 }
 close $timing
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded > $build/3_place_paths.rpt
@@ -132,10 +147,25 @@ foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr { $macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
-set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
+set die [$block getDieArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 puts [format "Placed: %d cells, %.0f um2 cells, %.0f um2 macros, core %.0f x %.0f um, utilization %.1f%%" \
-  $cell_count $cell_area $macro_area [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] \
-  [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
+  $cell_count $cell_area $macro_area $core_width $core_height $utilization]
+
+# Figures for the runs table
+set metrics [open $build/3_place_metrics.json w]
+puts $metrics "\{"
+puts $metrics [format {  "cells": %d,} $cell_count]
+puts $metrics [format {  "cell_area_um2": %.0f,} $cell_area]
+puts $metrics [format {  "macro_area_um2": %.0f,} $macro_area]
+puts $metrics [format {  "die_um": [%.3f, %.3f],} [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+puts $metrics [format {  "core_um": [%.3f, %.3f],} $core_width $core_height]
+puts $metrics [format {  "utilization_pct": %.1f,} $utilization]
+puts $metrics "  \"clocks\": \{\n    [join $clock_figures ",\n    "]\n  \}"
+puts $metrics "\}"
+close $metrics
 
 # Picture
 save_image -width 800 $build/place.png

@@ -3,6 +3,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# SRAM input registers
+# Each unit keeps its own registers in front of its SRAMs, so that they can be
+# placed at the macro's pins. Merged, one write data flop drove three SRAMs on
+# both sides of the core, and repair_design took about 10 s on each such net.
+select -set sram_inputs t:sram_1p* {%ci2:+[enable,write,addr,wdata,wmask,Q]}
+setattr -set keep 1 @sram_inputs {t:$dff} {t:$adff} {t:$aldff} {t:$dffe} {t:$adffe} {t:$aldffe} %u %u %u %u %u %i
+
 set lib_args {}
 foreach lib $::env(LIB_FILES) {
   lappend lib_args -liberty $lib
