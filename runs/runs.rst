@@ -45,6 +45,15 @@ do not reach. Areas are standard-cell areas without the SRAMs (1,307,928 um2) an
      - not run
      - not run
      - 2,096,381
+   * - place-4
+     - placement, setup repair
+     - -4.08 / 3.40 / 1.08
+     - -2540
+     - 111,162
+     - -0.29 core_clk, -0.42 ref_clk (fast, before the tree)
+     - not run
+     - not run
+     - 2,212,873
 
-Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``fifo-depth-4.rst`` the bench
+Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input.
