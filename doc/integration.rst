@@ -65,3 +65,7 @@ With ``test_mode`` high, the ``ref_clk`` and ``spi_sck`` domains run from the ``
 straight from ``rst_n``, and the soft resets and ``spi_cs_n`` are held off. ``scan_en`` high shifts the four chains
 from ``scan_in[3:0]`` to ``scan_out[3:0]`` at up to 20 MHz. Lockup latches join chain segments of different clock
 domains, so the tester needs no other clock.
+
+The tester changes every input, ``rst_n`` and ``scan_in`` among them, 10 ns after the rising edge of the scan clock at
+the ``core_clk`` pin, and strobes every output 10 ns before the next rising edge. The clock trees take about 3.5 ns
+from the pad, so inputs that changed with the edge itself would race the flops' hold at the input and reset pins.

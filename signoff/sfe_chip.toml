@@ -116,8 +116,8 @@ modes = ["shift", "capture"]
 reason = "in test_mode every reset comes straight from rst_n through the synchronizer bypass, held inactive by the tester during shift"
 
 # Port budgets that the specification leaves to the design
-# The scan ports carry nothing in the functional modes, and in the scan modes the tester applies every input and strobes every
-# output with a fifth of the 50 ns scan period outside the chip.
+# The scan ports carry nothing in the functional modes. In the scan modes the tester changes every input a fifth of the 50 ns
+# scan period after the clock edge at the pin and strobes every output a fifth of the period before the next edge.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
@@ -131,8 +131,15 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
+input_ns = [10.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Board load at the output pads
+# The 16 mA pads' Liberty limits stop below the 10 pF board load of the specification, while their delay tables reach
+# it, so the outside pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad"]
+reason = "the board's 10 pF at the RMII, SPI and scan outputs lies above the pads' Liberty capacitance limit and inside their tables"
 
 # Power and IR drop of the workload run
 # The grid is fed where its straps land on the pad ring's supply buses next to the supply pads, not over every strap.

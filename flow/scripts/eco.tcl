@@ -7,6 +7,8 @@ read_built_constraints
 set_routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $build/5_eco.spef
+read_spef $build/5_eco.spef
 
 # Violations left by routing
 # The output pads carry the board's load beyond their Liberty limits, which no

@@ -34,12 +34,3 @@ proc read_built_constraints { } {
   read_constraints
   set_propagated_clock [all_clocks]
 }
-
-# Global-route capacity for routing
-# The placement's adjustments left 11,422 overflows on Metal2 to Metal5 after
-# 30 rounds and an hour of global routing; these left 1,858 after 35 minutes.
-proc set_routing_capacity { } {
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.35
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
-}

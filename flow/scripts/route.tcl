@@ -1,7 +1,7 @@
 # Global route, antenna repair, fill cells and detailed route
 source $::env(SFE_FLOW)/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $build/4_cts.odb
+read_db $build/4_capture_hold.odb
 read_built_constraints
 set_routing
 
@@ -58,20 +58,37 @@ if { [catch { global_route {*}$options } message] } {
   error "global route: $message"
 }
 
+# Repair on global-route parasitics
+# Wires that the placement estimate kept short come out long from global
+# routing, and on run route-4 nothing repaired them before sign-off found 901
+# slew and 330 capacitance misses on the routed chip.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+log_cmd repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_timing.rpt
+
 # Antennas
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# A margin of 10 left 151 nets over the limit after detailed routing on run
+# route-4, so the global-route estimate gets 30.
+set antenna_margin 30
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $build/5_route_antenna_grt.rpt
+write_db $build/5_1_grt.odb
 
 # Global-route timing
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# Fill cells
-# Plain fill only, because decap cells break Metal1 spacing after routing.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # Detailed route
 # An empty report stands for a clean route.
@@ -84,6 +101,12 @@ detailed_route \
 if { ![file exists $build/5_route_drc.rpt] } {
   close [open $build/5_route_drc.rpt w]
 }
+
+# Fill cells
+# Plain fill only, because decap cells break Metal1 spacing after routing.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 write_db $build/5_route.odb
 
 # Routed checks
@@ -94,8 +117,15 @@ close $handle
 puts "Routed: $drc_count DRC violations"
 
 # Routed timing
+# Extraction only fills the database, so timing reads the parasitics back from
+# the SPEF. Without that the routed reports had no wire load at all.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 source $::env(SFE_FLOW)/scripts/clock_report.tcl
 clock_report $build/5_route
 save_image -width 800 $build/route.png

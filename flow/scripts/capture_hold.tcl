@@ -1,0 +1,32 @@
+# Hold repair in the capture mode
+source $::env(SFE_FLOW)/scripts/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $build/4_cts.odb
+
+# Capture constraints
+# In capture every domain is clocked from the core clock pad, so the paths
+# between domains that the functional modes leave asynchronous meet on one
+# scan_clk edge. The spi_sck and ref_clk trees start behind the test clock
+# muxes and end up to 1 ns before the core_clk tree, so the crossings into
+# core_clk registers race the capture pulse. The functional session cannot see
+# them, so this session loads the capture mode alone.
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(SFE_FLOW)]/sdc/sfe_capture.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells sg13g2_buf_1]
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+puts "Capture hold endpoints before repair: [sta::endpoint_violation_count min]"
+
+# Repair
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+puts "Capture hold endpoints after repair: [sta::endpoint_violation_count min]"
+
+write_db $build/4_capture_hold.odb
