@@ -824,10 +824,23 @@ and the flop's clock inverter has a buffer of its own on the spi_sck mux's outpu
 
 Once the trees are built, the SDC is read again with propagated clocks, and setup (bounded) and hold (0.05 ns
 margin) are repaired with both corners loaded. Hold repair runs twice, because its first round stops after one delay
-cell on paths that need two to four, such as the SRAM inputs. Global routing keeps Metal2 to 60%, Metal3 to 70% and
-Metal4 and Metal5 to 95% of their tracks, and the stage stops on any overflow before detailed routing. Antennas are
-repaired at global route. Fill cells are plain fill without decap. The ECO stage reports the violations left on the
-routed database, and its repair round is left out until an incremental detailed route works on it (runs/route-4.rst).
+cell on paths that need two to four, such as the SRAM inputs.
+
+The flow's sessions load the functional mode only, with scan_en free so that the shift paths inside each domain get
+their hold repair. In capture, every domain runs from the core_clk pad, and the crossings that are asynchronous in
+the functional modes (SPI requests into the register file, FIFO words into the arbiter) meet on one scan_clk edge.
+The ref_clk and spi_sck trees start behind the test clock muxes and are shorter than the core_clk tree, so those
+paths race the capture pulse (hold -0.86 ns on 82 endpoints of the clock-tree database of run route-5, an estimate
+on placement parasitics). A stage of its own (capture_hold) loads the capture mode alone and repairs hold there
+before routing.
+
+Global routing keeps Metal2 to 60%, Metal3 to 70% and Metal4 and Metal5 to 95% of their tracks, and the stage stops
+on any overflow before detailed routing. The routed wires are longer than the placement estimate, so the design is
+repaired again on the global route's parasitics (slew, capacitance and fanout, then setup and hold), with the
+changed nets routed again incrementally. Antennas are repaired at global route with a ratio margin of 30%. Fill
+cells are plain fill without decap, placed after detailed routing. The routed timing is read from the extracted
+SPEF. The ECO stage reports the violations left on the routed database, and its repair round is left out until an
+incremental detailed route works on it (runs/route-4.rst).
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads. Run
 route-4 routed the chip without overflow or routing violation, but the core_clk tree does not meet its insertion and
 skew targets (runs/cts-3.rst), and antennas and hold remain after routing (runs/route-4.rst).
