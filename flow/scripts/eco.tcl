@@ -1,18 +1,43 @@
-# Violations left on the routed database
+# Timing, electrical and antenna repair on the routed database
 source $::env(SFE_FLOW)/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $build/5_route.odb
-file delete $build/5_eco_drc.rpt
 read_built_constraints
 set_routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $build/5_eco.spef
-read_spef $build/5_eco.spef
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells sg13g2_buf_1]
+set block [ord::get_db_block]
 
-# Violations left by routing
-# The output pads carry the board's load beyond their Liberty limits, which no
-# repair can change, so their pins are not counted.
+# Instances named like a net
+# The clock-tree stage names some split buffers after their output nets. Extraction then writes one name for both,
+# and timing drops the parasitics of those nets.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$block findNet $name] != "NULL" } {
+    $inst rename "${name}_cell"
+    incr renamed
+  }
+}
+puts "Instances renamed apart from nets: $renamed"
+
+# Shift paths
+# scan_en and scan_out are timed against core_clk here, because the flow leaves scan_en free for hold repair. The
+# sign-off times them in the shift mode against the 50 ns scan clock, so their setup is left out of this repair.
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_ports scan_out*]
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+proc extract_timing { name } {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+# Violations
+# The output pads carry the board's load beyond their Liberty limits, which no repair can change, so their pins are
+# not counted.
 proc eco_violations { } {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -29,16 +54,93 @@ proc eco_violations { } {
     }
   }
   puts "ECO violations: setup $setup endpoints, hold $hold endpoints, slew, capacitance and fanout $electrical pins"
-  return [expr { $setup + $hold + $electrical }]
 }
 
-# Repair round
-# Left out for now. Its incremental detailed route, with the repaired cells and
-# the nets at the SRAM and pad pins routed again, met 1,276,850 violations at
-# 60% of its first iteration on run route-4's database and was stopped, so the
-# routed database goes on with the violations reported here.
+extract_timing 5_eco_routed
 eco_violations
 
+# Timing repair
+# Cells that the repair leaves alone are locked through legalization, so only new and resized cells move, and only
+# the nets on those cells lose their wires and are routed again. Buffer removal, pin swaps and gate clones would
+# change nets on cells that stay as they are, so the setup repair does without them.
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+log_cmd repair_design
+log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets routed again: [dict size $changed_nets]"
+global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
+check_placement -verbose
+
+set route_options [list -output_drc $build/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -save_guide_updates -verbose 1]
+file delete $build/5_eco_drc.rpt
+detailed_route {*}$route_options
+
+# Antennas on the detailed wires
+# Each round puts diodes where the routed wires still break the ratio, and routes again around them. On run
+# route-5's database one round took 184 nets to 21.
+set antenna_rounds 0
+while { [check_antennas] > 0 && $antenna_rounds < 2 } {
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 30
+  check_placement -verbose
+  file delete $build/5_eco_drc.rpt
+  detailed_route {*}$route_options
+  incr antenna_rounds
+}
+puts "Antenna rounds: $antenna_rounds"
+if { ![file exists $build/5_eco_drc.rpt] } {
+  close [open $build/5_eco_drc.rpt w]
+}
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 write_db $build/5_eco.odb
+
+# Violations left
+check_antennas -report_file $build/5_eco_antenna.rpt
+extract_timing 5_eco
+eco_violations
 source $::env(SFE_FLOW)/scripts/clock_report.tcl
 clock_report $build/5_eco
