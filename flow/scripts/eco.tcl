@@ -21,11 +21,10 @@ foreach inst [$block getInsts] {
 }
 puts "Instances renamed apart from nets: $renamed"
 
-# Shift paths
-# scan_en and scan_out are timed against core_clk here, because the flow leaves scan_en free for hold repair. The
-# sign-off times them in the shift mode against the 50 ns scan clock, so their setup is left out of this repair.
+# Scan enable
+# scan_en is timed against core_clk here, because the flow leaves it free for hold repair. The sign-off holds it at 0
+# in the functional modes and times it against the 50 ns scan clock in shift, so its setup is left out of this repair.
 set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_ports scan_out*]
 
 # Extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -69,9 +68,12 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The sign-off extracts the slow corner with 11% more resistance and capacitance than these rules give, so slew,
+# capacitance and setup are repaired with margins. On run route-5 the sign-off read setup 1.05 ns worse than this
+# extraction on the worst path.
 global_route -start_incremental
-log_cmd repair_design
-log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
+log_cmd repair_design -slew_margin 20 -cap_margin 20
+log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 
