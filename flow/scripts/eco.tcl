@@ -59,23 +59,22 @@ extract_timing 5_eco_routed
 eco_violations
 
 # Timing repair
-# Cells that the repair leaves alone are locked through legalization, so only new and resized cells move, and only
-# the nets on those cells lose their wires and are routed again. Buffer removal, pin swaps and gate clones would
-# change nets on cells that stay as they are, so the setup repair does without them.
+# Only cells on failing paths are sized up, and nothing is buffered, so every net keeps its pins and its guides from
+# the route stage. Cells that the repair leaves alone are locked through legalization, and only the nets on resized
+# or moved cells lose their wires. New nets and an incremental global route met DRT-1010 (non-orthogonal wires at
+# the SRAM pins) when the router read the database back, on run route-4 and again on route-5.
+# The sign-off extracts the slow corner with about 11% more resistance and capacitance than these rules give, so
+# setup is repaired with a margin. On run route-5 the sign-off read setup 1.05 ns worse than this extraction on the
+# worst path.
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The sign-off extracts the slow corner with 11% more resistance and capacitance than these rules give, so slew,
-# capacitance and setup are repaired with margins. On run route-5 the sign-off read setup 1.05 ns worse than this
-# extraction on the worst path.
-global_route -start_incremental
-log_cmd repair_design -slew_margin 20 -cap_margin 20
-log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+log_cmd repair_timing -setup -setup_margin 0.2 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns $::env(TNS_END_PERCENT) \
+  -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -94,7 +93,10 @@ foreach inst $locked {
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { ![dict exists $placed $name] } {
+    error "ECO: new instance $name"
+  }
+  if { [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -110,7 +112,6 @@ foreach net [dict values $changed_nets] {
   }
 }
 puts "ECO nets routed again: [dict size $changed_nets]"
-global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 check_placement -verbose
 
 set route_options [list -output_drc $build/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
