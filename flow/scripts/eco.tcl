@@ -59,10 +59,11 @@ extract_timing 5_eco_routed
 eco_violations
 
 # Timing repair
-# Only cells on failing paths are sized up, and nothing is buffered, so every net keeps its pins and its guides from
-# the route stage. Cells that the repair leaves alone are locked through legalization, and only the nets on resized
-# or moved cells lose their wires. New nets and an incremental global route met DRT-1010 (non-orthogonal wires at
-# the SRAM pins) when the router read the database back, on run route-4 and again on route-5.
+# Only cells on failing paths are sized up, and nothing is buffered, so every net keeps its pins. Cells that the
+# repair leaves alone are locked through legalization, and only the nets on resized or moved cells lose their wires
+# and are routed again. Hold buffers at the SRAM inputs met DRT-1010 (non-orthogonal wires at the SRAM pins) when the
+# router read the database back, on run route-4 and again on route-5. The global router's incremental mode must be
+# open while cells are resized, or its callback crashes.
 # The sign-off extracts the slow corner with about 11% more resistance and capacitance than these rules give, so
 # setup is repaired with a margin. On run route-5 the sign-off read setup 1.05 ns worse than this extraction on the
 # worst path.
@@ -72,6 +73,7 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin 0.2 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -repair_tns $::env(TNS_END_PERCENT) \
   -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
@@ -112,6 +114,7 @@ foreach net [dict values $changed_nets] {
   }
 }
 puts "ECO nets routed again: [dict size $changed_nets]"
+global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 check_placement -verbose
 
 set route_options [list -output_drc $build/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
