@@ -61,9 +61,9 @@ eco_violations
 # Timing repair
 # Only cells on failing paths are sized up, and nothing is buffered, so every net keeps its pins. Cells that the
 # repair leaves alone are locked through legalization, and only the nets on resized or moved cells lose their wires
-# and are routed again. Hold buffers at the SRAM inputs met DRT-1010 (non-orthogonal wires at the SRAM pins) when the
-# router read the database back, on run route-4 and again on route-5. The global router's incremental mode must be
-# open while cells are resized, or its callback crashes.
+# and are routed again along their guides from the route stage. The global router's incremental mode must be open
+# while cells are resized, or its callback crashes, but closing it rewrote wires at the SRAM pins that the detailed
+# router then refused (DRT-1010, non-orthogonal wires), on run route-4 and twice on route-5, so it is left open.
 # The sign-off extracts the slow corner with about 11% more resistance and capacitance than these rules give, so
 # setup is repaired with a margin. On run route-5 the sign-off read setup 1.05 ns worse than this extraction on the
 # worst path.
@@ -114,7 +114,6 @@ foreach net [dict values $changed_nets] {
   }
 }
 puts "ECO nets routed again: [dict size $changed_nets]"
-global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 check_placement -verbose
 
 set route_options [list -output_drc $build/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
