@@ -1,4 +1,4 @@
-# Timing, electrical and antenna repair on the routed database
+# Antenna repair on the routed database, and the violations left
 source $::env(SFE_FLOW)/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $build/5_route.odb
@@ -23,7 +23,7 @@ puts "Instances renamed apart from nets: $renamed"
 
 # Scan enable
 # scan_en is timed against core_clk here, because the flow leaves it free for hold repair. The sign-off holds it at 0
-# in the functional modes and times it against the 50 ns scan clock in shift, so its setup is left out of this repair.
+# in the functional modes and times it against the 50 ns scan clock in shift, so its setup is left out of the counts.
 set_false_path -setup -from [get_ports scan_en]
 
 # Extracted parasitics
@@ -55,71 +55,16 @@ proc eco_violations { } {
   puts "ECO violations: setup $setup endpoints, hold $hold endpoints, slew, capacitance and fanout $electrical pins"
 }
 
-extract_timing 5_eco_routed
-eco_violations
-
 # Timing repair
-# Only cells on failing paths are sized up, and nothing is buffered, so every net keeps its pins. Cells that the
-# repair leaves alone are locked through legalization, and only the nets on resized or moved cells lose their wires
-# and are routed again along their guides from the route stage. The global router's incremental mode must be open
-# while cells are resized, or its callback crashes, but closing it rewrote wires at the SRAM pins that the detailed
-# router then refused (DRT-1010, non-orthogonal wires), on run route-4 and twice on route-5, so it is left open.
-# The sign-off extracts the slow corner with about 11% more resistance and capacitance than these rules give, so
-# setup is repaired with a margin. On run route-5 the sign-off read setup 1.05 ns worse than this extraction on the
-# worst path.
+# Left out. Sizing up on failing paths took core_clk from -2.567 to -0.966 ns on this extraction, but the detailed
+# route that followed refused 120 wires at the SRAM pins (DRT-1010, non-orthogonal wires) once the session had run
+# extraction and opened the global router's incremental mode, on run route-5 three times, with and without new nets.
+# The router reads the same wires without complaint in a session that does neither.
 remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-log_cmd repair_timing -setup -setup_margin 0.2 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -repair_tns $::env(TNS_END_PERCENT) \
-  -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed $name] } {
-    error "ECO: new instance $name"
-  }
-  if { [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO nets routed again: [dict size $changed_nets]"
-check_placement -verbose
 
 set route_options [list -output_drc $build/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -save_guide_updates -verbose 1]
 file delete $build/5_eco_drc.rpt
-detailed_route {*}$route_options
 
 # Antennas on the detailed wires
 # Each round puts diodes where the routed wires still break the ratio, and routes again around them. On run
@@ -133,7 +78,7 @@ while { [check_antennas] > 0 && $antenna_rounds < 2 } {
   incr antenna_rounds
 }
 puts "Antenna rounds: $antenna_rounds"
-if { ![file exists $build/5_eco_drc.rpt] } {
+if { $antenna_rounds > 0 && ![file exists $build/5_eco_drc.rpt] } {
   close [open $build/5_eco_drc.rpt w]
 }
 
