@@ -128,21 +128,24 @@ def ir_map(path, block, drops, worst_mv):
     write_png(path, pixels, width, height)
 
 
-def balanced(currents):
-    """Whether the currents at a node split into an inflow and an equal outflow, as at every node but a feed."""
+def imbalance(currents):
+    """Smallest difference between the inflow and the outflow of a node over every split of its segment currents.
+    Every node but a feed balances, and at a feed, whose segments all carry current away, it is the feed's current."""
     total = sum(currents)
+    best = total
     for mask in range(1, 2 ** len(currents) - 1):
         inflow = sum(current for index, current in enumerate(currents) if mask >> index & 1)
-        if abs(2 * inflow - total) <= 1e-3 * total:
-            return True
-    return False
+        best = min(best, abs(2 * inflow - total))
+    return best
 
 
 def pad_currents(block, rail, sources, segments):
     """Current of each feed point, given to the nearest supply pad of the rail. The run ties a feed point to one grid
     node near it, and every segment at that node carries current away from it, so the feed's current is the sum over
     those segments. The currents carry no sign, so the feed node is told from its neighbours by Kirchhoff's law: it
-    is the node near the point whose segment currents do not balance."""
+    is the node near the point whose segment currents do not balance. A via to the pad ring's bus near the point can
+    leave a small imbalance at a neighbour too, so the feed is the node with the largest one, and it must carry at
+    least ten times the next."""
     units = block.getDbUnitsPerMicron()
     incident = {}
     for layer_a, x_a, y_a, layer_b, x_b, y_b, current in segments:
@@ -152,9 +155,14 @@ def pad_currents(block, rail, sources, segments):
     currents = {inst.getName(): 0.0 for inst in pads}
     for layer, x, y in sources:
         near = [node for node in incident if node[0] == layer and math.hypot(node[1] - x, node[2] - y) <= 10.0]
-        feeds = [node for node in near if not balanced(incident[node])]
-        if len(feeds) != 1:
-            raise CheckError(f"{rail}: {len(feeds)} unbalanced grid nodes within 10 um of the feed point at {x}, {y}")
+        feeds = sorted(((imbalance(incident[node]), node) for node in near), reverse=True)
+        feeds = [(current, node) for current, node in feeds if current > 1e-3 * sum(incident[node])]
+        if not feeds:
+            raise CheckError(f"{rail}: no unbalanced grid node within 10 um of the feed point at {x}, {y}")
+        if len(feeds) > 1 and feeds[1][0] * 10 > feeds[0][0]:
+            raise CheckError(f"{rail}: {len(feeds)} unbalanced grid nodes of like current within 10 um of the feed "
+                             f"point at {x}, {y}")
+        feeds = [feeds[0][1]]
         pad = min(pads, key=lambda inst: math.hypot((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / units - x,
                                                     (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / units - y))
         currents[pad.getName()] += sum(incident[feeds[0]])
