@@ -1,0 +1,152 @@
+Route 5: the frozen RTL routed on the frozen outline, and its sign-off
+=====================================================================
+
+This run took the frozen RTL (e5c0c65) from synthesis to GDS on the frozen outline with ``make gds THREADS=8``
+at 241bf8f, on an empty build folder. It is the first layout of the frozen design. Three things changed in the
+flow after route-4, each from a fault that route-4's sign-off run had shown.
+
+- The flow's routed timing had read no parasitics at all. ``extract_parasitics`` fills the database only, and the
+  route and ECO stages never read the SPEF back, so their "+0.504 ns" on route-4 was timing without wire load.
+  That is the 8 ns that route-4's record could not trace. The stages now write the SPEF and read it.
+- Nothing repaired the design on routed wire lengths. The route stage now repairs slew, capacitance and fanout,
+  then setup and hold, on the global route's parasitics, and routes the changed nets again incrementally.
+- Shift and capture hold failed at the sign-off (-2.03 ns on route-4). A session on the clock-tree database with
+  the shift constraints showed two causes. Inputs that change with the scan clock edge race hold at the input flops
+  and the reset synchronizers behind 3.2 to 3.4 ns of tree (-2.86 ns). The tester timing now changes inputs 10 ns
+  after the edge, a fifth of the period, as it already strobed outputs. The crossings that are asynchronous in the
+  functional modes meet on one scan_clk edge in capture, and the ref_clk and spi_sck trees are shorter than
+  core_clk's (-0.86 ns on 82 endpoints, an estimate on placement parasitics). The new capture_hold stage loads
+  the capture mode alone and repaired them with 197 buffers, to +0.05 ns.
+
+The sign-off configuration also gained the [[crossing]] entries that route-4's run lacked (crossings passes, 15 of
+15 items) and lists the output pads' board load under [[timing.macro_pin]].
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Placement
+     - 117,077 cells, 59.3%, core_clk -0.284 ns (ideal clocks), same as the landing checks of a4b03db
+   * - Clock trees
+     - core_clk 2.51 to 3.77 ns from the stage's report; hold repair 2,509 and 749 buffers
+   * - Capture hold
+     - 82 endpoints at -0.858 ns, then 0 after 197 buffers (8 s)
+   * - Global route
+     - 0 overflow, 15.48 m, Metal2 45%, Metal3 41%; estimate setup -0.616 ns, hold -0.283 ns
+   * - Repair on global-route parasitics
+     - 425 buffers for 110 slew, 122 fanout and 77 capacitance violations; setup repair 70 buffers, 103 resized,
+       160 removed (RSZ-0062 left); hold repair 3 buffers (RSZ-0064 left); estimate setup -0.622 ns, hold -0.090 ns
+   * - Antenna repair at global route, margin 30
+     - 1,398 diodes and 523 jumpers, 0 violations on the global route
+   * - Detailed route
+     - 0 violations after 6 iterations (69,749, 21,392, 19,194, 229, 2, 0), 45 min 46 s on 8 threads, 10.1 GB;
+       stage 3,883 s
+   * - Routed, extracted and read back
+     - setup -2.567 ns, TNS -90.6 ns, hold -0.007 ns; check_antennas 184 nets, 200 pins
+
+The route stage took half the time of route-4's (3,883 s against 7,405 s) on a core 4% taller. The flow's setup
+figure after routing counts scan_en against core_clk, since the flow leaves scan_en free; the sign-off holds it at
+0 in the functional modes.
+
+.. image:: route_2026-12-24.png
+   :width: 600
+
+Sign-off
+--------
+
+The GDS went through four partial sign-off runs side by side, each with its own folder: the main group (every
+check but DRC, LVS, gate-level simulation, rtl, coverage, mutants and record) with ``-j 4``, DRC with ``-j 4``,
+LVS with ``-j 2``, and gatesim with rtl with ``-j 3``. Coverage and mutants were not run on this checkout; the
+RTL and bench are those of their last run (8796260).
+
+::
+
+    PASS  lock, design, size, structure, placement, equiv, bench, crossings, grid, power, macros, parasitics,
+          corners, ir, exceptions, constrained, sdc, goals
+    FAIL  antenna      183 nets break an antenna rule: net31538 on Metal3 at u_core.u_builder.bist_rdata_tmpl0[21]_reg/D (ratio 335.66, at most 200.00), ...
+    FAIL  electrical   slew/func/slow_1p08V_125C: 467 pins over; worst u_core.u_msg_filter.stage_overflow_result[17]_reg/D 3.713 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 230 pins over; worst fanout24449/X 1053 fF (at most 600)
+    FAIL  slack        setup/func/slow_1p08V_125C: -3.6177 ns, stage_overflow_match[12]_reg/Q to overflow_data[24]_reg/D; 687 of 57447 endpoints miss
+                       recovery/func/slow_1p08V_125C: -0.29253 ns, u_core_reset.u_sync.q_reg/Q to u_mbist.captured[11]_reg/RESET_B; 16 endpoints
+                       output_setup/func/slow_1p08V_125C: -0.30536 ns, u_tracker.row_tag[711]_reg/Q to scan_out[2]; 2 of 17 endpoints
+                       hold/shift/fast_1p32V_m40C: -0.06231 ns, u_rx_fifo.write_gray[2]_reg/Q to u_write_gray_sync.meta[2]_reg/D; 24 endpoints
+    FAIL  clocks       slew/func/typ_1p20V_25C: 189.15 ps (at most 150), u_core.u_sd_table.write_data[12]_reg/CLK; 4 of 26819 pins over
+    FAIL  routing      Min_Area/Metal2 23,953, Min_Area/Metal3 3,288, Min_Area/Metal4 983, Metal_Spacing/Metal2 23;
+                       top_layer: 45 nets above Metal5 (core_clk on TopMetal2 at 105.000 950.000 um, the pad connections)
+
+Worst slack of each mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Mode
+     - Setup slow
+     - Hold slow
+     - Setup typ
+     - Hold typ
+     - Setup fast
+     - Hold fast
+   * - func, mbist
+     - -3.618
+     - +0.014
+     - +1.638
+     - +0.018
+     - +4.022
+     - +0.003
+   * - shift, capture
+     - +6.560
+     - -0.025
+     - +9.232
+     - -0.049
+     - +10.573
+     - -0.062
+
+Against route-4 the functional hold now passes at every corner, typical setup passes (+1.64 against -0.86), slow
+setup misses on 687 endpoints instead of 1,227, and the shift hold miss is -0.06 ns instead of -2.03.
+
+The worst setup path is a chain of x1 cells driving long wires: an o21ai_1 into 167 fF at a 1.6 ns slew and a
+nand4_1 into 188 fF at 3.3 ns, on the flow's own extraction. The sign-off reads it 1.05 ns worse than the flow
+(-3.618 against -2.567), since its slow corner has about 11% more resistance and capacitance. The remaining
+shift and capture hold misses are the Gray pointer into its synchronizer's first stage, which the capture_hold
+stage had repaired on placement parasitics with 0.05 ns of margin.
+
+Power, IR drop and the project's checks
+---------------------------------------
+
+The power check ran the workload on the final netlist: 82.65 mW in all, 77.81 mW without the pads, of which the
+clock network takes 47.9 mW. The IR check passes at 6.04 mV on VDD (0.50% of 1.2 V) against 19.2 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result on route-5's final database
+   * - scripts/scan_sim.py
+     - PASS: four chains of 6,703 to 6,705 flops, 33,605 shift cycles, no mismatch
+   * - scripts/utilization.py
+     - PASS: 52.06% at the floorplan, 66.65% on the final database
+   * - scripts/clock_tree.py
+     - FAIL: core_clk 2.316 to 3.519 ns at the slow corner, skew 1.203 ns (limits 3.5 and 0.6); scan_clk skew
+       1.688 ns; spi_sck skew 0.800 ns; ref_clk 1.684 to 2.026 ns; the spi_miso branch 0.216 ns
+   * - scripts/ir_clock.py
+     - FAIL: worst drop at a clock cell 6.04 mV on VDD and 2.71 mV on VSS (limit 14.4 mV), but the pad currents
+       add up to 58.60 mA on VDD and 54.09 mA on VSS against 64.84 mA from the power, beyond its 5% cross-check
+
+The IR maps of both rails at the workload's power:
+
+.. image:: ir_VDD_route-5.png
+   :width: 300
+
+.. image:: ir_VSS_route-5.png
+   :width: 300
+
+ir_clock.py first stopped because two grid nodes near the feed point at 300, 439.995 um on VDD did not balance.
+The second one, at 295 um, is off by 65 uA out of 1.45 mA, while the feed node carries 6.51 mA. The script now takes
+the node with the largest imbalance and fails when the next one is within a tenth of it.

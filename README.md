@@ -7,47 +7,52 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run route-4)](runs/route_2026-12-23.png)
+![Routed chip (run route-5)](runs/route_2026-12-24.png)
 
-This release reaches the first detailed route of the whole chip without a routing violation (run route-4), on the
-units' third round of RTL. It is **not signed off**. The routed chip was taken through the ECO stage and the GDS
-as the branch `layout-1` (commit 56eee29), whose RTL is that of 068bf93, and a sign-off run was started on it
-(runs/route-4.rst gives the checks that had ended). After it, two tracker
-faults in the port-reset handling were found by new bench runs and fixed, and the RTL is frozen at e5c0c65. The
-outline is fixed at that freeze (core 2250 x 2888 um, die 2960 x 3598 um), so the next layout differs from
-route-4's (core 2250 x 2778 um, die 2960 x 3492 um).
+This release is the first layout of the frozen RTL (e5c0c65) on the frozen outline, routed without a routing
+violation and taken through a sign-off run (run route-5, runs/route-5.rst). It is **not signed off**. The routed
+functional hold passes at every corner, and static IR drop is a third of its limit, but slow-corner setup misses by
+3.6 ns on the routed wires, the DRC deck finds minimum-area faults at stacked vias and fill density below 25%, and
+the core_clk tree is not balanced. The ECO stage places antenna diodes on the detailed wires. Its timing repair is
+left out, because the router refused the database after every session that repaired timing on it.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (378 s of runs against the 40 s guideline) | `signoff run ... --only design,bench`, e5c0c65 |
-| Bench on the synthesized netlist | BENCH PASS from every start | all eleven runs of the time pass | gatesim-1 |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (267 s of runs against the 40 s guideline) | route-5 sign-off |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized 48 of 48; final 44 of 47 passed, 3 not ended | route-5 sign-off |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
-| Cycles per minimum-size frame | at most 40 | 23 | test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | 12 (RESP_LATENCY, checked against the pins) | test=workload |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 8796260, 2585 s on 6 threads |
-| Synthesized cells | at most 96,000 (1.5 x the planned 64,000) | 94,791, 116,687 placed | route-4 |
-| Instances | about 32,000 (estimate) | 94,791 at synthesis (open) | route-4 |
-| Core utilization at the floorplan | 52% | 54.1% on route-4's outline; the frozen outline is sized for 52% | route-4, `scripts/utilization.py` |
-| Die and core | die width from the 29 south pads | route-4: die 2960 x 3492 um, core 2250 x 2778 um; frozen: die 2960 x 3598 um, core 2250 x 2888 um | route-4, a4b03db |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.008 ns, ref_clk +2.68 ns, spi_sck +0.38 ns | route-4 |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.87 to 3.75 ns, skew 0.88 ns (open, placement estimate) | cts-3 |
-| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns (placement estimate) | cts-3 |
-| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.84 m of wire | route-4 |
-| Detailed routing | no violation | 0 violations after 9 iterations (1 h 49 min on 8 threads) | route-4 |
-| Routed setup and hold, every mode and corner | not negative | sign-off on layout-1: func slow setup -7.76 ns (1,227 endpoints), hold -0.30 ns; shift hold -2.03 ns; the flow's own session read +0.504 ns (open) | route-4 |
-| Antennas | none | 151 nets, 169 pins after detailed routing (open) | route-4 |
-| Static IR drop 19.2 mV a rail, 14.4 mV at clock buffers | at the workload's power | estimate 3.92 mV VDD, 3.78 mV VSS at an estimated 119 mW on the placed database | grid-1 |
+| Cycles per minimum-size frame | at most 40 | 23 | route-5 sign-off, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | 12 | route-5 sign-off, test=workload |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 8796260 |
+| Synthesized cells | at most 96,000 (1.5 x the planned 64,000) | 95,142 logic cells, 136,158 placed on the final database | route-5 |
+| Instances | about 32,000 (estimate) | 95,142 at synthesis (open) | route-5 |
+| Core utilization at the floorplan | 52% | 52.06%, 66.65% on the final database | route-5, `scripts/utilization.py` |
+| Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | route-5 |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.284 ns, ref_clk +3.43 ns, spi_sck +0.14 ns | route-5 |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.316 to 3.519 ns, skew 1.203 ns at the slow corner (open) | route-5, `scripts/clock_tree.py` |
+| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.216 ns | route-5, `scripts/clock_tree.py` |
+| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.48 m of wire | route-5 |
+| Detailed routing | no violation | 0 from the router; the sign-off's check finds 28,224 minimum-area and 23 spacing faults (open) | route-5 |
+| Routed setup and hold, every mode and corner | not negative | func setup slow -3.618 ns (687 endpoints), typ +1.638, fast +4.022; func hold +0.014 / +0.018 / +0.003; shift hold -0.025 to -0.062 ns (open) | route-5 sign-off |
+| Slew and capacitance | Liberty's limits | 467 slew and 230 capacitance pins over at the slow corner (open) | route-5 sign-off |
+| Antennas | none | 183 nets on route-5's GDS; 4 nets after the ECO's diode rounds (eco-1, not yet judged by the sign-off) | route-5, eco-1 |
+| DRC and LVS | clean | DRC stopped on one part of the deck; the parts that ended found minimum-area and fill-density faults; LVS not ended (open) | route-5 sign-off |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.04 mV on VDD (0.50%) at 82.65 mW, 2.71 mV on VSS | route-5 sign-off, `scripts/ir_clock.py` |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.04 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5, `scripts/ir_clock.py` |
+| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-5, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
 | Four-state reset simulation | no unknown output | pass | `make reset-sim` |
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. In short: the core_clk tree's insertion and skew, the
-antennas on the detailed wires, every sign-off item that needs the final layout of the frozen RTL, the utilization
-and outline of the next layout, and the size of the design against the estimate.
+Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup and slew on long routed wires,
+which the ECO stage cannot repair yet; minimum-area faults at stacked vias and fill density; the core_clk tree's
+skew; the IR check's pad currents; and the size of the design against the estimate. The sign-off's routing check
+also counts the signal nets that end on the kit's bond pads as wiring above Metal5, although no signal is routed
+there.
 
 ## Using the repository
 
