@@ -839,11 +839,15 @@ on any overflow before detailed routing. The routed wires are longer than the pl
 repaired again on the global route's parasitics (slew, capacitance and fanout, then setup and hold), with the
 changed nets routed again incrementally. Antennas are repaired at global route with a ratio margin of 30%. Fill
 cells are plain fill without decap, placed after detailed routing. The routed timing is read from the extracted
-SPEF. The ECO stage reports the violations left on the routed database, and its repair round is left out until an
-incremental detailed route works on it (runs/route-4.rst).
-The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads. Run
-route-4 routed the chip without overflow or routing violation, but the core_clk tree does not meet its insertion and
-skew targets (runs/cts-3.rst), and antennas and hold remain after routing (runs/route-4.rst).
+SPEF. The ECO stage places diodes where the detailed wires still break the antenna ratio, in up to two rounds
+with a detailed route after each, and reports the violations left. It repairs no timing, because the router
+refused the database (DRT-1010 at the SRAM pins) after every session that had extracted it and opened the global
+router's incremental mode (runs/route-5.rst).
+The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
+Run route-5 routed the frozen RTL without overflow or routing violation and meets functional hold at every corner,
+but slow-corner setup misses on long routed wires, the core_clk tree does not meet its skew target
+(runs/cts-3.rst), and the DRC deck finds minimum-area faults at stacked vias and metal density below 25% in some
+windows (runs/route-5.rst).
 
 Project checks
 --------------

@@ -116,6 +116,46 @@ nand4_1 into 188 fF at 3.3 ns, on the flow's own extraction. The sign-off reads 
 shift and capture hold misses are the Gray pointer into its synchronizer's first stage, which the capture_hold
 stage had repaired on placement parasitics with 0.05 ns of margin.
 
+ECO
+---
+
+The ECO stage worked on route-5's routed database in a second checkout (branch eco-1, merged), with
+``make gds THREADS=8`` taking every earlier stage from the cache. Four versions of the stage were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Try
+     - Stage
+     - Result
+   * - 1
+     - extraction, repair_design, setup repair (margin 0.2 ns) and hold repair, incremental global route of the
+       changed nets, detailed route
+     - repair took the flow's core_clk figure to -0.909 ns; then DRT-1010 (non-orthogonal wire) on 119 segments
+       at the SRAM pins, and the stage stopped
+   * - 2
+     - extraction, sizing up alone on failing paths, unchanged cells locked through legalization, wires of the 420
+       changed nets removed, incremental global route, detailed route
+     - -2.567 to -0.966 ns with 224 cells sized up; DRT-1010 on 123 segments
+   * - 3
+     - the same, with the incremental global route left open
+     - DRT-1010 on 122 segments. Without the incremental mode, sizing crashed in the global router's callback.
+   * - 4
+     - antenna rounds on the detailed wires only, no extraction or global routing before them
+     - 184 nets, then 21 after 278 diodes, then 4 nets (7 pins) after 36 more; 0 routing violations; 1,243 s
+
+The segments that the router refused all end on SRAM pins (for example Metal2 from 2532.595, 2736.91 to
+2532.96, 2736 um), on nets that the ECO did not touch, so the router's own wires of route-5 were read back
+differently after extraction and the global router had run in the session. A session that runs neither reads
+them without complaint, as the antenna rounds show. Which of the two rewrites them was not isolated. The stage now
+keeps the antenna rounds and reports the violations left::
+
+    worst slack max -2.553
+    worst slack min -0.009
+    tns max -40.924
+    ECO violations: setup 174 endpoints, hold 1 endpoints, slew, capacitance and fanout 611 pins
+
 Power, IR drop and the project's checks
 ---------------------------------------
 
