@@ -210,6 +210,16 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 (detailed route)
      - 2,538,454 placed
 
+   * - route-5
+     - GDS and sign-off (e5c0c65's RTL, stages of 241bf8f); the antenna ECO of 046673b on a copy
+     - -3.62 sign-off, slow (placed -0.284 / 3.43 / 0.14)
+     - -247.7 sign-off, slow
+     - 136,158 final
+     - +0.003 func (fast), -0.062 shift (fast)
+     - 0 (global route)
+     - 0 (router); 28,224 minimum-area in the sign-off's check
+     - 3,039,327 final
+
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
 that took placed core_clk from -4.08 to about -2.2 to -3.1 ns, ``route-1.rst`` the first clock tree and global
@@ -220,4 +230,4 @@ round of timing and size work with shared tie cells, ``grid-1.rst`` the power gr
 ``gatesim-1.rst`` the bench on the synthesized netlist and the arbiter fault it found, ``route-3.rst`` the clock
 tree and global route of the merged unit work, ``cts-2.rst`` the clock trees redesigned on that run's placement, ``place-12.rst`` the landing checks' placements of the
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
-is unbalanced between gated and ungated registers, and ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS.
+is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, and ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off.
