@@ -21,7 +21,8 @@ left out, because the router refused the database after every session that repai
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (267 s of runs against the 40 s guideline) | route-5 sign-off |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized 48 of 48; final 44 of 47 passed, 3 not ended | route-5 sign-off |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | 48 of 48 runs on each (twelve runs from three random starts and from all ones) | route-5 sign-off, gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items) | route-5 sign-off, rtl |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
 | Cycles per minimum-size frame | at most 40 | 23 | route-5 sign-off, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | 12 | route-5 sign-off, test=workload |
@@ -35,9 +36,9 @@ left out, because the router refused the database after every session that repai
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.216 ns | route-5, `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.48 m of wire | route-5 |
 | Detailed routing | no violation | 0 from the router; the sign-off's check finds 28,224 minimum-area and 23 spacing faults (open) | route-5 |
-| Routed setup and hold, every mode and corner | not negative | func setup slow -3.618 ns (687 endpoints), typ +1.638, fast +4.022; func hold +0.014 / +0.018 / +0.003; shift hold -0.025 to -0.062 ns (open) | route-5 sign-off |
-| Slew and capacitance | Liberty's limits | 467 slew and 230 capacitance pins over at the slow corner (open) | route-5 sign-off |
-| Antennas | none | 183 nets on route-5's GDS; 4 nets after the ECO's diode rounds (eco-1, not yet judged by the sign-off) | route-5, eco-1 |
+| Routed setup and hold, every mode and corner | not negative | func setup slow -3.600 ns (679 endpoints), typ +1.638, fast +4.022; func hold +0.014 / +0.018 / +0.003; shift hold -0.026 to -0.063 ns (open) | route-5 with the ECO, sign-off |
+| Slew and capacitance | Liberty's limits | 548 slew and 236 capacitance pins over at the slow corner (open) | route-5 with the ECO, sign-off |
+| Antennas | none | 4 nets after the ECO's two diode rounds, 183 before (open) | route-5 with the ECO, sign-off |
 | DRC and LVS | clean | DRC stopped on one part of the deck; the parts that ended found minimum-area and fill-density faults; LVS not ended (open) | route-5 sign-off |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.04 mV on VDD (0.50%) at 82.65 mW, 2.71 mV on VSS | route-5 sign-off, `scripts/ir_clock.py` |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.04 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5, `scripts/ir_clock.py` |
