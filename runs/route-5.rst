@@ -79,6 +79,23 @@ RTL and bench are those of their last run (8796260).
     FAIL  routing      Min_Area/Metal2 23,953, Min_Area/Metal3 3,288, Min_Area/Metal4 983, Metal_Spacing/Metal2 23;
                        top_layer: 45 nets above Metal5 (core_clk on TopMetal2 at 105.000 950.000 um, the pad connections)
 
+Gate-level simulation (gatesim) passed every run: the twelve runs from three random starts and from all ones, 48
+on the synthesized netlist and 48 on the final one, in 7,274 s. The rtl check proved the final netlist against the
+RTL (6 of 6 items, 6,455 s). Its only complaint was the stale pending row for gatesim.
+
+DRC and LVS gave no verdict. The kernel's out-of-memory handler killed the LVS run (8.7 GB) after Magic's extraction,
+and one KLayout part of the DRC deck (exit -9), while four runs and the ECO's router shared the 48 GB machine. The
+parts of the deck that had ended found minimum-area faults (M2.d 105,529, M3.d 13,546, M4.d 4,062), metal density
+under 25% in 800 x 800 um windows (M2Fil.h 46, M3Fil.h 16, M4Fil.h 13, M5Fil.h 23) and one M2.j. The
+minimum-area faults match the routing check's: the lone Metal2 between a stacked Via1 and Via2 is smaller than
+0.144 um2, for example on net _000400_::
+
+    - _000400_ ( u_core.g_head\[1\].u_head.next_select\[14\]_reg D ) ( _230204_ Y ) + USE SIGNAL
+      + ROUTED Metal1 ( 1212000 427980 ) Via1_YY Via2_YX ( 1192800 * ) Via2_YX ( * 421680 ) Via1_YY ;
+
+The router reported no violation for them, although the technology LEF gives Metal2 an AREA of 0.144. Why it leaves
+them was not found.
+
 Worst slack of each mode and corner, in ns:
 
 .. list-table::
@@ -155,6 +172,18 @@ keeps the antenna rounds and reports the violations left::
     worst slack min -0.009
     tns max -40.924
     ECO violations: setup 174 endpoints, hold 1 endpoints, slew, capacitance and fanout 611 pins
+
+The sign-off of the GDS with the ECO's diodes (every check of the main group but power, IR, routing, clocks and the
+constraint checks, which had not ended when this was written, and LVS in a run of its own)::
+
+    FAIL  antenna      4 nets break an antenna rule: net24448 on Metal3 at _195506_/A (ratio 216.71, at most 200.00),
+                       net24490 on Metal3 at u_core.u_msg_filter.memory_wdata[10]_reg/D (ratio 438.80, at most 200.00), ...
+    FAIL  electrical   slew/func/slow_1p08V_125C: 548 pins over; worst _259302_/A 5.135 ns (at most 2.507), ANTENNA_1421/A 5.135 ns
+    FAIL  slack        setup/func/slow_1p08V_125C: -3.5998 ns; 679 of 57447 endpoints miss
+                       recovery -0.26309 ns; output_setup -0.30703 ns at scan_out[2]; hold/shift/fast -0.062593 ns
+
+The diodes took the antenna faults from 183 nets to 4 and changed setup by +0.018 ns, but added 81 slew faults,
+where a diode loads a net that an x1 cell already drives at its limit.
 
 Power, IR drop and the project's checks
 ---------------------------------------
