@@ -12,9 +12,10 @@ through synthesis, then the project's own OpenROAD stages.
 This release is the first layout of the frozen RTL (e5c0c65) on the frozen outline, routed without a routing
 violation and taken through a sign-off run (run route-5, runs/route-5.rst). It is **not signed off**. The routed
 functional hold passes at every corner, and static IR drop is a third of its limit, but slow-corner setup misses by
-3.6 ns on the routed wires, the DRC deck finds minimum-area faults at stacked vias and fill density below 25%, and
-the core_clk tree is not balanced. The ECO stage places antenna diodes on the detailed wires. Its timing repair is
-left out, because the router refused the database after every session that repaired timing on it.
+3.6 ns on the routed wires, the DRC deck finds fill density below 25% in some windows, and the core_clk tree is not
+balanced. The ECO stage places antenna diodes on the detailed wires, and its routing rounds also cleared the
+minimum-area faults that the route stage had left. Its timing repair is left out, because the router refused the
+database after every session that repaired timing on it.
 
 ## Targets and results
 
@@ -35,13 +36,13 @@ left out, because the router refused the database after every session that repai
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.316 to 3.519 ns, skew 1.203 ns at the slow corner (open) | route-5, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.216 ns | route-5, `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.48 m of wire | route-5 |
-| Detailed routing | no violation | 0 from the router; the sign-off's check finds 28,224 minimum-area and 23 spacing faults (open) | route-5 |
+| Detailed routing | no violation | 0 in the sign-off's check after the ECO's routing rounds (28,224 minimum-area faults before them); its top_layer item counts the bond pads (open) | route-5 with the ECO, sign-off |
 | Routed setup and hold, every mode and corner | not negative | func setup slow -3.600 ns (679 endpoints), typ +1.638, fast +4.022; func hold +0.014 / +0.018 / +0.003; shift hold -0.026 to -0.063 ns (open) | route-5 with the ECO, sign-off |
 | Slew and capacitance | Liberty's limits | 548 slew and 236 capacitance pins over at the slow corner (open) | route-5 with the ECO, sign-off |
 | Antennas | none | 4 nets after the ECO's two diode rounds, 183 before (open) | route-5 with the ECO, sign-off |
-| DRC and LVS | clean | DRC stopped on one part of the deck; the parts that ended found minimum-area and fill-density faults; LVS not ended (open) | route-5 sign-off |
-| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.04 mV on VDD (0.50%) at 82.65 mW, 2.71 mV on VSS | route-5 sign-off, `scripts/ir_clock.py` |
-| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.04 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5, `scripts/ir_clock.py` |
+| DRC and LVS | clean | before the ECO: DRC killed for memory on one part of the deck, the parts that ended found minimum-area and fill-density faults; LVS killed for memory (open) | route-5 sign-off |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.03 mV on VDD (0.50%) at 82.66 mW, 2.71 mV on VSS | route-5 with the ECO, sign-off ir |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.03 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5 with the ECO, `scripts/ir_clock.py` |
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-5, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
@@ -50,8 +51,8 @@ left out, because the router refused the database after every session that repai
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup and slew on long routed wires,
-which the ECO stage cannot repair yet; minimum-area faults at stacked vias and fill density; the core_clk tree's
-skew; the IR check's pad currents; and the size of the design against the estimate. The sign-off's routing check
+which the ECO stage cannot repair yet; four antenna nets; fill density; DRC and LVS without a verdict on the final
+GDS; the core_clk tree's skew; the IR check's pad currents; and the size of the design against the estimate. The sign-off's routing check
 also counts the signal nets that end on the kit's bond pads as wiring above Metal5, although no signal is routed
 there.
 
