@@ -173,8 +173,8 @@ keeps the antenna rounds and reports the violations left::
     tns max -40.924
     ECO violations: setup 174 endpoints, hold 1 endpoints, slew, capacitance and fanout 611 pins
 
-The sign-off of the GDS with the ECO's diodes (every check of the main group but power, IR, routing, clocks and the
-constraint checks, which had not ended when this was written, and LVS in a run of its own)::
+The sign-off of the GDS with the ECO's diodes, every check of the main group but lock, bench and goals (the
+checkout had no lock to compare, and the RTL and bench are unchanged), with LVS and DRC in runs of their own::
 
     FAIL  antenna      4 nets break an antenna rule: net24448 on Metal3 at _195506_/A (ratio 216.71, at most 200.00),
                        net24490 on Metal3 at u_core.u_msg_filter.memory_wdata[10]_reg/D (ratio 438.80, at most 200.00), ...
@@ -183,7 +183,13 @@ constraint checks, which had not ended when this was written, and LVS in a run o
                        recovery -0.26309 ns; output_setup -0.30703 ns at scan_out[2]; hold/shift/fast -0.062593 ns
 
 The diodes took the antenna faults from 183 nets to 4 and changed setup by +0.018 ns, but added 81 slew faults,
-where a diode loads a net that an x1 cell already drives at its limit.
+where a diode loads a net that an x1 cell already drives at its limit. The routing check on this GDS passes its
+rules, opens and shorts items with 0 violations, against 28,224 minimum-area faults before the ECO: the ECO's two
+detailed-route rounds, which check the whole chip again, patched the lone Metal2 at the stacked vias that the route
+stage's run had left. Power (82.66 mW), IR (6.03 mV on VDD), sdc, constrained, exceptions, corners, parasitics,
+grid, macros, equiv, crossings and structure pass. Clocks fails on 3 clock pins at 190 ps of slew (typical corner,
+limit 150 ps), and routing on its top_layer item alone, which counts the 45 signal nets that end on the kit's bond
+pads on TopMetal2, while the routed wire on TopMetal1 and TopMetal2 is 0.
 
 Power, IR drop and the project's checks
 ---------------------------------------
