@@ -52,9 +52,11 @@ database after every session that repaired timing on it.
 
 Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup and slew on long routed wires,
 which the ECO stage cannot repair yet; four antenna nets; fill density; DRC and LVS without a verdict on the final
-GDS; the core_clk tree's skew; the IR check's pad currents; and the size of the design against the estimate. The sign-off's routing check
-also counts the signal nets that end on the kit's bond pads as wiring above Metal5, although no signal is routed
-there.
+GDS; the core_clk tree's skew; the IR check's pad currents; and the size of the design against the estimate.
+
+The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
+Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
+run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2.
 
 ## Using the repository
 
