@@ -222,6 +222,12 @@ The IR maps of both rails at the workload's power:
 .. image:: ir_VSS_route-5.png
    :width: 300
 
+The missing pad current is not a rounding matter. Besides the feed nodes, the run's segment currents leave
+TopMetal1 nodes beside the side supply pads unbalanced (VDD 2.28, 2.04, 1.92 and 1.72 mA at x 2671 and 289 um, y 640
+and 685 um; VSS 1.78 and 1.64 mA at y 775 um), where no source is configured. Current seems to enter the grid there
+too, which the check's cross-check is meant to catch, and the drop figures may be optimistic by that share. This
+was read from the run's files and not traced further.
+
 ir_clock.py first stopped because two grid nodes near the feed point at 300, 439.995 um on VDD did not balance.
 The second one, at 295 um, is off by 65 uA out of 1.45 mA, while the feed node carries 6.51 mA. The script now takes
 the node with the largest imbalance and fails when the next one is within a tenth of it.
