@@ -182,6 +182,9 @@ checkout had no lock to compare, and the RTL and bench are unchanged), with LVS 
     FAIL  slack        setup/func/slow_1p08V_125C: -3.5998 ns; 679 of 57447 endpoints miss
                        recovery -0.26309 ns; output_setup -0.30703 ns at scan_out[2]; hold/shift/fast -0.062593 ns
 
+The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
+chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.
+
 The diodes took the antenna faults from 183 nets to 4 and changed setup by +0.018 ns, but added 81 slew faults,
 where a diode loads a net that an x1 cell already drives at its limit. The routing check on this GDS passes its
 rules, opens and shorts items with 0 violations, against 28,224 minimum-area faults before the ECO: the ECO's two
