@@ -182,9 +182,6 @@ checkout had no lock to compare, and the RTL and bench are unchanged), with LVS 
     FAIL  slack        setup/func/slow_1p08V_125C: -3.5998 ns; 679 of 57447 endpoints miss
                        recovery -0.26309 ns; output_setup -0.30703 ns at scan_out[2]; hold/shift/fast -0.062593 ns
 
-The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
-chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.
-
 The diodes took the antenna faults from 183 nets to 4 and changed setup by +0.018 ns, but added 81 slew faults,
 where a diode loads a net that an x1 cell already drives at its limit. The routing check on this GDS passes its
 rules, opens and shorts items with 0 violations, against 28,224 minimum-area faults before the ECO: the ECO's two
@@ -193,6 +190,9 @@ stage's run had left. Power (82.66 mW), IR (6.03 mV on VDD), sdc, constrained, e
 grid, macros, equiv, crossings and structure pass. Clocks fails on 3 clock pins at 190 ps of slew (typical corner,
 limit 150 ps), and routing on its top_layer item alone, which counts the 45 signal nets that end on the kit's bond
 pads on TopMetal2, while the routed wire on TopMetal1 and TopMetal2 is 0.
+
+The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
+chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.
 
 Power, IR drop and the project's checks
 ---------------------------------------
