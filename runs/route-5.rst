@@ -191,6 +191,9 @@ grid, macros, equiv, crossings and structure pass. Clocks fails on 3 clock pins 
 limit 150 ps), and routing on its top_layer item alone, which counts the 45 signal nets that end on the kit's bond
 pads on TopMetal2, while the routed wire on TopMetal1 and TopMetal2 is 0.
 
+LVS, run alone on this GDS with ``-j 2``, passes: 26 of 26 items in 4,094 s, with the SRAMs, pads and bond pads as
+the kit's black boxes. The DRC deck was started again on it too.
+
 The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
 chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.
 

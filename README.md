@@ -40,7 +40,8 @@ database after every session that repaired timing on it.
 | Routed setup and hold, every mode and corner | not negative | func setup slow -3.600 ns (679 endpoints), typ +1.638, fast +4.022; func hold +0.014 / +0.018 / +0.003; shift hold -0.026 to -0.063 ns (open) | route-5 with the ECO, sign-off |
 | Slew and capacitance | Liberty's limits | 548 slew and 236 capacitance pins over at the slow corner (open) | route-5 with the ECO, sign-off |
 | Antennas | none | 4 nets after the ECO's two diode rounds, 183 before (open) | route-5 with the ECO, sign-off |
-| DRC and LVS | clean | before the ECO: DRC killed for memory on one part of the deck, the parts that ended found minimum-area and fill-density faults; LVS killed for memory (open) | route-5 sign-off |
+| LVS | every pin and port on its net | pass (26 of 26 items, 4,094 s) | route-5 with the ECO, sign-off lvs |
+| DRC | clean | fill density under 25% in 98 windows and one M2.j; the minimum-area faults of the route stage are gone after the ECO; the whole deck has not ended on the final GDS (open) | route-5 sign-off, drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.03 mV on VDD (0.50%) at 82.66 mW, 2.71 mV on VSS | route-5 with the ECO, sign-off ir |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.03 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5 with the ECO, `scripts/ir_clock.py` |
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-5, `scripts/scan_sim.py` |
@@ -51,8 +52,7 @@ database after every session that repaired timing on it.
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup and slew on long routed wires,
-which the ECO stage cannot repair yet; four antenna nets; fill density; DRC and LVS without a verdict on the final
-GDS; the core_clk tree's skew; the IR check's pad currents; and the size of the design against the estimate.
+which the ECO stage cannot repair yet; four antenna nets; fill density and a DRC verdict on the final GDS; the core_clk tree's skew; the IR check's pad currents; and the size of the design against the estimate.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
