@@ -192,7 +192,9 @@ limit 150 ps), and routing on its top_layer item alone, which counts the 45 sign
 pads on TopMetal2, while the routed wire on TopMetal1 and TopMetal2 is 0.
 
 LVS, run alone on this GDS with ``-j 2``, passes: 26 of 26 items in 4,094 s, with the SRAMs, pads and bond pads as
-the kit's black boxes. The DRC deck was started again on it too.
+the kit's black boxes. The DRC deck was started again on it too. Its density part again finds 46, 16, 13 and 23
+windows under 25% on Metal2 to Metal5 and the one M2.j, and the part with the area rules, which found M2.d to M4.d
+before the ECO, finds nothing. The front-end, back-end and extra0 parts had not ended when this record was written.
 
 The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
 chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.
