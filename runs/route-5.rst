@@ -194,7 +194,10 @@ pads on TopMetal2, while the routed wire on TopMetal1 and TopMetal2 is 0.
 LVS, run alone on this GDS with ``-j 2``, passes: 26 of 26 items in 4,094 s, with the SRAMs, pads and bond pads as
 the kit's black boxes. The DRC deck was started again on it too. Its density part again finds 46, 16, 13 and 23
 windows under 25% on Metal2 to Metal5 and the one M2.j, and the part with the area rules, which found M2.d to M4.d
-before the ECO, finds nothing. The front-end, back-end and extra0 parts had not ended when this record was written.
+before the ECO, finds nothing. The front-end part finds nothing. The back-end part finds 367 M1Fil.c
+(Metal1 fill closer than 0.42 um to Metal1, from the block fill) and 739 Pad.fR items (the recommended 7 um exit
+length of each metal from a pad: 410 on Metal2, 61 on each of Metal3 to TopMetal1, 85 on TopMetal2). The extra0
+part had not ended when this record was written.
 
 The minimum-area faults went away only because the antenna rounds ran the detailed router again over the whole
 chip. A route that left no antenna fault would reach the GDS with them, since the ECO stage then routes nothing.

@@ -41,7 +41,7 @@ database after every session that repaired timing on it.
 | Slew and capacitance | Liberty's limits | 548 slew and 236 capacitance pins over at the slow corner (open) | route-5 with the ECO, sign-off |
 | Antennas | none | 4 nets after the ECO's two diode rounds, 183 before (open) | route-5 with the ECO, sign-off |
 | LVS | every pin and port on its net | pass (26 of 26 items, 4,094 s) | route-5 with the ECO, sign-off lvs |
-| DRC | clean | fill density under 25% in 98 windows and one M2.j; the routing check finds none of the minimum-area faults after the ECO; the whole deck has not ended on the final GDS (open) | route-5 sign-off, drc |
+| DRC | clean | on the final GDS: fill density under 25% in 98 windows, one M2.j, 367 Metal1 fill spacing faults and 739 recommended pad-exit items; no minimum-area fault; one part of the deck had not ended (open) | route-5 with the ECO, sign-off drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 6.03 mV on VDD (0.50%) at 82.66 mW, 2.71 mV on VSS | route-5 with the ECO, sign-off ir |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.03 mV VDD, 2.71 mV VSS; the pad-current cross-check fails (open) | route-5 with the ECO, `scripts/ir_clock.py` |
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-5, `scripts/scan_sim.py` |
