@@ -167,6 +167,39 @@ foreach gate [$block getInsts] {
 }
 puts "Clock gate copies: $copies ($spread_gates gates split by span)"
 
+# Small gated branches
+# The tree builder puts a root and a leaf buffer below every gate, even for two registers beside it, which made the
+# 2,000 registers of gates with up to 8 sinks 0.2 to 0.3 ns later than they need be, the tracker's slot stamps the
+# latest of core_clk. Those registers come off their gates while the builder runs, and go back after it behind one
+# buffer or none. Gates with more sinks keep the builder's two levels, since the gate cell cannot drive their leaves.
+set gated_sinks {}
+foreach gate [$block getInsts] {
+  if { [$gate getMaster] != $gate_master || [[$gate findITerm GCLK] getNet] == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if { [llength $sinks] > $::env(CTS_CLUSTER_SIZE) } {
+    continue
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  lappend gated_sinks $gate $sinks
+
+  # The gate goes to its registers' centre, so that the builder's leaf reaches it there
+  if { [llength $sinks] > 0 } {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    $gate setLocation [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+      [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  }
+}
+
 # Clock trees
 # The Liberty fanout limit of 8 binds every clock buffer, so register and gate clusters hold at most 8 sinks. The tree
 # builder puts clock gates and SRAMs on a tree of their own, whose stock clusters of 4 were up to 1.6 mm wide.
@@ -188,6 +221,57 @@ clock_tree_synthesis \
   -apply_ndr none \
   -no_obstruction_aware \
   -repair_clock_nets
+
+# Small gated branches, rebuilt
+# Each small gate drives its registers through one buf_8 at their centre, or directly where their pins and wire
+# load it less than a buf_8 would.
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set direct_load 20.0
+set branch_buffers 0
+set direct_gates 0
+set units [$block getDbUnitsPerMicron]
+foreach {gate sinks} $gated_sinks {
+  set gated [[$gate findITerm GCLK] getNet]
+
+  # Slices of at most CTS_CLUSTER_SIZE along x
+  set sinks [lsort -integer -index 1 $sinks]
+  set slices [expr { ([llength $sinks] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE) }]
+  lassign [$gate getLocation] gate_x gate_y
+  for { set slice 0 } { $slice < $slices } { incr slice } {
+    set first [expr { $slice * [llength $sinks] / $slices }]
+    set last [expr { ($slice + 1) * [llength $sinks] / $slices - 1 }]
+    set group [lrange $sinks $first $last]
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    set centre_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set centre_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+
+    # Load in fF: 2.75 a clock pin, 0.145 a micron of wire over the box with the gate
+    set width [expr { ([tcl::mathfunc::max $gate_x {*}$xs] - [tcl::mathfunc::min $gate_x {*}$xs]) / double($units) }]
+    set height [expr { ([tcl::mathfunc::max $gate_y {*}$ys] - [tcl::mathfunc::min $gate_y {*}$ys]) / double($units) }]
+    set load [expr { 2.75 * [llength $group] + 0.145 * 1.2 * ($width + $height) }]
+    if { $slices == 1 && $load <= $direct_load } {
+      foreach sink $group {
+        [lindex $sink 0] connect $gated
+      }
+      incr direct_gates
+      continue
+    }
+    set name "[$gate getName]_branch$slice"
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    foreach sink $group {
+      [lindex $sink 0] connect $net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    incr branch_buffers
+  }
+}
+puts "Gated branches: $branch_buffers buffers, $direct_gates gates driving their registers directly"
 
 # Clock pads
 # The tree builder moves each test clock mux to the middle of its tree, which left the spi_sck pad driving 1.3 mm
