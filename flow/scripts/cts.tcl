@@ -442,6 +442,37 @@ detailed_placement
 # Constraints against the built trees
 read_built_constraints
 estimate_parasitics -placement
+
+# Long clock wires
+# The tree builder left some leaf buffers of the gate tree 1.0 to 1.4 mm from the buffer that drives them, and the
+# slew at the end of such a wire doubled the leaf's own delay (0.34 ns). Each load further than 600 um from its
+# driver gets buf_16 repeaters spread along the way, one for every 600 um. A buffer inserted at a single load pin
+# goes right before it, so each chain is built from the driver's end.
+set repeater_spacing [expr { 600 * $units }]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_*core_clk_core* [$inst getName]] || [[$inst findITerm X] getNet] == "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set stages [expr { (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $repeater_spacing }]
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set fraction [expr { double($stage) / ($stages + 1) }]
+      set x [expr { ($driver_x + ($load_x - $driver_x) * $fraction) / double($units) }]
+      set y [expr { ($driver_y + ($load_y - $driver_y) * $fraction) / double($units) }]
+      incr repeaters
+      insert_buffer -load_pins $load -buffer_cell $::env(CTS_ROOT_BUF) -location [list $x $y] \
+        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
+    }
+  }
+}
+puts "Clock repeaters: $repeaters"
+
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
