@@ -473,6 +473,148 @@ foreach inst [$block getInsts] {
 }
 puts "Clock repeaters: $repeaters"
 
+# Core clock balancing
+# The tree builder balances its gate tree and its register tree apart, and coarsely, so whole branches of core_clk end
+# early. Top down, every branch whose latest register is earlier than the latest of core_clk by a delay step or more
+# gets buf_2 stages ahead of it, up to that difference. They go in by odb, since insert_buffer traced the whole clock
+# network again for each one. The target stays the latest register before balancing, and later passes fill what the
+# first one left short. Each stage stands at the pin it drives. An SRAM clock pin takes buf_8 stages, since a buf_2
+# gave it 0.9 ns of slew.
+proc clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc balance_clock { clock step margin passes } {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set inserted 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    # Latest register below each driver, and each driver's parent, walking up until a driver already holds a later one
+    report_worst_slack -max
+    array unset latest
+    array unset parent
+    array unset depth
+    array unset upper
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if { $path == "NULL" || [get_full_name [[$path start_path] pin]] != $clock } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set arrival [expr { ([$path arrival] - [[$path start_path] arrival]) * 1e9 }]
+      lappend registers $iterm
+      set latest($iterm) $arrival
+      set node $iterm
+      set walked [list $iterm]
+      while { 1 } {
+        set net [$node getNet]
+        if { ![info exists upper($net)] } {
+          set driver [clock_driver $net]
+          set upper($net) [expr { $driver == "NULL" ? "NULL" : [clock_input [$driver getInst]] }]
+        }
+        if { $upper($net) == "NULL" } {
+          break
+        }
+        if { [lsearch -exact $walked $upper($net)] >= 0 } {
+          puts "Clock balancing: loop at [[$upper($net) getInst] getName] above [get_full_name $pin]"
+          set upper($net) NULL
+          break
+        }
+        set parent($node) $upper($net)
+        set node $upper($net)
+        lappend walked $node
+        if { [info exists latest($node)] && $latest($node) >= $arrival } {
+          break
+        }
+        set latest($node) $arrival
+      }
+    }
+
+    # Depth of each node below the top of its tree
+    foreach node [array names latest] {
+      set chain {}
+      while { ![info exists depth($node)] } {
+        lappend chain $node
+        if { ![info exists parent($node)] } {
+          set depth($node) 0
+          set chain [lrange $chain 0 end-1]
+          break
+        }
+        set node $parent($node)
+      }
+      set level $depth($node)
+      foreach node [lreverse $chain] {
+        set depth($node) [incr level]
+      }
+    }
+    if { $pass == 0 } {
+      set target [tcl::mathfunc::max {*}[lmap iterm $registers { set latest($iterm) }]]
+      foreach iterm $registers {
+        if { $latest($iterm) == $target } {
+          puts "Clock balancing: latest [[$iterm getInst] getName] at [format %.3f $target] ns"
+        }
+      }
+    }
+
+    # Top down, the delay already added above each node
+    set nodes [lmap pair [lsort -integer -index 0 [lmap node [array names depth] { list $depth($node) $node }]] {
+      lindex $pair 1
+    }]
+    array unset added
+    set count 0
+    foreach node $nodes {
+      set above 0.0
+      if { [info exists parent($node)] && [info exists added($parent($node))] } {
+        set above $added($parent($node))
+      }
+      set stages [expr { max(0, int(($target - $margin - $latest($node) - $above) / $step)) }]
+      set added($node) [expr { $above + $stages * $step }]
+      set inst [$node getInst]
+      set master [expr { [[$inst getMaster] getType] == "BLOCK" ? $macro_master : $delay_master }]
+      set box [$node getBBox]
+      set place [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        incr inserted
+        set buffer [odb::dbInst_create $block $master clock_delay_$inserted]
+        set net [odb::dbNet_create $block clock_delay_$inserted]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$node getNet]
+        [$buffer findITerm X] connect $net
+        $node disconnect
+        $node connect $net
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    puts "Clock balancing pass $pass: target [format %.3f $target] ns, $count delay buffers"
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $inserted
+}
+
+set delay_buffers [balance_clock core_clk 0.12 0.03 3]
+puts "Clock delay buffers: $delay_buffers"
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
