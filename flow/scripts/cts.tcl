@@ -167,6 +167,39 @@ foreach gate [$block getInsts] {
 }
 puts "Clock gate copies: $copies ($spread_gates gates split by span)"
 
+# Small gated branches
+# The tree builder puts a root and a leaf buffer below every gate, even for two registers beside it, which made the
+# 2,000 registers of gates with up to 8 sinks 0.2 to 0.3 ns later than they need be, the tracker's slot stamps the
+# latest of core_clk. Those registers come off their gates while the builder runs, and go back after it behind one
+# buffer or none. Gates with more sinks keep the builder's two levels, since the gate cell cannot drive their leaves.
+set gated_sinks {}
+foreach gate [$block getInsts] {
+  if { [$gate getMaster] != $gate_master || [[$gate findITerm GCLK] getNet] == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if { [llength $sinks] > $::env(CTS_CLUSTER_SIZE) } {
+    continue
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  lappend gated_sinks $gate $sinks
+
+  # The gate goes to its registers' centre, so that the builder's leaf reaches it there
+  if { [llength $sinks] > 0 } {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    $gate setLocation [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+      [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  }
+}
+
 # Clock trees
 # The Liberty fanout limit of 8 binds every clock buffer, so register and gate clusters hold at most 8 sinks. The tree
 # builder puts clock gates and SRAMs on a tree of their own, whose stock clusters of 4 were up to 1.6 mm wide.
@@ -188,6 +221,57 @@ clock_tree_synthesis \
   -apply_ndr none \
   -no_obstruction_aware \
   -repair_clock_nets
+
+# Small gated branches, rebuilt
+# Each small gate drives its registers through one buf_8 at their centre, or directly where their pins and wire
+# load it less than a buf_8 would.
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set direct_load 20.0
+set branch_buffers 0
+set direct_gates 0
+set units [$block getDbUnitsPerMicron]
+foreach {gate sinks} $gated_sinks {
+  set gated [[$gate findITerm GCLK] getNet]
+
+  # Slices of at most CTS_CLUSTER_SIZE along x
+  set sinks [lsort -integer -index 1 $sinks]
+  set slices [expr { ([llength $sinks] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE) }]
+  lassign [$gate getLocation] gate_x gate_y
+  for { set slice 0 } { $slice < $slices } { incr slice } {
+    set first [expr { $slice * [llength $sinks] / $slices }]
+    set last [expr { ($slice + 1) * [llength $sinks] / $slices - 1 }]
+    set group [lrange $sinks $first $last]
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    set centre_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set centre_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+
+    # Load in fF: 2.75 a clock pin, 0.145 a micron of wire over the box with the gate
+    set width [expr { ([tcl::mathfunc::max $gate_x {*}$xs] - [tcl::mathfunc::min $gate_x {*}$xs]) / double($units) }]
+    set height [expr { ([tcl::mathfunc::max $gate_y {*}$ys] - [tcl::mathfunc::min $gate_y {*}$ys]) / double($units) }]
+    set load [expr { 2.75 * [llength $group] + 0.145 * 1.2 * ($width + $height) }]
+    if { $slices == 1 && $load <= $direct_load } {
+      foreach sink $group {
+        [lindex $sink 0] connect $gated
+      }
+      incr direct_gates
+      continue
+    }
+    set name "[$gate getName]_branch$slice"
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    foreach sink $group {
+      [lindex $sink 0] connect $net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    incr branch_buffers
+  }
+}
+puts "Gated branches: $branch_buffers buffers, $direct_gates gates driving their registers directly"
 
 # Clock pads
 # The tree builder moves each test clock mux to the middle of its tree, which left the spi_sck pad driving 1.3 mm
@@ -358,6 +442,179 @@ detailed_placement
 # Constraints against the built trees
 read_built_constraints
 estimate_parasitics -placement
+
+# Long clock wires
+# The tree builder left some leaf buffers of the gate tree 1.0 to 1.4 mm from the buffer that drives them, and the
+# slew at the end of such a wire doubled the leaf's own delay (0.34 ns). Each load further than 600 um from its
+# driver gets buf_16 repeaters spread along the way, one for every 600 um. A buffer inserted at a single load pin
+# goes right before it, so each chain is built from the driver's end.
+set repeater_spacing [expr { 600 * $units }]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_*core_clk_core* [$inst getName]] || [[$inst findITerm X] getNet] == "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set stages [expr { (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $repeater_spacing }]
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set fraction [expr { double($stage) / ($stages + 1) }]
+      set x [expr { ($driver_x + ($load_x - $driver_x) * $fraction) / double($units) }]
+      set y [expr { ($driver_y + ($load_y - $driver_y) * $fraction) / double($units) }]
+      incr repeaters
+      insert_buffer -load_pins $load -buffer_cell $::env(CTS_ROOT_BUF) -location [list $x $y] \
+        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
+    }
+  }
+}
+puts "Clock repeaters: $repeaters"
+
+# Core clock balancing
+# The tree builder balances its gate tree and its register tree apart, and coarsely, so whole branches of core_clk end
+# early. Top down, every branch whose latest register is earlier than the latest of core_clk by a delay step or more
+# gets buf_2 stages ahead of it, up to that difference. They go in by odb, since insert_buffer traced the whole clock
+# network again for each one. The target stays the latest register before balancing, and later passes fill what the
+# first one left short. Each stage stands at the pin it drives. An SRAM clock pin takes buf_8 stages, since a buf_2
+# gave it 0.9 ns of slew.
+proc clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc balance_clock { clock step margin passes } {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set inserted 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    # Latest register below each driver, and each driver's parent, walking up until a driver already holds a later one
+    report_worst_slack -max
+    array unset latest
+    array unset parent
+    array unset depth
+    array unset upper
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if { $path == "NULL" || [get_full_name [[$path start_path] pin]] != $clock } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set arrival [expr { ([$path arrival] - [[$path start_path] arrival]) * 1e9 }]
+      lappend registers $iterm
+      set latest($iterm) $arrival
+      set node $iterm
+      set walked [list $iterm]
+      while { 1 } {
+        set net [$node getNet]
+        if { ![info exists upper($net)] } {
+          set driver [clock_driver $net]
+          set upper($net) [expr { $driver == "NULL" ? "NULL" : [clock_input [$driver getInst]] }]
+        }
+        if { $upper($net) == "NULL" } {
+          break
+        }
+        if { [lsearch -exact $walked $upper($net)] >= 0 } {
+          puts "Clock balancing: loop at [[$upper($net) getInst] getName] above [get_full_name $pin]"
+          set upper($net) NULL
+          break
+        }
+        set parent($node) $upper($net)
+        set node $upper($net)
+        lappend walked $node
+        if { [info exists latest($node)] && $latest($node) >= $arrival } {
+          break
+        }
+        set latest($node) $arrival
+      }
+    }
+
+    # Depth of each node below the top of its tree
+    foreach node [array names latest] {
+      set chain {}
+      while { ![info exists depth($node)] } {
+        lappend chain $node
+        if { ![info exists parent($node)] } {
+          set depth($node) 0
+          set chain [lrange $chain 0 end-1]
+          break
+        }
+        set node $parent($node)
+      }
+      set level $depth($node)
+      foreach node [lreverse $chain] {
+        set depth($node) [incr level]
+      }
+    }
+    if { $pass == 0 } {
+      set target [tcl::mathfunc::max {*}[lmap iterm $registers { set latest($iterm) }]]
+      foreach iterm $registers {
+        if { $latest($iterm) == $target } {
+          puts "Clock balancing: latest [[$iterm getInst] getName] at [format %.3f $target] ns"
+        }
+      }
+    }
+
+    # Top down, the delay already added above each node
+    set nodes [lmap pair [lsort -integer -index 0 [lmap node [array names depth] { list $depth($node) $node }]] {
+      lindex $pair 1
+    }]
+    array unset added
+    set count 0
+    foreach node $nodes {
+      set above 0.0
+      if { [info exists parent($node)] && [info exists added($parent($node))] } {
+        set above $added($parent($node))
+      }
+      set stages [expr { max(0, int(($target - $margin - $latest($node) - $above) / $step)) }]
+      set added($node) [expr { $above + $stages * $step }]
+      set inst [$node getInst]
+      set master [expr { [[$inst getMaster] getType] == "BLOCK" ? $macro_master : $delay_master }]
+      set box [$node getBBox]
+      set place [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        incr inserted
+        set buffer [odb::dbInst_create $block $master clock_delay_$inserted]
+        set net [odb::dbNet_create $block clock_delay_$inserted]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$node getNet]
+        [$buffer findITerm X] connect $net
+        $node disconnect
+        $node connect $net
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    puts "Clock balancing pass $pass: target [format %.3f $target] ns, $count delay buffers"
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $inserted
+}
+
+set delay_buffers [balance_clock core_clk 0.12 0.03 3]
+puts "Clock delay buffers: $delay_buffers"
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
