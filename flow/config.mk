@@ -138,6 +138,10 @@ export CTS_MACRO_CLUSTER_SIZE = 8
 export CTS_MACRO_CLUSTER_DIAMETER = 200
 export CTS_BUF_DISTANCE = 400
 export CTS_GATE_SINKS = 32
+# Core clock branches are delayed to within 0.35 ns of the latest register at
+# the tree stage. Delay stages are 0.12 ns each, so the spread after balancing
+# is at most 0.5 ns of the 0.6 ns skew limit, and 0.1 ns stays for routing.
+export CTS_BALANCE_WINDOW = 0.35
 # Gates are also split until no copy's sinks span more than 300 um, with at
 # least 8 sinks a copy on average. 200 um and 4 sinks gave 1,533 copies and a
 # deeper gate tree, 4.71 ns against 4.46 ns at 300 um and 8 (runs/cts-2.rst).

@@ -475,10 +475,10 @@ puts "Clock repeaters: $repeaters"
 
 # Core clock balancing
 # The tree builder balances its gate tree and its register tree apart, and coarsely, so whole branches of core_clk end
-# early. Top down, every branch whose latest register is earlier than the latest of core_clk by a delay step or more
-# gets buf_2 stages ahead of it, up to that difference. They go in by odb, since insert_buffer traced the whole clock
-# network again for each one. The target stays the latest register before balancing, and later passes fill what the
-# first one left short. Each stage stands at the pin it drives. An SRAM clock pin takes buf_8 stages, since a buf_2
+# early. Top down, every branch whose latest register is earlier than the target by a delay step or more gets buf_2
+# stages ahead of it, up to that difference. They go in by odb, since insert_buffer traced the whole clock network
+# again for each one. The target stays where the first pass set it, below the latest register before balancing, and
+# later passes fill what the first one left short. Each stage stands at the pin it drives. An SRAM clock pin takes buf_8 stages, since a buf_2
 # gave it 0.9 ns of slew.
 proc clock_driver { net } {
   foreach iterm [$net getITerms] {
@@ -498,7 +498,7 @@ proc clock_input { inst } {
   return NULL
 }
 
-proc balance_clock { clock step margin passes } {
+proc balance_clock { clock step margin passes window } {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
   set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -571,6 +571,7 @@ proc balance_clock { clock step margin passes } {
           puts "Clock balancing: latest [[$iterm getInst] getName] at [format %.3f $target] ns"
         }
       }
+      set target [expr { $target - $window }]
     }
 
     # Top down, the delay already added above each node
@@ -613,7 +614,9 @@ proc balance_clock { clock step margin passes } {
   return $inserted
 }
 
-set delay_buffers [balance_clock core_clk 0.12 0.03 3]
+# Only branches more than CTS_BALANCE_WINDOW ahead of the latest register are delayed, up to that window, which
+# leaves the rest of the skew limit for routing and keeps the delay stages, their power and their hold cost down.
+set delay_buffers [balance_clock core_clk 0.12 0.03 3 $::env(CTS_BALANCE_WINDOW)]
 puts "Clock delay buffers: $delay_buffers"
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

@@ -55,9 +55,9 @@ proc eco_violations { } {
 eco_violations
 
 # Timing repair
-# The repair sees the slow corner as sign-off does. New wires are only estimated until routed, so slew and
-# capacitance keep a tenth in hand and setup 0.1 ns. Cells that the repair leaves alone are locked through
-# legalization.
+# The repair sees the slow corner as sign-off does. New wires are only estimated until routed, and the reroute
+# below lengthens some, so slew and capacitance keep a fifth in hand (a tenth left 50 slew and 56 capacitance pins
+# at sign-off on run route-6), and setup 0.1 ns. Cells that the repair leaves alone are locked through legalization.
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -65,10 +65,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-log_cmd repair_design -slew_margin 10 -cap_margin 10
+log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns $::env(TNS_END_PERCENT) \
   -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+
+# SRAM inputs
+# Every net is routed again after this repair, which took 0.16 ns of hold from a conn_key address input on run
+# route-6, so the SRAMs' clock pins get 0.2 ns more hold uncertainty for it. Their inputs have nanoseconds of setup
+# to spare.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] } {
+    foreach pin {A_CLK A_BIST_CLK} {
+      lappend sram_clocks [string map {[ \\[ ] \\]} [$inst getName]]/$pin
+    }
+  }
+}
+set_clock_uncertainty -hold 0.25 [get_pins $sram_clocks]
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+set_clock_uncertainty -hold 0.05 [get_pins $sram_clocks]
 
 set locked {}
 foreach inst [$block getInsts] {

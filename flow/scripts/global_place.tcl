@@ -17,4 +17,39 @@ if { $::env(GPL_TIMING_DRIVEN) } {
 }
 global_placement {*}$options
 
+# SRAM read registers at their pins
+# An SRAM's read data leaves it about 6.4 ns into the 8.33 ns cycle at the slow
+# corner, so every register that takes an A_DOUT pin straight into its D input
+# goes under that pin, in the strip left open for it in the channel below. The
+# placer had put many of them in the centre beside their readers, 0.8 to 1.2 mm
+# from the pin. Each one's wire to its readers then starts at a cycle's start.
+set block [ord::get_db_block]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set moved 0
+foreach sram [$block getInsts] {
+  if { ![string match RM_IHPSG13_1P_* [[$sram getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { [[$sram getBBox] yMin] - $halo - $row_height }]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if { ![$load isInputSignal] || ![[$register getMaster] isSequential] || [[$load getMTerm] getName] != "D" } {
+        continue
+      }
+      $register setLocation [expr { $x - [[$register getMaster] getWidth] / 2 }] $y
+      set y [expr { $y - $row_height }]
+      incr moved
+    }
+  }
+}
+puts "SRAM read registers placed at their pins: $moved"
+
 write_stage 3_1_global_place

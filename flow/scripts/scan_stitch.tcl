@@ -110,6 +110,29 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set members [concat [lreplace $members $end $end] [list $tail]]
   }
 
+  # Last flop beside the scan output pad
+  # The scan output is also timed in the functional modes, where the last flop's
+  # Q reaches the pad within one core clock period. Of the chain's rising-edge
+  # flops, the one nearest the pad goes to the end, behind a lockup latch where
+  # its clock differs.
+  set pad_box [[pad_net scan_out\[$chain\]] getBBox]
+  set nearest -1
+  set nearest_distance 0
+  for { set index 0 } { $index < [llength $members] } { incr index } {
+    lassign [lindex $members $index] inst key
+    if { [lindex $key 0] != 0 || [regexp {\.meta(\\?\[[0-9]+\\?\])?_reg$} [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - [$pad_box xMin]) + abs($y - [$pad_box yMin]) }]
+    if { $nearest < 0 || $distance < $nearest_distance } {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set members [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
+  puts [format "Chain %d ends %.0f um from its scan output pad" $chain [ord::dbu_to_microns $nearest_distance]]
+
   # Stitch
   set previous [pad_net scan_in\[$chain\]]
   set previous_key ""
