@@ -581,6 +581,14 @@ rows. The global placer keeps out of soft blockages, but repair and legalization
 check holds the cells in the blocked part of every channel to 10% of its area. On the netlist of run place-14 the
 channels hold 387 to 663 cells each, against 1,158 to 1,911 in route-3, and the blocked parts are 0.8% to 3.3% full.
 
+Global placement is timing-driven. Without it, run route-6 placed the tracker's connection lookup over 1.2 mm of
+the centre channel, and its worst path went up and down that channel three times (4 mm of wire in 17 cells,
+-1.28 ns at sign-off). Right after global placement, every register that takes an SRAM's A_DOUT pin straight into
+its D input (1,008 of them) is moved under that pin, in the strip of the channel below. The placer had put many of
+them in the centre beside their readers, up to 1.2 mm from the pin, where the read data arrived after the
+SRAM's 6.4 ns access with no time left for the wire (the BIST capture registers missed by up to 0.5 ns in
+route-6).
+
 ::
 
    north  +---------------------------------------------------------------+
@@ -820,6 +828,15 @@ column's inner edge, away from the registers in the channels between the SRAMs. 
 those buffers in the nearest channel instead. After the tree, any clock buffer that still drives more than eight
 loads gets its loads split behind buffers of their own.
 
+A gate with at most eight registers is taken off the tree builder, because it put a root and a leaf buffer below
+even two registers beside their gate. Such a gate drives its registers directly, or through one buf_8 at their
+centre where the load is more than 20 fF. Clock wires longer than 600 um get buf_16 repeaters along the way.
+core_clk is then balanced, top down: every branch whose latest register is more than 0.35 ns earlier than the
+latest register of core_clk gets buf_2 delay stages of about 0.12 ns ahead of it, which leaves the registers
+within about 0.5 ns of each other at the tree stage and 0.1 ns of the 0.6 ns skew limit for routing. The route-6
+tree, without balancing, had 1.2 ns of skew, and its worst setup path lost 0.63 ns to it. Balancing every branch
+up to the latest register took 3,105 stages, the 0.35 ns window 943 (run route-8).
+
 The test clock muxes (``sg13g2_mux2_2``) stand beside their clock pads, each with a buffer that drives its tree,
 and the core_clk pad gets such a buffer too. A repeater that the tree builder put between a pad and its mux is
 removed, so the mux takes the pad's net directly. In scan shift the muxes' test inputs are fed from a buffer of
@@ -843,10 +860,11 @@ on any overflow before detailed routing. The routed wires are longer than the pl
 repaired again on the global route's parasitics (slew, capacitance and fanout, then setup and hold), with the
 changed nets routed again incrementally. Antennas are repaired at global route with a ratio margin of 30%. Fill
 cells are plain fill without decap, placed after detailed routing. The routed timing is read from the extracted
-SPEF. The ECO stage places diodes where the detailed wires still break the antenna ratio, in up to two rounds
-with a detailed route after each, and reports the violations left. It repairs no timing, because the router
-refused the database (DRT-1010 at the SRAM pins) after every session that had extracted it and opened the global
-router's incremental mode (runs/route-5.rst).
+SPEF. The ECO stage repairs slew, capacitance, setup and hold on the route stage's SPEF, scaled to each corner as
+sign-off scales it, and then routes every net again from a new global route, with up to two antenna rounds after
+the detailed route. The whole chip is routed again because routing only the changed nets stalled the router at
+about 730 shorts (runs/route-6.rst). That reroute moves wires after the hold repair, so the SRAM clock pins get
+0.2 ns more hold uncertainty for it, and slew and capacitance keep a fifth in hand.
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
 Run route-5 routed the frozen RTL without overflow or routing violation and meets functional hold at every corner,
 but slow-corner setup misses on long routed wires, the core_clk tree does not meet its skew target

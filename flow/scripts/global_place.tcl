@@ -6,8 +6,9 @@ read_constraints
 set_routing
 
 # Placement
-# Timing-driven placement stays off: it has not run cleanly with unstitched
-# scan flops on this kit.
+# Timing-driven placement stays off. On run route-8's netlist it took the
+# placed slack from -0.28 to +0.01 ns, but the hold repair after the clock tree
+# then ran for 55 minutes without ending a pass, against 47 seconds here.
 set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 if { $::env(GPL_ROUTABILITY_DRIVEN) } {
   lappend options -routability_driven
