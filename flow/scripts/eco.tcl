@@ -73,17 +73,11 @@ log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns $::env(TNS_END_PERCEN
 # Every net is routed again after this repair, which took 0.16 ns of hold from a conn_key address input on run
 # route-6, so the SRAMs' clock pins get 0.2 ns more hold uncertainty for it. Their inputs have nanoseconds of setup
 # to spare.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if { [string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] } {
-    foreach pin {A_CLK A_BIST_CLK} {
-      lappend sram_clocks [string map {[ \\[ ] \\]} [$inst getName]]/$pin
-    }
-  }
-}
-set_clock_uncertainty -hold 0.25 [get_pins $sram_clocks]
+set sram_clocks [get_pins {*/A_CLK */A_BIST_CLK}]
+puts "SRAM clock pins: [llength $sram_clocks]"
+set_clock_uncertainty -hold 0.25 $sram_clocks
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-set_clock_uncertainty -hold 0.05 [get_pins $sram_clocks]
+set_clock_uncertainty -hold 0.05 $sram_clocks
 
 set locked {}
 foreach inst [$block getInsts] {
