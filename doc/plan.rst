@@ -866,10 +866,9 @@ the detailed route. The whole chip is routed again because routing only the chan
 about 730 shorts (runs/route-6.rst). That reroute moves wires after the hold repair, so the SRAM clock pins get
 0.2 ns more hold uncertainty for it, and slew and capacitance keep a fifth in hand.
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
-Run route-5 routed the frozen RTL without overflow or routing violation and meets functional hold at every corner,
-but slow-corner setup misses on long routed wires, the core_clk tree does not meet its skew target
-(runs/cts-3.rst), and the DRC deck finds minimum-area faults at stacked vias and metal density below 25% in some
-windows (runs/route-5.rst).
+Run route-8 routed the frozen RTL without overflow or routing violation. At sign-off it misses slow-corner setup by
+1.05 ns on 52 endpoints and hold by 0.24 ns at one SRAM data input, and the routed core_clk tree spreads over
+1.03 ns (runs/route-8.rst). The whole DRC deck passed on the GDS of run route-6, with the same fill.
 
 Project checks
 --------------

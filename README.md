@@ -7,15 +7,13 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run route-6)](runs/route-6_2026-12-24.png)
+![Routed chip (run route-8)](runs/route-8_2026-12-24.png)
 
 This release is the frozen RTL (e5c0c65) on the frozen outline, routed, repaired on its extracted wires and taken
-through a sign-off run (run route-6, runs/route-6.rst). It is **not signed off**. Slow-corner setup misses by
-1.28 ns on 227 endpoints, whose nets go round the SRAM rows because no signal layer crosses an SRAM from north to
-south, two hold paths into an SRAM address miss by 0.16 ns, the core_clk tree is not balanced, and the DRC deck
-has no verdict on the final GDS. The flow times its wires as sign-off does (12% more capacitance at the slow
-corner, 12% less at the fast one), and the ECO stage repairs on the route stage's SPEF and then routes the whole
-chip again. Static IR drop is a quarter of its limit.
+through a sign-off run (run route-8, runs/route-8.rst). It is **not signed off**. Slow-corner setup misses by
+1.05 ns on 52 endpoints, four paths into an SRAM data input miss hold by up to 0.24 ns, the core_clk tree spreads
+its registers over 1.03 ns against the 0.6 ns skew target, and the DRC deck and LVS have run on the previous
+layout (route-6, clean and matched) but not on this one. Static IR drop is a quarter of its limit.
 
 ## Targets and results
 
@@ -30,31 +28,31 @@ chip again. Static IR drop is a quarter of its limit.
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 8796260 |
 | Synthesized cells | at most 96,000 (1.5 x the planned 64,000) | 95,142 logic cells, 136,158 placed on the final database | route-5 |
 | Instances | about 32,000 (estimate) | 95,142 at synthesis (open) | route-5 |
-| Core utilization at the floorplan | 52% | 52.06%, 66.65% on the final database | route-5, `scripts/utilization.py` |
+| Core utilization at the floorplan | 52% | 52.06%, 65.75% on the final database | route-8, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | route-5 |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.284 ns, ref_clk +3.43 ns, spi_sck +0.14 ns | route-5 |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.316 to 3.519 ns, skew 1.203 ns at the slow corner (open) | route-5, `scripts/clock_tree.py` |
-| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.216 ns | route-5, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.48 m of wire | route-5 |
-| Detailed routing | no violation | 0 in the sign-off's check; its top_layer item counts the bond pads (open) | route-6, sign-off |
-| Routed setup and hold, every mode and corner | not negative | func setup slow -1.279 ns (227 endpoints); recovery -0.134 ns; scan_out[2] -0.349 ns; hold -0.122 to -0.163 ns at one SRAM address in every mode (open) | route-6, sign-off |
-| Slew and capacitance | Liberty's limits | 50 slew and 56 capacitance pins over at the slow corner (open) | route-6, sign-off |
-| Antennas | none | 2 nets (open) | route-6, sign-off |
-| LVS | every pin and port on its net | pass on route-5 with its ECO (26 of 26 items, 4,094 s); not run on route-6 | route-5, sign-off lvs |
-| DRC | clean | no verdict: with the new fill on route-5's GDS no density or fill fault in the parts that ended, 739 recommended pad-exit items inside the kit's IO cells, the extra0 part killed for memory; route-6's run had not ended (open) | route-5 and route-6, sign-off drc |
-| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.98 mV on VDD (0.50%) at 82.66 mW | route-6, sign-off ir |
-| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 6.03 mV VDD, 2.71 mV VSS; pad currents 64.85 mA a rail, as the power gives | route-5 with the ECO, `scripts/ir_clock.py` |
-| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-5, `scripts/scan_sim.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.622 to 3.647 ns, skew 1.026 ns at the slow corner (open) | route-8, `scripts/clock_tree.py` |
+| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.22 ns | route-8, `scripts/clock_tree.py` |
+| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 |
+| Detailed routing | no violation | 0 in the sign-off's check; its top_layer item counts the bond pads (open) | route-8, sign-off |
+| Routed setup and hold, every mode and corner | not negative | func setup slow -1.051 ns (52 endpoints); scan_out[2] -0.084 ns; recovery passes; hold -0.240 ns at one SRAM data input in every mode (open) | route-8, sign-off |
+| Slew and capacitance | Liberty's limits | 32 slew and 14 capacitance pins over at the slow corner (open) | route-8, sign-off |
+| Antennas | none | 1 net (open) | route-8, sign-off |
+| LVS | every pin and port on its net | pass on route-6 (26 of 26 items, 4,468 s); not run on route-8 | route-6, sign-off lvs |
+| DRC | clean | pass on route-6's GDS, the whole deck (10,859 s; 739 Pad.fR markers inside the kit's IO cells, not counted); not run on route-8 | route-6, sign-off drc |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.44 mV on VDD (0.45%) at 85.61 mW | route-8, sign-off ir |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.44 mV VDD, 2.64 mV VSS; pad currents add up to the power on each rail | route-8, `scripts/ir_clock.py` |
+| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-8, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
 | Four-state reset simulation | no unknown output | pass | `make reset-sim` |
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup on nets that go round the SRAM
-rows, recovery into the BIST controller and scan_out in the functional modes; one SRAM address hold path; slew and
-capacitance on 50 to 56 pins; two antenna nets; clock-pin slew in the scan modes; the core_clk tree's skew; a DRC
-verdict and LVS on the final GDS; and the size of the design against the estimate.
+Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup on 52 endpoints and scan_out[2]
+in the functional modes; four hold paths into one SRAM data input; slew and capacitance on 32 and 14 pins; one
+antenna net; clock-pin slew on 12 pins; the core_clk tree's skew and insertion delay; DRC and LVS on the final GDS
+(both passed on the previous layout); and the size of the design against the estimate.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
