@@ -32,30 +32,11 @@ foreach inst [$block getInsts] {
 }
 puts "Instances renamed apart from nets: $renamed"
 
-# Violations
-# The output pads carry the board's load beyond their Liberty limits, which no repair can change, so their pins are
-# not counted.
-proc eco_violations { } {
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  set setup [sta::endpoint_violation_count max]
-  set hold [sta::endpoint_violation_count min]
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set checks [utl::teeStringEnd]
-  set electrical 0
-  foreach line [split $checks "\n"] {
-    if { [string match "*VIOLATED*" $line] && ![string match "u_pad_*" [string trim $line]] } {
-      incr electrical
-    }
-  }
-  puts "ECO violations: setup $setup endpoints, hold $hold endpoints, slew, capacitance and fanout $electrical pins"
-}
+source $::env(SFE_FLOW)/scripts/violations.tcl
 eco_violations
 
 # Timing repair
-# The repair sees the slow corner as sign-off does. New wires are only estimated until routed, and the reroute
+# The repair sees the slow corner as sign-off does. New nets carry no wire until routed (EST-0027), and the reroute
 # below lengthens some, so slew and capacitance keep a fifth in hand (a tenth left 50 slew and 56 capacitance pins
 # at sign-off on run route-6), and setup 0.1 ns. Cells that the repair leaves alone are locked through legalization.
 remove_fillers
