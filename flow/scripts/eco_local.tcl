@@ -5,21 +5,32 @@ source $::env(SFE_FLOW)/scripts/violations.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Rounds
-# The second round starts from the first one's routing and extraction. On route-8's database the first round took
-# slow-corner setup from -1.05 to -0.65 ns and the second to -0.36 ns, where sizing alone could do no more.
+# Each round starts from the previous one's routing and extraction. On route-8's database the first functional
+# round took slow-corner setup from -1.05 to -0.65 ns and the second to -0.36 ns, where sizing alone could do no
+# more. The third round repairs hold in the capture mode, which the functional rounds cannot see: their clock
+# buffer sizing left the Gray pointers into their synchronizers up to 0.17 ns short in capture and shift on run
+# route-9.
 set round $::env(ECO_LOCAL_ROUND)
-set input [dict get {1 5_eco 2 5_eco_local_1} $round]
-set output [dict get {1 5_eco_local_1 2 5_eco_local} $round]
-puts "Local ECO round $round: $input to $output"
+set input [dict get {1 5_eco 2 5_eco_local_1 3 5_eco_local_2} $round]
+set output [dict get {1 5_eco_local_1 2 5_eco_local_2 3 5_eco_local} $round]
+set mode [dict get {1 func 2 func 3 capture} $round]
+puts "Local ECO round $round ($mode): $input to $output"
 read_db $build/$input.odb
-read_built_constraints
+if { $mode == "func" } {
+  read_built_constraints
+
+  # As in the ECO stage, scan_en setup is left to the shift mode's own timing.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set ::clock_tree_built 1
+  read_sdc [file dirname $::env(SFE_FLOW)]/sdc/sfe_capture.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+}
 set_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set block [ord::get_db_block]
-
-# As in the ECO stage, scan_en setup is left to the shift mode's own timing.
-set_false_path -setup -from [get_ports scan_en]
 
 # Extracted parasitics of the ECO's routing
 # Unlike the ECO stage, this one keeps every wire that it does not change, so the repair works on the wires that
@@ -35,121 +46,137 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock pins
-# Sign-off bounds clock-pin slew at the typical corner (0.15 ns), which this session does not load. Over the
-# clock pins of route-8 the slow corner's slew was 1.26 to 1.47 times the typical one, so 0.18 ns is the bound
-# here. A branch buffer over it is sized up; a clock gate, which comes in one size, gets a buffer behind it.
-set clock_slew_limit 0.18
-set clock_nets {}
-set slow_pins 0
-foreach pin [get_pins -filter "direction == input" */CLK] {
-  set slew [get_property $pin slew_max]
-  if { $slew ne "" && $slew > $clock_slew_limit } {
-    incr slow_pins
-    set net [get_nets -of_objects $pin]
-    dict set clock_nets [get_full_name $net] $net
-  }
-}
-puts "Clock pins over $clock_slew_limit ns at the slow corner: $slow_pins on [dict size $clock_nets] nets"
-set clock_sized 0
-set clock_buffered 0
-dict for {name net} $clock_nets {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if { [llength $driver] != 1 } {
-    puts "Clock net $name has no single driving pin, left as it is"
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if { [string match "sg13g2_buf_*" $master] && $master ne "sg13g2_buf_16" } {
-    replace_cell $cell sg13g2_buf_16
-    incr clock_sized
-  } elseif { [string match "sg13g2_*lgcp_*" $master] } {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name "[get_full_name $cell]_drive" \
-      -net_name "${name}_drive"
-    incr clock_buffered
-  } else {
-    puts "Clock net $name over the bound behind $master, left as it is"
-  }
-}
-puts "Clock drivers sized up: $clock_sized, clock gates buffered: $clock_buffered"
-
-# Slew and capacitance
-# repair_design would buffer these nets without their wires, since a net that it splits loses its parasitics, and
-# on route-8's database its 136 buffers took setup from -1.05 to -1.90 ns once routed. Each driver of a pin over its
-# limit is sized up instead, to at most four times its drive, and a driver that comes in one size gets a buf_8
-# beside it for the wire.
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set checks [utl::teeStringEnd]
-set drivers {}
-foreach line [split $checks "\n"] {
-  set name [lindex [string trim $line] 0]
-  if { ![string match "*VIOLATED*" $line] || [string match "u_pad_*" $name] } {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if { $pin == "" } {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if { [llength $driver] == 1 } {
-    dict set drivers [get_full_name $driver] $driver
-  }
-}
-proc barred { name } {
-  foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1] {
-    if { [string match $pattern $name] } {
-      return 1
+if { $mode == "func" } {
+  # Clock pins
+  # Sign-off bounds clock-pin slew at the typical corner (0.15 ns), which this session does not load. Over the
+  # clock pins of route-8 the slow corner's slew was 1.26 to 1.47 times the typical one, so 0.18 ns is the bound
+  # here. A branch buffer over it is sized up; a clock gate, which comes in one size, gets a buffer behind it.
+  set clock_slew_limit 0.18
+  set clock_nets {}
+  set slow_pins 0
+  foreach pin [get_pins -filter "direction == input" */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $clock_slew_limit } {
+      incr slow_pins
+      set net [get_nets -of_objects $pin]
+      dict set clock_nets [get_full_name $net] $net
     }
   }
-  return 0
-}
-set electrical_sized 0
-set electrical_buffered 0
-dict for {name driver} $drivers {
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if { [string match "RM_*" $master] || [string match "sg13g2_IOPad*" $master] } {
-    continue
-  }
-  regexp {^(.*)_([0-9]+)$} $master -> stem drive
-  set best ""
-  set best_drive $drive
-  foreach candidate [get_lib_cells -quiet ${stem}_*] {
-    set candidate_name [get_name $candidate]
-    if { [regexp "^${stem}_(\[0-9\]+)\$" $candidate_name -> candidate_drive] && $candidate_drive > $best_drive
-         && $candidate_drive <= 4 * $drive && ![barred $candidate_name] } {
-      set best $candidate_name
-      set best_drive $candidate_drive
+  puts "Clock pins over $clock_slew_limit ns at the slow corner: $slow_pins on [dict size $clock_nets] nets"
+  set clock_sized 0
+  set clock_buffered 0
+  dict for {name net} $clock_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts "Clock net $name has no single driving pin, left as it is"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match "sg13g2_buf_*" $master] && $master ne "sg13g2_buf_16" } {
+      replace_cell $cell sg13g2_buf_16
+      incr clock_sized
+    } elseif { [string match "sg13g2_*lgcp_*" $master] } {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name "[get_full_name $cell]_drive" \
+        -net_name "${name}_drive"
+      incr clock_buffered
+    } else {
+      puts "Clock net $name over the bound behind $master, left as it is"
     }
   }
-  if { $best ne "" } {
-    replace_cell $cell $best
-    incr electrical_sized
-  } else {
-    set net [get_nets -of_objects $driver]
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    incr electrical_buffered
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_$electrical_buffered \
-      -net_name eco_drive_net_$electrical_buffered \
-      -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+  puts "Clock drivers sized up: $clock_sized, clock gates buffered: $clock_buffered"
+
+  # Slew and capacitance
+  # repair_design would buffer these nets without their wires, since a net that it splits loses its parasitics, and
+  # on route-8's database its 136 buffers took setup from -1.05 to -1.90 ns once routed. Each driver of a pin over its
+  # limit is sized up instead, to at most four times its drive, and a driver that comes in one size gets a buf_8
+  # beside it for the wire.
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set checks [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $checks "\n"] {
+    set name [lindex [string trim $line] 0]
+    if { ![string match "*VIOLATED*" $line] || [string match "u_pad_*" $name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] == 1 } {
+      dict set drivers [get_full_name $driver] $driver
+    }
   }
+  proc barred { name } {
+    foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1] {
+      if { [string match $pattern $name] } {
+        return 1
+      }
+    }
+    return 0
+  }
+  set electrical_sized 0
+  set electrical_buffered 0
+  dict for {name driver} $drivers {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match "RM_*" $master] || [string match "sg13g2_IOPad*" $master] } {
+      continue
+    }
+    regexp {^(.*)_([0-9]+)$} $master -> stem drive
+    set best ""
+    set best_drive $drive
+    foreach candidate [get_lib_cells -quiet ${stem}_*] {
+      set candidate_name [get_name $candidate]
+      if { [regexp "^${stem}_(\[0-9\]+)\$" $candidate_name -> candidate_drive] && $candidate_drive > $best_drive
+           && $candidate_drive <= 4 * $drive && ![barred $candidate_name] } {
+        set best $candidate_name
+        set best_drive $candidate_drive
+      }
+    }
+    if { $best ne "" } {
+      replace_cell $cell $best
+      incr electrical_sized
+    } else {
+      set net [get_nets -of_objects $driver]
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      incr electrical_buffered
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_$electrical_buffered \
+        -net_name eco_drive_net_$electrical_buffered \
+        -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+    }
+  }
+  puts "Drivers over slew or capacitance: [dict size $drivers], sized up $electrical_sized, buffered $electrical_buffered"
+
+  # Setup by sizing
+  log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+  # Hold
+  # Only the nets that a hold buffer splits are routed again, so the SRAM clock pins keep a smaller extra margin
+  # than in the ECO stage, for the new wires.
+  set sram_clocks [get_pins {*/A_CLK */A_BIST_CLK}]
+  set_clock_uncertainty -hold 0.1 $sram_clocks
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  set_clock_uncertainty -hold 0.05 $sram_clocks
+} else {
+
+  # Synchronizer inputs in capture
+  # As in the capture hold stage, the first stages keep 0.1 ns more hold uncertainty for the routed wires.
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    if { [string match "*_sync.meta*" [$inst getName]] } {
+      lappend first_stages [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+    }
+  }
+  puts "Synchronizer first stages: [llength $first_stages]"
+  set_clock_uncertainty -hold 0.15 [get_pins $first_stages]
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  set_clock_uncertainty -hold 0.05 [get_pins $first_stages]
 }
-puts "Drivers over slew or capacitance: [dict size $drivers], sized up $electrical_sized, buffered $electrical_buffered"
-
-# Setup by sizing
-log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-
-# Hold
-# Only the nets that a hold buffer splits are routed again, so the SRAM clock pins keep a smaller extra margin
-# than in the ECO stage, for the new wires.
-set sram_clocks [get_pins {*/A_CLK */A_BIST_CLK}]
-set_clock_uncertainty -hold 0.1 $sram_clocks
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-set_clock_uncertainty -hold 0.05 $sram_clocks
 
 # Legalize the new and resized cells only
 set locked {}
