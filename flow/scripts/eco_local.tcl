@@ -165,17 +165,13 @@ if { $mode == "func" } {
 } else {
 
   # Synchronizer inputs in capture
-  # As in the capture hold stage, the first stages keep 0.1 ns more hold uncertainty for the routed wires.
-  set first_stages {}
-  foreach inst [$block getInsts] {
-    if { [string match "*_sync.meta*" [$inst getName]] } {
-      lappend first_stages [string map {[ \\[ ] \\]} [$inst getName]]/CLK
-    }
-  }
+  # The first stages keep 0.1 ns more hold uncertainty, as in the capture hold stage. They are found through
+  # their cells here, because names with escaped brackets miss (79 of the 83 clock pins in that stage).
+  set first_stages [get_pins -of_objects [get_cells *_sync.meta*] -filter "name == CLK"]
   puts "Synchronizer first stages: [llength $first_stages]"
-  set_clock_uncertainty -hold 0.15 [get_pins $first_stages]
+  set_clock_uncertainty -hold 0.15 $first_stages
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-  set_clock_uncertainty -hold 0.05 [get_pins $first_stages]
+  set_clock_uncertainty -hold 0.05 $first_stages
 }
 
 # Legalize the new and resized cells only
