@@ -865,6 +865,18 @@ sign-off scales it, and then routes every net again from a new global route, wit
 the detailed route. The whole chip is routed again because routing only the changed nets stalled the router at
 about 730 shorts (runs/route-6.rst). That reroute moves wires after the hold repair, so the SRAM clock pins get
 0.2 ns more hold uncertainty for it, and slew and capacitance keep a fifth in hand.
+
+The reroute also lengthens nets that the repair had judged without wires, so a local ECO follows it in three rounds,
+each on the previous round's extraction. The first two load the functional mode and only size cells: a clock buffer whose pins see more than 0.18 ns of
+slew at the slow corner (about 0.14 ns at typical) becomes a buf_16, the driver of every pin over its slew or
+capacitance limit is sized up to four times its drive or gets a buf_8 beside it, and setup is repaired by sizing
+and pin swaps. Hold buffers go in last, with 0.05 ns more hold uncertainty at the SRAM clock pins. The third round loads
+the capture mode alone and repairs its hold, with 0.1 ns more uncertainty at the synchronizer first stages, because
+the functional rounds move clock arrivals that the capture hold stage had balanced against. Only the nets on
+new, resized or moved cells are routed again, which took the router four passes to no violation on route-8's
+database. Buffering in this stage is left to the ECO before it, because a net that the resizer splits loses its
+extracted wire: on route-8 the electrical repair's 136 buffers, sized for nets without wire, took setup from -1.05
+to -1.90 ns once routed (runs/route-9.rst).
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
 Run route-8 routed the frozen RTL without overflow or routing violation. At sign-off it misses slow-corner setup by
 1.05 ns on 52 endpoints and hold by 0.24 ns at one SRAM data input, and the routed core_clk tree spreads over
