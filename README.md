@@ -73,7 +73,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make place` | Synthesis, floorplan, pads, macros, scan, power grid, placement under `build/flow/` |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make model` | Murphi models of the TCP tracker (outside CI) |
-| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO, fill, seal ring and GDS under `build/flow/` |
+| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO and the three local ECO rounds, fill, seal ring and GDS under `build/flow/` |
 | `make signoff` | GDS, then the whole sign-off run and the project's own checks (`make checks`) |
 | `make ir-estimate` | Power estimate and static drop of both rails on the placed database (an estimate, not the sign-off IR run) |
 | `make checks` | Scan shift through every chain, clock insertion and skew, utilization, IR drop at the clock buffers with pad currents |
