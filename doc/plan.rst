@@ -878,9 +878,10 @@ database. Buffering in this stage is left to the ECO before it, because a net th
 extracted wire: on route-8 the electrical repair's 136 buffers, sized for nets without wire, took setup from -1.05
 to -1.90 ns once routed (runs/route-9.rst).
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
-Run route-8 routed the frozen RTL without overflow or routing violation. At sign-off it misses slow-corner setup by
-1.05 ns on 52 endpoints and hold by 0.24 ns at one SRAM data input, and the routed core_clk tree spreads over
-1.03 ns (runs/route-8.rst). The whole DRC deck passed on the GDS of run route-6, with the same fill.
+Run route-10 routed the frozen RTL without overflow or routing violation. At sign-off it misses slow-corner setup by
+0.355 ns on 12 endpoints of one builder path, meets hold in every mode, and the routed core_clk tree spreads over
+1.03 ns (runs/route-9.rst). The whole DRC deck passed on the GDS of run route-6, with the same fill, and LVS passes
+on route-10.
 
 Project checks
 --------------

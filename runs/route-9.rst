@@ -1,5 +1,5 @@
-Routes 9 and 10: a local ECO on the extracted wires
-===================================================
+Routes 9 to 11: a local ECO on the extracted wires
+==================================================
 
 Route-9 is route-8's layout (same RTL e5c0c65, same placement, tree, route and ECO stages) with one stage added
 after the ECO, ``eco_local`` (flow/scripts/eco_local.tcl), in two functional rounds, and then finish, GDS and
@@ -192,15 +192,50 @@ mismatch), utilization is 52.06% at the floorplan and 65.80% at the end, ir_cloc
 .. image:: route-10_2026-12-25.png
    :width: 600
 
+Route-11, tried: rebuffer strings
+---------------------------------
+
+Route-10's twelve failing endpoints all came through one string of buffers on the builder's compose path::
+
+     2    0.089    0.253    0.563    3.471 v u_core.u_builder.compose_position[5]_reg/Q (sg13g2_sdfrbpq_2)
+     2    0.011    0.132    0.195    3.666 ^ _212062_/Y (sg13g2_nor2_2)
+     1    0.006    0.042    0.165    3.831 ^ rebuffer37801/X (sg13g2_buf_2)
+     1    0.004    0.033    0.111    3.942 ^ rebuffer37015/X (sg13g2_buf_2)
+     ...  (25 more rebuffer cells, each with one load a few micrometres away)
+     1    0.007    0.027    0.099    6.287 ^ rebuffer36990/X (sg13g2_buf_8)
+     1    0.007    0.100    0.097    6.384 v _212114_/Y (sg13g2_o21ai_1)
+                                    -0.355   slack (VIOLATED)
+
+The route stage's setup repair had put 27 of them one behind the other, 2.5 ns of delay with no wire to drive. A
+fourth round (branch r11, not merged) removed every rebuffer cell on a failing path, 28 in all. With the global
+router's incremental mode open, remove_buffers stopped on GRT-0703, so the merged nets lost their wires and guides
+before it started, and each was reconnected once it ran so that it would be routed again. Sign-off of route-11's
+GDS then read setup -0.010 ns on 4 endpoints and hold passing in every mode, but its parasitics check failed::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 4 of 130977 loaded nets have no or partial parasitics (unrouted or open?):
+              net19701, _146324_, _146399_, _157073_
+
+The four merged nets had neither wire nor guide in the final database: the reconnection did not bring them back
+into the incremental global route, so the detailed router never saw them. Route-11 is not released. Removing the
+strings stays the fix for this path, with guides made for the merged nets (a global route of those nets alone) or
+with the strings removed before the ECO's full reroute.
+
 Not run or open
 ---------------
 
-- DRC ran on route-9's GDS, not on route-10's, which adds 36 hold buffers and their nets (the whole deck takes
-  about three hours). LVS and gatesim with rtl were started on route-10; their results are in the runs table of
-  the release notes when they end.
+- DRC did not run to the end. The run on route-9's GDS (``-j 3``, with the route-10 rounds, their sign-off and LVS
+  running beside it) ended in an error after 9,075 s: the kernel killed the deck's extra0 part for memory
+  (the kernel log has an out-of-memory kill of a klayout process then). Its GDS items passed (no shape or cell
+  missing against the database). It was not run again, and route-10's GDS, which adds 36 hold buffers and their
+  nets, has no DRC run. The last whole deck passed on route-6.
+- LVS passes on route-10's GDS: 26 of 26 items in 5,317 s.
+- Gatesim and rtl on route-10's netlists had not ended at landing: all 48 runs on the synthesized netlist and 44 of
+  the 48 on the final netlist passed, and the final netlist's four tcp_reset_race runs were still going. On route-8 both passed
+  (gatesim 24 of 24 items, rtl 6 of 6).
 - Coverage and mutants did not run; the RTL has not changed since they did.
-- The builder's compose path and scan_out[2] still miss setup. Sizing is exhausted on the first; it needs
-  rebuffering on estimated wires before the reroute, or useful skew at the queue entries' clock.
-- The test_mode pad's output and four SRAM BIST address inputs are over their slew limit. The round leaves pad
+- The builder's compose path and scan_out[2] still miss setup; see route-11 above.
+- The test_mode pad's output and four SRAM BIST address inputs are over their slew limit. The local ECO leaves pad
   drivers alone and has no load-side buffer for an SRAM pin.
 - The capture hold stage's first-stage margin has not applied to 79 of its 83 pins since route-6, as above.
+- The core_clk tree: skew 1.026 ns and insertion 3.646 ns at the slow corner, unchanged since route-8.

@@ -14,15 +14,15 @@ and a local ECO in three rounds, and taken through a sign-off run (run route-10,
 signed off**. Slow-corner setup misses by 0.355 ns on 12 endpoints of one builder path, scan_out[2] misses its
 zero budget in the functional modes by 0.084 ns, eight pins are over their slew limit, twelve clock pins are over
 the typical-corner clock slew, and the core_clk tree spreads its registers over 1.03 ns against the 0.6 ns skew
-target. Hold passes in every mode and corner. LVS and the bench on the final netlist were started on this GDS
-and netlist, and DRC on route-9's GDS (see the table). Static IR drop is a quarter of its limit.
+target. Hold passes in every mode and corner. LVS passes on this GDS. The DRC deck last ran to the end on route-6's GDS
+(clean); its run on route-9's GDS was killed for memory. Static IR drop is a quarter of its limit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-10 sign-off |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items on route-8 (twelve runs from three random starts and from all ones, on each netlist); route-10: see the closing runs | route-8 sign-off, gatesim |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items on route-8's netlists (twelve runs from three random starts and from all ones, on each); on route-10 all 48 runs on the synthesized netlist and 44 of 48 on the final one passed, the last four still running at landing | route-8 gatesim, route-10 gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | pass on route-8 (6 of 6 items); the final netlist is proved equal to the synthesized one on route-10 (equiv, 6 of 6) | route-8 rtl, route-10 equiv |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
 | Cycles per minimum-size frame | at most 40 | 23 | route-10 sign-off, test=workload |
@@ -40,8 +40,8 @@ and netlist, and DRC on route-9's GDS (see the table). Static IR drop is a quart
 | Routed setup and hold, every mode and corner | not negative | func and mbist setup slow -0.355 ns (12 endpoints); scan_out[2] -0.084 ns; hold +0.050 ns, recovery passes (open) | route-10, sign-off |
 | Slew and capacitance | Liberty's limits | 5 slew pins over at the slow corner, 3 at typical and fast; no capacitance pin (open) | route-10, sign-off |
 | Antennas | none | none | route-10, sign-off |
-| LVS | every pin and port on its net | pass on route-6 (26 of 26 items); route-10: see the closing runs | route-6, sign-off lvs |
-| DRC | clean | pass on route-6's GDS, the whole deck (10,859 s; 739 Pad.fR markers inside the kit's IO cells, not counted); route-9: see the closing runs | route-6, sign-off drc |
+| LVS | every pin and port on its net | pass (26 of 26 items, 5,317 s) | route-10, sign-off lvs |
+| DRC | clean | pass on route-6's GDS, the whole deck (10,859 s; 739 Pad.fR markers inside the kit's IO cells, not counted); on route-9's GDS the run ended in an error, its extra0 part killed for memory at 9,075 s while other runs shared the machine (open) | route-6, route-9, sign-off drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.43 mV on VDD (0.45%), 2.64 mV on VSS, at 85.63 mW | route-10, sign-off ir |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.43 mV VDD, 2.64 mV VSS; 67.22 mA through the pads of each rail, equal to the power | route-10, `scripts/ir_clock.py` |
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-10, `scripts/scan_sim.py` |
