@@ -53,8 +53,8 @@ target. Hold passes in every mode and corner. LVS passes on this GDS. The DRC de
 
 Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup on 12 endpoints of the
 builder's compose path and scan_out[2] in the functional modes; slew on the test_mode pad's output and four SRAM
-BIST address pins; clock-pin slew on 12 pins; the core_clk tree's skew and insertion delay; and the size of the
-design against the estimate.
+BIST address pins; clock-pin slew on 12 pins; the core_clk tree's skew and insertion delay; a DRC run to the end on the
+final GDS; and the size of the design against the estimate.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
