@@ -230,9 +230,8 @@ Not run or open
   missing against the database). It was not run again, and route-10's GDS, which adds 36 hold buffers and their
   nets, has no DRC run. The last whole deck passed on route-6.
 - LVS passes on route-10's GDS: 26 of 26 items in 5,317 s.
-- Gatesim and rtl on route-10's netlists had not ended at landing: all 48 runs on the synthesized netlist and 44 of
-  the 48 on the final netlist passed, and the final netlist's four tcp_reset_race runs were still going. On route-8 both passed
-  (gatesim 24 of 24 items, rtl 6 of 6).
+- Gatesim and rtl on route-10's netlists, in a run of their own (``-j 3``): gatesim 24 of 24 items (8,375 s), rtl 6
+  of 6 (7,403 s).
 - Coverage and mutants did not run; the RTL has not changed since they did.
 - The builder's compose path and scan_out[2] still miss setup; see route-11 above.
 - The test_mode pad's output and four SRAM BIST address inputs are over their slew limit. The local ECO leaves pad

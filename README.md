@@ -22,8 +22,8 @@ target. Hold passes in every mode and corner. LVS passes on this GDS. The DRC de
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-10 sign-off |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items on route-8's netlists (twelve runs from three random starts and from all ones, on each); on route-10 all 48 runs on the synthesized netlist and 44 of 48 on the final one passed, the last four still running at landing | route-8 gatesim, route-10 gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass on route-8 (6 of 6 items); the final netlist is proved equal to the synthesized one on route-10 (equiv, 6 of 6) | route-8 rtl, route-10 equiv |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-10 sign-off, gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-10 sign-off, rtl and equiv |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
 | Cycles per minimum-size frame | at most 40 | 23 | route-10 sign-off, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | 12 | route-10 sign-off, test=workload |
