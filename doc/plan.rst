@@ -877,11 +877,19 @@ new, resized or moved cells are routed again, which took the router four passes 
 database. Buffering in this stage is left to the ECO before it, because a net that the resizer splits loses its
 extracted wire: on route-8 the electrical repair's 136 buffers, sized for nets without wire, took setup from -1.05
 to -1.90 ns once routed (runs/route-9.rst).
+The final ECO (eco_final) follows in four rounds on the same terms. It removes the rebuffer cells that the route
+stage's setup repair strung one behind the other on failing paths, merging their nets before the global router's
+incremental mode starts so that the router routes them again. It puts a buf_16 behind an input pad whose core-side
+pin is over 0.9 ns of slew, a buf_4 at each SRAM input over 0.45 ns (three quarters of the SRAM's 0.595 ns limit),
+and a buf_16 at the centre of each group of far flops on a clock branch whose pins see more than 0.16 ns. Its second
+round moves the clock of a failing output path up to two buffers earlier in its tree, its third repairs hold in the
+capture mode, and its fourth puts a buf_8 beside each one-size gate on a failing path with more than 0.6 ns of
+slew, which the resizer cannot judge while the gate's net keeps its extracted wire (runs/route-12.rst).
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
-Run route-10 routed the frozen RTL without overflow or routing violation. At sign-off it misses slow-corner setup by
-0.355 ns on 12 endpoints of one builder path, meets hold in every mode, and the routed core_clk tree spreads over
-1.03 ns (runs/route-9.rst). The whole DRC deck passed on the GDS of run route-6, with the same fill, and LVS passes
-on route-10.
+Run route-12 routed the frozen RTL without overflow or routing violation. At sign-off it meets setup (+0.080 ns),
+hold (+0.050 ns), slew, capacitance and clock-pin slew in every mode and corner, and the routed core_clk tree spreads
+over 1.13 ns (runs/route-12.rst). The whole DRC deck passed on the GDS of run route-6,
+with the same fill, and LVS passes on route-12.
 
 Project checks
 --------------

@@ -117,5 +117,27 @@ list, and the rows were removed::
      - top_layer only (bond pads)
      - top_layer only (bond pads)
 
+A run of the timing checks alone on the same GDS, with those rows gone (``--only corners,parasitics,slack,clocks,electrical -j 4``),
+passed all five::
+
+    PASS  electrical   37 of 37 items passed, 442 s
+    PASS  slack        84 of 84 items passed, 447 s
+    PASS  clocks       32 of 32 items passed, 719 s
+
 The core_clk port-register skew grew because the message filter's desc[24] register, which drives scan_out[3],
 now takes its clock two buffers earlier (2.438 ns against a mean of 2.807 ns).
+
+Other runs on route-12
+----------------------
+
+- LVS on the GDS: pass, 26 of 26 items, 4,190 s (``--only lvs -j 2``, beside DRC and the main group).
+- Project checks (``make checks``): scan_sim passes on the final netlist (four chains of 6,703 to 6,705 cycles, no
+  mismatch, 131,754 instances); utilization passes (52.06% at the floorplan, 65.82% on the final database);
+  ir_clock passes (5.41 mV on VDD and 2.64 mV on VSS at clock cells, 67.28 mA through each rail's pads); clock_tree
+  fails, with core_clk at 2.513 to 3.647 ns and 1.134 ns of skew at the slow corner.
+- ``make views`` built the hand-off views (GDS, abstract LEF, Liberty for the three corners, netlists, SPEF and
+  SDC) in 145 s.
+
+The IR maps are ``ir_VDD_route-12.png`` and ``ir_VSS_route-12.png``.
+
+.. image:: route-12_2026-12-25.png

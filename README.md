@@ -7,54 +7,52 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run route-10)](runs/route-10_2026-12-25.png)
+![Routed chip (run route-12)](runs/route-12_2026-12-25.png)
 
-This release is the frozen RTL (e5c0c65) on the frozen outline, routed, repaired on its extracted wires by the ECO
-and a local ECO in three rounds, and taken through a sign-off run (run route-10, runs/route-9.rst). It is **not
-signed off**. Slow-corner setup misses by 0.355 ns on 12 endpoints of one builder path, scan_out[2] misses its
-zero budget in the functional modes by 0.084 ns, eight pins are over their slew limit, twelve clock pins are over
-the typical-corner clock slew, and the core_clk tree spreads its registers over 1.03 ns against the 0.6 ns skew
-target. Hold passes in every mode and corner. LVS passes on this GDS. The DRC deck last ran to the end on route-6's GDS
-(clean); its run on route-9's GDS was killed for memory. Static IR drop is a quarter of its limit.
+This release is the frozen RTL (e5c0c65) on the frozen outline, routed, repaired on its extracted wires by the ECO,
+a local ECO in three rounds and a final ECO in four, and taken through a sign-off run (run route-12,
+runs/route-12.rst). It is **not signed off**. Setup, hold, slew, capacitance and clock-pin slew pass in every mode
+and corner (worst setup +0.080 ns, hold +0.050 ns). The core_clk tree still spreads its registers over 1.13 ns
+against the 0.6 ns skew target and reaches 3.65 ns against the 3.5 ns insertion target. LVS passes on this GDS. The DRC deck has not
+run to the end on it (see below). Static IR drop is a quarter of its limit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-10 sign-off |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-12 sign-off |
 | Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-10 sign-off, gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-10 sign-off, rtl and equiv |
+| Final netlist against the RTL | proved, or matched over random cycles | pass on route-10 (6 of 6 items), not yet run on route-12; the final netlist is proved equal to the synthesized one (equiv, 6 of 6) | route-10 rtl, route-12 equiv |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
-| Cycles per minimum-size frame | at most 40 | 23 | route-10 sign-off, test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | 12 | route-10 sign-off, test=workload |
+| Cycles per minimum-size frame | at most 40 | 23 | route-12 sign-off, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | 12 | route-12 sign-off, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 8796260 |
 | Synthesized cells | at most 96,000 (1.5 x the planned 64,000) | 95,142 logic cells, 136,158 placed on the final database | route-5 |
 | Instances | about 32,000 (estimate) | 95,142 at synthesis (open) | route-5 |
-| Core utilization at the floorplan | 52% | 52.06%, 65.80% on the final database | route-10, `scripts/utilization.py` |
+| Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | route-5 |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.284 ns, ref_clk +3.43 ns, spi_sck +0.14 ns | route-5 |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.620 to 3.646 ns, skew 1.026 ns at the slow corner (open) | route-10, `scripts/clock_tree.py` |
-| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.22 ns | route-10, `scripts/clock_tree.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner (open) | route-12, `scripts/clock_tree.py` |
+| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12, `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 |
-| Detailed routing | no violation | 0 after the route, the ECO and each local ECO round; the sign-off's top_layer item counts the bond pads (open) | route-10, sign-off |
-| Routed setup and hold, every mode and corner | not negative | func and mbist setup slow -0.355 ns (12 endpoints); scan_out[2] -0.084 ns; hold +0.050 ns, recovery passes (open) | route-10, sign-off |
-| Slew and capacitance | Liberty's limits | 5 slew pins over at the slow corner, 3 at typical and fast; no capacitance pin (open) | route-10, sign-off |
-| Antennas | none | none | route-10, sign-off |
-| LVS | every pin and port on its net | pass (26 of 26 items, 5,317 s) | route-10, sign-off lvs |
+| Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12, sign-off |
+| Routed setup and hold, every mode and corner | not negative | setup +0.080 ns (func and mbist, slow), output setup +0.121 ns, hold +0.050 ns (fast); recovery, removal and pulse width pass | route-12, sign-off |
+| Slew and capacitance | Liberty's limits | no pin over in any mode or corner | route-12, sign-off |
+| Clock-pin slew at the typical corner | at most 150 ps | 117.17 ps, no pin over | route-12, sign-off |
+| Antennas | none | none | route-12, sign-off |
+| LVS | every pin and port on its net | pass (26 of 26 items, 4,190 s) | route-12, sign-off lvs |
 | DRC | clean | pass on route-6's GDS, the whole deck (10,859 s; 739 Pad.fR markers inside the kit's IO cells, not counted); on route-9's GDS the run ended in an error, its extra0 part killed for memory at 9,075 s while other runs shared the machine (open) | route-6, route-9, sign-off drc |
-| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.43 mV on VDD (0.45%), 2.64 mV on VSS, at 85.63 mW | route-10, sign-off ir |
-| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.43 mV VDD, 2.64 mV VSS; 67.22 mA through the pads of each rail, equal to the power | route-10, `scripts/ir_clock.py` |
-| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-10, `scripts/scan_sim.py` |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.41 mV on VDD (0.45%), 2.64 mV on VSS, at 85.69 mW | route-12, sign-off ir |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.41 mV VDD, 2.64 mV VSS; 67.28 mA through the pads of each rail, equal to the power | route-12, `scripts/ir_clock.py` |
+| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
 | Four-state reset simulation | no unknown output | pass | `make reset-sim` |
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. In short: slow-corner setup on 12 endpoints of the
-builder's compose path and scan_out[2] in the functional modes; slew on the test_mode pad's output and four SRAM
-BIST address pins; clock-pin slew on 12 pins; the core_clk tree's skew and insertion delay; a DRC run to the end on the
-final GDS; and the size of the design against the estimate.
+Every miss stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
+(project check); a DRC run to the end on the final GDS; and the size of the design against the estimate.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
@@ -73,7 +71,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make place` | Synthesis, floorplan, pads, macros, scan, power grid, placement under `build/flow/` |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make model` | Murphi models of the TCP tracker (outside CI) |
-| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO and the three local ECO rounds, fill, seal ring and GDS under `build/flow/` |
+| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO, the three local and four final ECO rounds, fill, seal ring and GDS under `build/flow/` |
 | `make signoff` | GDS, then the whole sign-off run and the project's own checks (`make checks`) |
 | `make ir-estimate` | Power estimate and static drop of both rails on the placed database (an estimate, not the sign-off IR run) |
 | `make checks` | Scan shift through every chain, clock insertion and skew, utilization, IR drop at the clock buffers with pad currents |
