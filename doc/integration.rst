@@ -32,9 +32,24 @@ Hand-off views
    * - Scan chains
      - ``build/flow/scan_chains.json``
      - the scan stitching stage
+   * - Layout with seal ring and fill
+     - ``build/flow/views/sfe_chip.gds``
+     - ``make handoff``
+   * - Abstract
+     - ``build/flow/views/sfe_chip.lef``
+     - ``make handoff``
+   * - Timing models
+     - ``build/flow/views/sfe_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make handoff``, one corner in each session, functional mode
+   * - Final netlists, parasitics and constraints
+     - ``build/flow/views/sfe_chip.v`` (logic), ``sfe_chip_phys.v`` (with fill and pads), ``sfe_chip.spef``,
+       ``sfe_chip.sdc``
+     - ``make handoff``
 
-GDS, LEF, Liberty and SPEF of the routed chip come with the routing stages, which are not part of this release of
-the repository.
+The timing models are written in the functional mode with the inputs driven ideally. The slow and fast models use
+the extraction with 12% more and 12% less capacitance, as sign-off does; the SPEF in the views is the nominal
+extraction. On run route-12 the models give rmii0_txd[0] 7.06 ns after ref_clk into 9 pF at the slow corner and 3.00 ns at the
+fast corner.
 
 Supplies and pads
 -----------------

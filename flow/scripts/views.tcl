@@ -14,7 +14,16 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+
+# Parasitics at the corner
+# The slow and fast models take the extraction with the sign-off's capacitance scaling, as the flow's own timing does.
+source $::env(SFE_FLOW)/scripts/corner_rc.tcl
+set spef $build/6_final.spef
+if { [dict exists $corner_cap_scales $corner] } {
+  set spef $build/6_final_view_$corner.spef
+  exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT [dict get $corner_cap_scales $corner] PF/" $build/6_final.spef > $spef
+}
+read_spef $spef
 
 # Timing model
 # The SDC's driving cell would count into every arc of the model, so the
