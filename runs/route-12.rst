@@ -136,7 +136,8 @@ Other runs on route-12
   ir_clock passes (5.41 mV on VDD and 2.64 mV on VSS at clock cells, 67.28 mA through each rail's pads); clock_tree
   fails, with core_clk at 2.513 to 3.647 ns and 1.134 ns of skew at the slow corner.
 - ``make views`` built the hand-off views (GDS, abstract LEF, Liberty for the three corners, netlists, SPEF and
-  SDC) in 145 s.
+  SDC) in 145 s, and again in 132 s once the slow and fast models read the extraction with the sign-off's
+  capacitance scaling (rmii0_txd[0] into 9 pF went from 6.95 to 7.06 ns at the slow corner).
 
 The IR maps are ``ir_VDD_route-12.png`` and ``ir_VSS_route-12.png``.
 
