@@ -131,6 +131,8 @@ Other runs on route-12
 ----------------------
 
 - LVS on the GDS: pass, 26 of 26 items, 4,190 s (``--only lvs -j 2``, beside DRC and the main group).
+- Gatesim and rtl on route-12's netlists (``--only gatesim,rtl -j 3``): gatesim 24 of 24 items (6,774 s), with memory
+  BIST (test=bist) among the runs on the final netlist, and rtl 6 of 6 (5,991 s).
 - Project checks (``make checks``): scan_sim passes on the final netlist (four chains of 6,703 to 6,705 cycles, no
   mismatch, 131,754 instances); utilization passes (52.06% at the floorplan, 65.82% on the final database);
   ir_clock passes (5.41 mV on VDD and 2.64 mV on VSS at clock cells, 67.28 mA through each rail's pads); clock_tree

@@ -21,8 +21,8 @@ run to the end on it (see below). Static IR drop is a quarter of its limit.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-12 sign-off |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-10 sign-off, gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass on route-10 (6 of 6 items), not yet run on route-12; the final netlist is proved equal to the synthesized one (equiv, 6 of 6) | route-10 rtl, route-12 equiv |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-12, sign-off gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12, sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
 | Cycles per minimum-size frame | at most 40 | 23 | route-12 sign-off, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | 12 | route-12 sign-off, test=workload |
