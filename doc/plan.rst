@@ -888,8 +888,7 @@ slew, which the resizer cannot judge while the gate's net keeps its extracted wi
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
 Run route-12 routed the frozen RTL without overflow or routing violation. At sign-off it meets setup (+0.080 ns),
 hold (+0.050 ns), slew, capacitance and clock-pin slew in every mode and corner, and the routed core_clk tree spreads
-over 1.13 ns (runs/route-12.rst). The whole DRC deck passed on the GDS of run route-6,
-with the same fill, and LVS passes on route-12.
+over 1.13 ns (runs/route-12.rst). The whole DRC deck and LVS pass on its GDS.
 
 Project checks
 --------------

@@ -130,6 +130,10 @@ now takes its clock two buffers earlier (2.438 ns against a mean of 2.807 ns).
 Other runs on route-12
 ----------------------
 
+- DRC on the GDS (``--only drc -j 3``): the whole deck passes, 10,888 s. It failed only on its pending row, which had
+  nothing left to list and was removed. The 739 Pad.fR markers where a bond pad meets its I/O cell lie inside the
+  kit's cells and are not counted, as on route-6. The run on route-10's GDS was stopped unfinished after about two
+  hours, to free memory for route-12's checks.
 - LVS on the GDS: pass, 26 of 26 items, 4,190 s (``--only lvs -j 2``, beside DRC and the main group).
 - Gatesim and rtl on route-12's netlists (``--only gatesim,rtl -j 3``): gatesim 24 of 24 items (6,774 s), with memory
   BIST (test=bist) among the runs on the final netlist, and rtl 6 of 6 (5,991 s).

@@ -271,7 +271,7 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 131,754 final
      - +0.050 every mode and corner
      - 0 (global route)
-     - 0 (router); top_layer only in the sign-off's check
+     - 0 (router), DRC deck clean; top_layer only in the sign-off's check
      - 2,991,090 final (sign-off figure)
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench

@@ -13,8 +13,8 @@ This release is the frozen RTL (e5c0c65) on the frozen outline, routed, repaired
 a local ECO in three rounds and a final ECO in four, and taken through a sign-off run (run route-12,
 runs/route-12.rst). It is **not signed off**. Setup, hold, slew, capacitance and clock-pin slew pass in every mode
 and corner (worst setup +0.080 ns, hold +0.050 ns). The core_clk tree still spreads its registers over 1.13 ns
-against the 0.6 ns skew target and reaches 3.65 ns against the 3.5 ns insertion target. LVS passes on this GDS. The DRC deck has not
-run to the end on it (see below). Static IR drop is a quarter of its limit.
+against the 0.6 ns skew target and reaches 3.65 ns against the 3.5 ns insertion target. DRC and LVS pass on this GDS. Static IR drop
+is a quarter of its limit.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ run to the end on it (see below). Static IR drop is a quarter of its limit.
 | Clock-pin slew at the typical corner | at most 150 ps | 117.17 ps, no pin over | route-12, sign-off |
 | Antennas | none | none | route-12, sign-off |
 | LVS | every pin and port on its net | pass (26 of 26 items, 4,190 s) | route-12, sign-off lvs |
-| DRC | clean | pass on route-6's GDS, the whole deck (10,859 s; 739 Pad.fR markers inside the kit's IO cells, not counted); on route-9's GDS the run ended in an error, its extra0 part killed for memory at 9,075 s while other runs shared the machine (open) | route-6, route-9, sign-off drc |
+| DRC | clean | pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12, sign-off drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.41 mV on VDD (0.45%), 2.64 mV on VSS, at 85.69 mW | route-12, sign-off ir |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.41 mV VDD, 2.64 mV VSS; 67.28 mA through the pads of each rail, equal to the power | route-12, `scripts/ir_clock.py` |
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12, `scripts/scan_sim.py` |
@@ -52,7 +52,7 @@ run to the end on it (see below). Static IR drop is a quarter of its limit.
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
-(project check); a DRC run to the end on the final GDS; and the size of the design against the estimate.
+(project check), and the size of the design against the estimate.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
