@@ -4,9 +4,10 @@ Route-12: the final ECO
 Route-12 is route-10's layout (RTL e5c0c65, same placement, tree, route, ECO and local ECO) with one more stage,
 ``eco_final`` (flow/scripts/eco_final.tcl), in four rounds on the local ECO's database, then finish, GDS and
 sign-off. Every round reads the previous round's extraction and routes only the nets that it changes, as the local
-ECO does. The rounds ran with 8 threads in a build of their own and were taken into it with their stage hash.
-The first round's last line, its clock report, failed because the script was edited while it ran, and the
-comments were reworded after the rounds; the code that ran is the committed code.
+ECO does. The rounds ran with 8 threads in a build of their own, one after another by hand, and the stage hash
+was then written for the committed script. Each round ran the committed code for its round number: the blocks of
+rounds 2 and 4 were added after round 1 had run, behind their round numbers, and only comments were reworded
+after. The first round's last line, its clock report, failed because the script was edited while it ran.
 
 What route-10 left
 ------------------
