@@ -888,7 +888,10 @@ slew, which the resizer cannot judge while the gate's net keeps its extracted wi
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
 Run route-12 routed the frozen RTL without overflow or routing violation. At sign-off it meets setup (+0.080 ns),
 hold (+0.050 ns), slew, capacitance and clock-pin slew in every mode and corner, and the routed core_clk tree spreads
-over 1.13 ns (runs/route-12.rst). The whole DRC deck and LVS pass on its GDS.
+over 1.13 ns (runs/route-12.rst). The whole DRC deck and LVS pass on its GDS. A clock-balancing ECO on that routed
+database fed the late gates of the north rows from higher up the tree, but each earlier feed loaded upper nets that
+already run long there, and it was left out (runs/clock-eco-1.rst). The core_clk skew needs a tree rebuilt from the
+clock-tree stage.
 
 Project checks
 --------------

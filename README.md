@@ -32,7 +32,7 @@ is a quarter of its limit.
 | Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | route-5 |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.284 ns, ref_clk +3.43 ns, spi_sck +0.14 ns | route-5 |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner (open) | route-12, `scripts/clock_tree.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner; spi_sck skew 0.798 ns, scan_clk 1.836 ns (open) | route-12, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12, `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 |
 | Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12, sign-off |
@@ -52,7 +52,9 @@ is a quarter of its limit.
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
-(project check), and the size of the design against the estimate.
+(project check), and the size of the design against the estimate. A clock-balancing ECO on route-12's routed
+database narrowed the core_clk spread by 0.11 ns at best and broke hold, so it was left out (runs/clock-eco-1.rst).
+The next try is a tree rebuilt from the clock-tree stage, with the gates of the north rows on a branch of their own.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
