@@ -890,7 +890,8 @@ Run route-12 routed the frozen RTL without overflow or routing violation. At sig
 hold (+0.050 ns), slew, capacitance and clock-pin slew in every mode and corner, and the routed core_clk tree spreads
 over 1.13 ns (runs/route-12.rst). The whole DRC deck and LVS pass on its GDS. A clock-balancing ECO on that routed
 database fed the late gates of the north rows from higher up the tree, but each earlier feed loaded upper nets that
-already run long there, and it was left out (runs/clock-eco-1.rst). The core_clk skew needs a tree rebuilt from the
+already run long there, and it was left out (runs/clock-eco-1.rst). Routing the clock nets on Metal4 and Metal5 made
+them slower, since Metal2 to Metal5 have one sheet resistance and every via adds 20 ohm. The core_clk skew needs a tree rebuilt from the
 clock-tree stage.
 
 Project checks

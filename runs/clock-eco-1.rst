@@ -4,7 +4,7 @@ Clock-ECO 1: balancing the routed core_clk tree
 This trial took route-12's final ECO database (5_eco_final with its extraction) and tried to bring the core_clk
 arrivals inside the 0.6 ns skew target with a scripted ECO on the routed database. It worked like a round of the
 final ECO: clock pins moved or fed anew, delay buffers ahead of the earliest registers, setup by sizing, hold
-repair, incremental global and detailed routing of the changed nets, then extraction. Six versions of the round
+repair, incremental global and detailed routing of the changed nets, then extraction. Seven versions of the round
 ran on 8 threads, each from the same database. The best one narrowed the spread by 0.11 ns, left 59 hold misses
 and stayed far from 0.6 ns. Route-12 therefore stays the release, and the stage is not part of the flow.
 
@@ -51,12 +51,12 @@ more of setup slack at D, an earlier clock there costs no setup. The early regis
 The round
 ---------
 
-The round read the slow corner's latencies with the sign-off's capacitance scaling. That gave a median of 2.942 ns
-and 2.587 to 3.763 ns in all, a little above the script's figures. Its window ran from 0.23 ns before the median
-to 0.29 ns after it (2.712 to 3.232 ns). Each register was grouped under the topmost clock gate above it, or stood
-alone. Early groups got a buf_2 or buf_4 ahead of them: six buffers in every version, which took the earliest
-register from 2.587 to 2.731 ns each time. That half worked. The late groups were handled as the table shows.
-The figures are the round's own, after routing and extraction.
+The first six versions read the slow corner's latencies with the sign-off's capacitance scaling. That gave a median
+of 2.942 ns and 2.587 to 3.763 ns in all, a little above the script's figures. The window ran from 0.23 ns before
+the median to 0.29 ns after it (2.712 to 3.232 ns). Each register was grouped under the topmost clock gate above
+it, or stood alone. Early groups got a buf_2 or buf_4 ahead of them: six buffers in every version, which took the
+earliest register from 2.587 to 2.731 ns each time. That half worked. The late groups were handled as the table
+shows. The figures are the round's own, after routing and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +107,46 @@ tree's upper nets already run long to the north rows, and an earlier feed adds l
       clkbuf_6_43__f_core_clk_core  sg13g2_buf_16  738,2435  in 2.511 out 2.689 fo 6
       eco_clock_tap_1               sg13g2_buf_16  797,3002  in 3.219 out 3.595 fo 8
 
+Clock nets on Metal4 and Metal5
+-------------------------------
+
+Route-12's clock nets run mostly on Metal2 and Metal3 (940 of 1,060 mm), which the platform's timing values
+(setRC.tcl) give 2.5 and 1.5 ohm/um against 0.63 and 0.68 ohm/um for Metal4 and Metal5. A global route of route-12's
+clock-tree database with the clock nets held to Metal4 and Metal5 (``set_routing_layers -clock Metal4-Metal5``)
+looked like the missing piece on global-route parasitics, without overflow and with Metal4 and Metal5 at 21% and
+11% of their tracks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global route of the clock-tree database, slow
+     - Every layer open to clocks
+     - Clocks on Metal4 and Metal5
+   * - core_clk arrivals and skew
+     - 2.771 to 3.929 ns, 1.158 ns
+     - 2.566 to 3.345 ns, 0.779 ns
+   * - core_clk sinks outside the best 0.55 ns window
+     - not counted
+     - 57 (41 late, 16 early)
+
+A seventh version of the round therefore routed all 2,460 clock nets of route-12's final ECO database again on
+Metal4 and Metal5 and changed nothing else. The router finished with 0 violations, but the extraction gave core_clk
+2.668 to 4.335 ns (1.668 ns), setup -0.679 ns and hold -0.812 ns on 1,010 endpoints. The branch into the north rows
+(clkbuf_2_3_1 to clkbuf_4_15) went from 0.23 to 0.49 ns. The extraction rules and the technology LEF give Metal2 to
+Metal5 one sheet resistance (0.103 ohm per square, 0.44 ohm/um at 0.2 um) and each via 20 ohm, so the upper layers
+save no resistance and add a via stack at every pin. The global-route figures rested on the platform's layer values
+and do not hold. Clock routing layers are therefore no lever here either. A global-route estimate of a layer change
+must use the extraction's layer values.
+
 What follows
 ------------
 
 On the routed database, any earlier clock for the north gates has to come from nets that are already slow
 there, and the new load or wire takes the gain. The balance has to come from the tree itself. The north rows'
-gates need a branch of their own, planned with the clock wires' resistance as routed (an own trunk built with
-``clock_tree_synthesis -clk_nets``), and the design must then be routed again. That is a new run from the
+gates need a branch of their own, planned with the clock wires' resistance as extracted (20 ohm a via, 0.44 ohm/um
+on every signal layer), for example an own trunk built with ``clock_tree_synthesis -clk_nets``, and the design must
+then be routed again. That is a new run from the
 clock-tree stage, about six hours of flow before sign-off, and it is left for a later run. core_clk skew
 therefore stays a listed miss at route-12's 1.134 ns. It has now been missed by the trees of cts-1, cts-2 and
 route-8 and by this routed ECO.

@@ -274,7 +274,7 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 (router), DRC deck clean; top_layer only in the sign-off's check
      - 2,991,090 final (sign-off figure)
    * - clock-eco-1 (tried)
-     - route-12's final ECO database with a clock-balancing round in six versions; not released
+     - route-12's final ECO database with a clock-balancing round in seven versions; not released
      - +0.043 flow, slow (the version with the smallest skew, 1.069 ns)
      - 0 flow
      - not counted
