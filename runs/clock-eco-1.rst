@@ -107,6 +107,15 @@ tree's upper nets already run long to the north rows, and an earlier feed adds l
       clkbuf_6_43__f_core_clk_core  sg13g2_buf_16  738,2435  in 2.511 out 2.689 fo 6
       eco_clock_tap_1               sg13g2_buf_16  797,3002  in 3.219 out 3.595 fo 8
 
+The same moves before routing
+-----------------------------
+
+The moves of version 5 were also tried on route-12's clock-tree database, before routing, and judged on global-route
+parasitics with every layer open (about 10 minutes a trial). Before the moves, that database read 2.771 to 3.929 ns
+(1.158 ns). With a pin of the new net within 150 um, 46 groups moved, 318 found no net, and core_clk read 2.613 to
+3.927 ns (1.314 ns). Within 400 um, 60 groups moved and it read 2.566 to 4.024 ns (1.459 ns). Moving gates within the
+existing tree is no lever at that stage either.
+
 Clock nets on Metal4 and Metal5
 -------------------------------
 
