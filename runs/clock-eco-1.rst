@@ -116,6 +116,13 @@ parasitics with every layer open (about 10 minutes a trial). Before the moves, t
 3.927 ns (1.314 ns). Within 400 um, 60 groups moved and it read 2.566 to 4.024 ns (1.459 ns). Moving gates within the
 existing tree is no lever at that stage either.
 
+A first own branch was tried on the same database in the same way. Every late group (364 groups in 57 clusters on
+global-route parasitics, against a window 0.25 ns either side of the median) was taken off its leaf and fed from a
+new buf_16 at its cluster, behind up to eight buf_2 delay cells sized to the window, with one buf_16 trunk buffer
+for each eight clusters on the gate tree's root net. core_clk read 2.748 to 3.906 ns (1.158 ns, unchanged), and the
+median moved from 2.983 to 3.173 ns: the seven trunk wires loaded the root net, which slowed the whole tree. An own
+branch needs its own feed from the pad side, not a tap on the existing root.
+
 Clock nets on Metal4 and Metal5
 -------------------------------
 
