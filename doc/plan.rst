@@ -845,8 +845,8 @@ and the flop's clock inverter has a buffer of its own on the spi_sck mux's outpu
 
 Once the trees are built, the SDC is read again with propagated clocks, and setup (bounded) and hold (0.05 ns
 margin) are repaired with both corners loaded. Hold repair runs twice, because its first round stops after one delay
-cell on paths that need two to four, such as the SRAM inputs. The stage's last legalization depends on the thread
-count, and its mirroring step came out a few micrometres of wire apart in three runs on 4 threads, so a rebuild
+cell on paths that need two to four, such as the SRAM inputs. The detailed placer's legalization and mirroring at
+the end of the stage move a few cells differently from run to run, even on a fixed number of threads, so a rebuild
 gives a tree close to route-12's but not the same one, and every later stage follows from it.
 
 The flow's sessions load the functional mode only, with scan_en free so that the shift paths inside each domain get

@@ -79,11 +79,12 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make checks` | Scan shift through every chain, clock insertion and skew, utilization, IR drop at the clock buffers with pad currents |
 | `make handoff` | Hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 
-A rebuild does not repeat route-12 exactly. The clock-tree stage's last legalization depends on the thread count
-(route-12 ran placement and the clock-tree stage on 4 threads, and `make` defaults to 8), and its mirroring step gave
-a few micrometres more or less of wire in each of three runs on 4 threads from one placement (10,574,051.7 to
-10,574,057.1 um). Routing and the ECO rounds then work on a slightly different tree, and their rules decide again.
-The stages before the clock tree repeat exactly at either thread count.
+A rebuild does not repeat route-12 exactly. The detailed placer's legalization and mirroring at the end of the
+clock-tree stage move a few cells differently from run to run: three runs on 4 threads from one placement ended at
+10,574,051.7 to 10,574,057.1 um of wire, two on 3 threads with the mirroring on one thread at 10,574,054.1 and
+10,574,056.4 um, and one on 8 threads, as `make` runs it by default, at 10,574,049.7 um. Route-12 ran placement and
+the clock-tree stage on 4 threads. Routing and the ECO rounds then work on a slightly different tree, and their
+rules decide again. The stages before the clock tree repeat exactly on 4 and 8 threads.
 
 | Folder | Contents |
 |---|---|
