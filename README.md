@@ -55,6 +55,8 @@ Every miss stands in `signoff/pending` with its figure. In short: the core_clk t
 (project check), and the size of the design against the estimate. A clock-balancing ECO on route-12's routed
 database narrowed the core_clk spread by 0.11 ns at best and broke hold, so it was left out (runs/clock-eco-1.rst).
 The next try is a tree rebuilt from the clock-tree stage, with the gates of the north rows on a branch of their own.
+`make signoff` has not yet run to its end from a clean checkout, and the figures above come from the route-12 build,
+whose stages ran one at a time.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
