@@ -120,8 +120,11 @@ A first own branch was tried on the same database in the same way. Every late gr
 global-route parasitics, against a window 0.25 ns either side of the median) was taken off its leaf and fed from a
 new buf_16 at its cluster, behind up to eight buf_2 delay cells sized to the window, with one buf_16 trunk buffer
 for each eight clusters on the gate tree's root net. core_clk read 2.748 to 3.906 ns (1.158 ns, unchanged), and the
-median moved from 2.983 to 3.173 ns: the seven trunk wires loaded the root net, which slowed the whole tree. An own
-branch needs its own feed from the pad side, not a tap on the existing root.
+median moved from 2.983 to 3.173 ns: the seven trunk wires loaded the root net, which slowed the whole tree. Fed
+instead from the pad side, by one chain of buf_16 every 400 um for each eight clusters, all eight chains started on
+the net of the core_clk pad's buffer, it read 2.771 to 4.256 ns (1.485 ns) with the median at 3.285 ns, since those
+chains loaded the main trunk in turn and the east chains took nine stages. A single feed with a pad-side buffer of
+its own, fanning out only near the north rows, was not tried.
 
 Clock nets on Metal4 and Metal5
 -------------------------------
