@@ -123,8 +123,11 @@ for each eight clusters on the gate tree's root net. core_clk read 2.748 to 3.90
 median moved from 2.983 to 3.173 ns: the seven trunk wires loaded the root net, which slowed the whole tree. Fed
 instead from the pad side, by one chain of buf_16 every 400 um for each eight clusters, all eight chains started on
 the net of the core_clk pad's buffer, it read 2.771 to 4.256 ns (1.485 ns) with the median at 3.285 ns, since those
-chains loaded the main trunk in turn and the east chains took nine stages. A single feed with a pad-side buffer of
-its own, fanning out only near the north rows, was not tried.
+chains loaded the main trunk in turn and the east chains took nine stages. A single feed (six buf_16 stages to a
+hub at 950, 2512 um, then one to five stages to each group of eight clusters) read 2.827 to 4.866 ns (2.039 ns):
+the hand-placed stages came out far slower than the 0.2 ns a stage that sized the delay cells, and the late end was
+now the tracker's row tags, bank_read_q and the builder's kept fields behind the new branch. A hand-built branch
+needs its stage delays from a timing session, stage by stage, before the delay cells are chosen.
 
 Clock nets on Metal4 and Metal5
 -------------------------------
