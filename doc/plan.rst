@@ -896,6 +896,18 @@ already run long there, and it was left out (runs/clock-eco-1.rst). Routing the 
 them slower, since Metal2 to Metal5 have one sheet resistance and every via adds 20 ohm. The core_clk skew needs a tree rebuilt from the
 clock-tree stage.
 
+At the clock-tree stage the placement estimate misjudges the tree: the clean rebuild's tree spread over 0.85 ns on
+it, 1.16 ns at global route and 1.29 ns once routed, while global route had matched route-12's routed skew within
+0.03 ns. Balancing on global-route parasitics closes the skew at global route (0.613 ns), but only by delaying most
+registers by about 1.1 ns towards a tail of about 1,100 registers in the channels of the west SRAM column, where the
+upper tree nets run across the macros (runs/cts-4.rst). That part of the tree has to be built around the SRAMs first.
+
+Run rebuild-1 ran ``make signoff`` from a clean checkout of the flow that built route-12 (runs/rebuild-1.rst). Its
+LVS found one short, between two nets whose Via1 cuts the router had put 0.22 um apart on neighbouring pins of one
+gate. That is the kit's minimum Via1 spacing and the DRC decks accept it, but the input rules of the extraction that
+LVS uses merge any two Via1 cuts at that spacing into one contact. Via1 cuts of different nets must therefore stand
+at least 0.23 um apart, by a router rule or a repair after each detailed route. The flow does not do this yet.
+
 Project checks
 --------------
 

@@ -282,6 +282,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 (global route)
      - not run
      - not counted
+   * - rebuild-1
+     - make signoff from a clean checkout of route-12's flow (6fd4769): GDS and the whole sign-off; not released (one LVS short at a Via1 pair)
+     - +0.093 sign-off, slow
+     - 0
+     - 131,674 final
+     - +0.051 every mode and corner
+     - 0 (global route)
+     - 0 (router), DRC deck clean; LVS 1 short; top_layer only in the sign-off's check
+     - 2,990,793 final (sign-off figure)
    * - cts-4 (tried)
      - clock-tree stage from the clean rebuild's placement with core_clk balanced on global-route parasitics (skew 0.613 ns at global route); not released
      - -1.93 at global route, slow
@@ -303,5 +312,5 @@ round of timing and size work with shared tie cells, ``grid-1.rst`` the power gr
 tree and global route of the merged unit work, ``cts-2.rst`` the clock trees redesigned on that run's placement, ``place-12.rst`` the landing checks' placements of the
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
 is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off, ``route-6.rst`` the sign-off's corner scaling in the flow and the ECO that routes again, and ``route-8.rst`` the balanced core_clk tree, the SRAM read registers at their pins and the timing-driven placement that was tried and left off, ``route-9.rst`` the local ECO of routes 9 to 11, which keeps the routed wires, ``route-12.rst`` the final ECO, which closes setup, slew and clock slew, ``clock-eco-1.rst`` the clock-balancing
-ECO tried on route-12's routed database, and ``cts-4.rst`` core_clk balanced on global-route parasitics at the
+ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, and ``cts-4.rst`` core_clk balanced on global-route parasitics at the
 clock-tree stage.

@@ -51,12 +51,22 @@ is a quarter of its limit.
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
+Every miss of the release stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
 (project check), and the size of the design against the estimate. A clock-balancing ECO on route-12's routed
 database narrowed the core_clk spread by 0.11 ns at best and broke hold, so it was left out (runs/clock-eco-1.rst).
-The next try is a tree rebuilt from the clock-tree stage, with the gates of the north rows on a branch of their own.
-`make signoff` has not yet run to its end from a clean checkout, and the figures above come from the route-12 build,
-whose stages ran one at a time.
+Balancing the tree on global-route parasitics at the clock-tree stage closes the skew there (0.613 ns), but only by
+delaying most registers by about 1.1 ns (runs/cts-4.rst). The late tail stands in the channels of the west SRAM
+column, and the next try builds that part of the tree around the SRAMs before balancing.
+
+The figures above come from the route-12 build, whose stages ran one at a time. `make signoff` has run to its end from a clean checkout of route-12's flow (run rebuild-1, runs/rebuild-1.rst), in
+three invocations that reused the stages already built: the first was cut by the end of a working session, and the
+second lost its sign-off run to the kernel's out-of-memory handler while trial runs shared the machine. The rebuild
+tracks route-12 closely (setup +0.093 ns, hold +0.051 ns, DRC clean, IR 5.30 mV), but its core_clk skew is 1.288 ns
+and its LVS finds one short. The router had put the Via1 cuts of two nets 0.22 um apart on neighbouring pins of one
+gate. That is the kit's minimum spacing and the DRC deck passes it, but the extraction that LVS uses joins cuts that
+close into one contact. Until the router keeps Via1 cuts of different nets at least 0.23 um apart, a rebuild can
+carry such a short. Route-12, whose LVS passes, stays the release, and the LVS short is not in `signoff/pending`,
+which lists the release's misses.
 
 The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
 Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
