@@ -171,10 +171,13 @@ extraction, which the LVS check uses, reads Via1 with the kit's input rules for 
 The grow, shrink and grow steps join nearby cuts into one contact, as they should for a via array of one net, but
 two cuts 0.22 um apart are joined too. A 20 x 20 um clip of the checked GDS, extracted with the same setup file,
 shorts the two nets; the same clip without its Via1 layer does not, and dropping Metal2 or Metal3 leaves the short
-in place. Route-12's GDS passes LVS with the same command, so it has no such pair between different nets. The layout meets the kit's rules, but no
-release can carry a short in its LVS, so the flow must keep Via1 cuts of different nets at least 0.23 um apart
-(a rule for the router, or a repair after each detailed route). That change reroutes the chip and is not in this
-run.
+in place. A search of the signal wires in DEF written from each final database (a short script, not kept)
+found this pair to be the only one of different nets closer than 0.23 um among rebuild-1's 476,304 signal Via1
+cuts, and no such pair among route-12's 476,391. The power grid's Via1 arrays were not searched.
+
+The layout meets the kit's rules, but no release can carry a short in its LVS, so the flow must keep Via1 cuts of
+different nets at least 0.23 um apart (a rule for the router, or a repair after each detailed route). That change
+reroutes the chip and is not in this run.
 
 Outcome
 -------
