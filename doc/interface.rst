@@ -187,6 +187,8 @@ byte 12 on is 4 bytes later, and the VLAN ID is bits 11 to 0 of bytes 14 and 15.
      - 82-85, 88
      - The option ends at byte 97
 
+A frame that ends before a field that a rule reads does not match that rule.
+
 An IPv4 frame is handled only when it carries at most one tag, EtherType 0x0800, version 4 with IHL 5, no fragment
 (MF clear, offset 0), and protocol UDP (17) or TCP (6). A frame is addressed to the chip when it is handled IPv4 and
 its destination address equals LOCAL_IP. No IPv4, UDP or TCP checksum of a received frame is verified, and the
@@ -272,7 +274,7 @@ the clients, whatever its flags.
    * - Addressed to the chip, UDP to SOMEIP_PORT with type REQUEST or REQUEST_NO_RETURN, or UDP to DOIP_PORT with
        version 0x02 and inverse 0xFD
      - Looked up as from a PHY port. A response goes back to port 3. Every case without a response is dropped and
-       counted in RX_FILTERED
+       counted in RX_FILTERED. A response dropped for full descriptors counts RESP_DROP only
    * - Exactly one tag, whose VLAN ID equals an enabled VLAN_ID0, VLAN_ID1 or VLAN_ID2
      - Forwarded unchanged, tag kept, to that PHY port (the lowest one if several match)
    * - Any other frame
@@ -308,11 +310,12 @@ at each port that the frame would have been forwarded to, either nothing appears
 Drops by load
 ~~~~~~~~~~~~~
 
-Each port has two response descriptors. A respond verdict that finds both of its port's descriptors full is dropped
+Each port has two response descriptors. A descriptor is full from its acceptance until the last word of its
+response has been built, just before that word enters the transmit FIFO. A respond verdict that finds both of its port's descriptors full is dropped
 and counted in RESP_DROP of that port. Subscription writes and tracker updates of that frame still take place, and a
 TCP response dropped this way is sent again when the client repeats its segment (section `TCP endpoint`_). A
 forwarded frame whose head buffer fills before it could start is dropped, counted in FWD_DROP of its source port, and
-the rest of it is discarded. A frame for the host is dropped in this way when the host transmitter is busy too long.
+the rest of it is discarded. Such a drop counts FWD_DROP even when the frame later proves bad. A frame for the host is dropped in this way when the host transmitter is busy too long.
 A host frame is never dropped for want of a transmitter that is busy with a single response, however long its template,
 because the host head buffer holds the words up to the host verdict and the longest template response.
 Both drops depend on timing, so verification forces them with directed overload.
@@ -665,7 +668,8 @@ the rest again once the response is acknowledged.
      - Actions
    * - First byte of a message
      - The lowest free reassembly slot of 32 is taken (phase HEADER). With none free the segment is not appended,
-       gets no reply, goes to the host and counts TRK_NOSLOT
+       gets no reply, goes to the host and counts TRK_NOSLOT. The slot is taken at the segment's first payload
+       word, in the order of those words, and given back if the segment proves bad
    * - Header complete, total length over 512 or under the header length
      - RST (template RST) with the send sequence and the next expected number from before the segment. The entry
        and its slot are freed and the segment goes to the host
@@ -780,7 +784,8 @@ Address    Name              Access  Reset         Fields
 0x000D     SERVED_PORT1      RW      0             Same
 0x000E     SERVED_PORT2      RW      0             Same
 0x000F     SERVED_PORT3      RW      0             Same
-0x0010     TICK_DIVIDER      RW      120000000     Core cycles per TTL tick, values under 300 store 300
+0x0010     TICK_DIVIDER      RW      120000000     Core cycles per TTL tick, values under 300 store 300. A
+                                                     new value applies from the next tick on
 0x0011     ISN_BASE          RW      0x1000_0000
 0x0012     TCP_TEMPLATES     RW      0             [4:0] SYNACK, [12:8] ACK, [20:16] FINACK, [28:24] RST
 0x0013     TCP_ERR_TMPL      RW      0             [4:0]
@@ -860,14 +865,16 @@ Memory BIST
 
 Writing 1 to BIST_CONTROL[0] starts the test when CONTROL holds 0x1F. The controller then runs March C- over the ten
 SRAMs one after another, with all-zero and all-one data on the full width and every mask bit set. Any other CONTROL
-value refuses the start and touches nothing. A start clears BIST_STATUS first.
+value refuses the start and touches nothing. A start clears BIST_STATUS first. While busy is set, CONTROL must
+stay 0x1F and the tables must not be accessed over SPI. A start while busy is ignored.
 
 =======  =========  ===================================================================
 Bits     Field      Meaning
 =======  =========  ===================================================================
 0        busy       The test is running
 1        done       The test has finished
-2        refused    The last start was refused
+2        refused    The last start was refused. A refused start sets this bit and leaves
+                    the others
 3        fail       Some SRAM failed
 13:4     pass       One bit per SRAM that passed, in the order conn_key, conn_state,
                     reasm0 to reasm3, filter, subscr, tmpl0, tmpl1
@@ -897,7 +904,7 @@ transaction (6.4 us at 10 MHz) and releases at the end of the transaction that c
        in full
    * - Port soft reset (CONTROL bit n+1)
      - MAC n and both its FIFOs. A frame that port n was receiving is closed inside the chip with an error and is
-       counted nowhere. A frame that port n was sending is abandoned, and a frame being cut through from port n ends
+       counted nowhere. A frame that port n was sending is abandoned (tx_en falls at once, inside the preamble or a byte), and a frame being cut through from port n ends
        with up to four bytes of zeros and an inverted FCS
      - The receiver ignores the line and the transmitter sends nothing. Frames for port n are discarded and no new
        frame starts for it. After the release the first frame whose carrier begins after the receiver has seen the
