@@ -250,7 +250,10 @@ clock runs at up to 20 MHz on the ``core_clk`` pin.
 
 The tester changes every input 10 ns after the rising edge of the scan clock at the ``core_clk`` pin and strobes
 every output 10 ns before the next rising edge. The clock trees take up to 3.8 ns from the pad, so inputs that
-changed with the edge would race the hold of the input flops and the reset synchronizers.
+changed with the edge would race the hold of the input flops and the reset synchronizers. ``scan_en`` follows the
+same rule. It changes only 10 ns after a rising edge and then holds for the whole period, so it has settled at
+every scan flop and clock gate before the capture pulse and before the first shift edge. The capture mode's
+constraints time it in this way.
 
 .. list-table::
    :header-rows: 1

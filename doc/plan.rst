@@ -415,7 +415,8 @@ handshake with held data.
    * - capture
      - 1
      - 0
-     - One capture pulse of scan_clk
+     - One capture pulse of scan_clk. scan_en is not held by case analysis here, so its paths from the pad to every
+       scan flop and clock gate are timed with the tester's 10 ns input delay
 
 Resets
 ~~~~~~
@@ -488,8 +489,9 @@ Port budgets
      - At most 11.4 ns from the ref_clk pin to the output pin, of which the 16 mA pad takes about 4.2 ns into
        10 pF at the slow corner
    * - spi_mosi, spi_cs_n
-     - 40% of the spi_sck period (40 ns) before the rising edge
-     - 60 ns less uncertainty
+     - Change at most 40% of the spi_sck period (40 ns) after the falling edge, sampled on the rising edge
+     - 10 ns less 3.0 ns of uncertainty, 7 ns from the falling edge for setup. No hold need beyond the 50 ns to the
+       rising edge before
    * - spi_miso, 10 pF
      - 40% of the period (40 ns) before the next rising edge
      - About 7 ns from the falling edge at the spi_sck pad

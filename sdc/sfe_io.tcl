@@ -15,11 +15,12 @@ set_output_delay -clock ref_clk -max 8.0 $rmii_outputs
 set_output_delay -clock ref_clk -min -2.0 $rmii_outputs
 
 # SPI, against spi_sck at the pins
-# The master takes 40% of the period on each side. spi_miso is launched on the falling edge and captured by the master on
-# the next rising edge.
+# The master takes 40% of the period on each side. It changes spi_mosi and spi_cs_n at most 40 ns after the falling
+# edge, and the chip samples them on the next rising edge, 10 ns later. spi_miso is launched on the falling edge and
+# captured by the master on the next rising edge.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sck -max 40.0 $spi_inputs
-set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -max 40.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 
 # Scan enable
 # scan_en is timed against core_clk here, because the flow leaves it free for hold repair. The sign-off holds it at 0
-# in the functional modes and times it against the 50 ns scan clock in shift, so its setup is left out of the counts.
+# in the functional modes and times it against the 50 ns scan clock in capture, so its setup against core_clk is left
+# out of the counts.
 set_false_path -setup -from [get_ports scan_en]
 
 # Routed parasitics

@@ -18,7 +18,7 @@ read_db $build/$input.odb
 if { $mode == "func" } {
   read_built_constraints
 
-  # As in the ECO stage, scan_en setup is left to the shift mode's own timing.
+  # As in the ECO stage, scan_en setup is left to the capture mode's own timing.
   set_false_path -setup -from [get_ports scan_en]
 } else {
   set ::clock_tree_built 1
