@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of sfe_chip in Icarus: no output may be unknown after rst_n has acted.
+"""Four-state reset simulation of sfe_chip in Icarus: no output may be unknown after rst_n, nor while a frame
+goes in and out of every port once the soft resets are released.
 
-Icarus does not read every SystemVerilog form that the RTL uses, so Yosys elaborates the RTL first (read_slang and proc, no
-optimisation beyond removing unused wires) and Icarus simulates that Verilog with the kit's cell and SRAM models."""
+Icarus does not read every SystemVerilog form that the RTL uses, so Yosys elaborates the RTL first (read_slang and
+proc, no optimisation beyond removing unused wires) and Icarus simulates that Verilog with the kit's cell and SRAM
+models."""
 import argparse
 import json
 import os
 import pathlib
+import re
+import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -18,6 +23,11 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT), help="project root whose design.json and RTL are simulated")
     parser.add_argument("--build", default=str(ROOT / "build" / "reset_sim"))
     args = parser.parse_args()
+
+    tools = [tool for tool in ("yosys", "iverilog", "vvp") if shutil.which(tool) is None]
+    if tools:
+        print("RESET SIM FAIL: not installed " + ", ".join(tools))
+        return 1
 
     root = pathlib.Path(args.rtl)
     design = json.loads((root / "design.json").read_text())
@@ -60,12 +70,21 @@ def main():
         print("RESET SIM FAIL: compile")
         return 1
 
-    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=600)
+    start = time.monotonic()
+    try:
+        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        print("RESET SIM FAIL: simulation ran past 600 s")
+        return 1
     (build / "run.log").write_text(result.stdout + result.stderr)
     print(result.stdout.strip())
+    print(f"simulation took {time.monotonic() - start:.0f} s")
+
+    # The pass line must name the frames that came out, so a run in which no frame moved can't pass
     lines = [line for line in result.stdout.splitlines() if line.startswith("RESET SIM ")]
-    if result.returncode != 0 or len(lines) != 1 or not lines[0].startswith("RESET SIM PASS"):
-        print("RESET SIM FAIL: no pass line")
+    frames = re.search(r" (\d+) frames,", lines[0]) if len(lines) == 1 else None
+    if result.returncode != 0 or not frames or not lines[0].startswith("RESET SIM PASS") or int(frames.group(1)) == 0:
+        print("RESET SIM FAIL: no pass line with frames")
         return 1
     return 0
 
