@@ -46,7 +46,7 @@ is a quarter of its limit.
 | Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
-| Four-state reset simulation | no unknown output | pass | `make reset-sim` |
+| Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim` |
 
 ## What is open
 
