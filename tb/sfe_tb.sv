@@ -459,14 +459,18 @@ module sfe_tb;
         fail("no uncontended response was measured");
       if (frame_probes == 0)
         fail("no frame cost probe was measured");
-      if (register_checks == 0)
-        fail("no response latency was read from RESP_LATENCY");
+      if (udp_checks == 0)
+        fail("no UDP response latency was read from RESP_LATENCY");
+      if (tcp_checks == 0)
+        fail("no TCP response latency was read from RESP_LATENCY");
       // Four requests that end together wait for each other only where the core serializes frames, so the
       // last one's extra latency over an uncontended request is three frames' worth of that work
       $display("FIGURE frame_cycles %0d",
                15 + $rtoi((frame_pin_max - response_pin_min) / (3.0 * core_period) + 0.999));
       $display("response latency from the pins at most %0d core cycles", response_latency_max);
-      $display("FIGURE response_cycles %0d", register_latency_max);
+      $display("latency udp %0d", udp_latency_max);
+      $display("latency tcp %0d", tcp_latency_max);
+      $display("FIGURE response_cycles %0d", (tcp_latency_max > udp_latency_max) ? tcp_latency_max : udp_latency_max);
     end
 
     if (frames_checked < image[HEADER_MIN_FRAMES])

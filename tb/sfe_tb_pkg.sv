@@ -71,6 +71,7 @@ package sfe_tb_pkg;
   localparam int EXPECT_PROBE_FRAME = 3;
   localparam int EXPECT_NEVER_GOOD = 4;
   localparam int EXPECT_IGNORE_IDENT = 5;
+  localparam int EXPECT_PROBE_TCP = 6;
   localparam logic [7:0] EXPECT_MARK = 8'hE0;
 
   logic [31:0] image [IMAGE_WORDS];
@@ -105,13 +106,17 @@ package sfe_tb_pkg;
   realtime response_pin_min = 0.0;
   realtime frame_pin_max = 0.0;
   int response_probes = 0;
+  int udp_probes = 0;
   int frame_probes = 0;
 
   // Pin latency of each port's latest uncontended response, for the next RESP_LATENCY read
   realtime probe_pin_latency [PORTS] = '{default: 0.0};
   bit probe_unread [PORTS] = '{default: 1'b0};
-  int register_latency_max = 0;
-  int register_checks = 0;
+  bit probe_tcp [PORTS] = '{default: 1'b0};
+  int udp_latency_max = 0;
+  int tcp_latency_max = 0;
+  int udp_checks = 0;
+  int tcp_checks = 0;
 
   // MAC latencies of the interface specification, in cycles: receive ref_clk and core_clk, transmit core_clk
   // and ref_clk
@@ -344,10 +349,15 @@ package sfe_tb_pkg;
       response_probes++;
       probe_pin_latency[port] = pin_latency;
       probe_unread[port] = 1'b1;
+      probe_tcp[port] = entry_options(offset)[EXPECT_PROBE_TCP];
       if (cycles > response_latency_max)
         response_latency_max = cycles;
-      if (response_probes == 1 || pin_latency < response_pin_min)
-        response_pin_min = pin_latency;
+      // The frame cost probes are UDP requests, so they are compared with UDP requests alone
+      if (!probe_tcp[port]) begin
+        udp_probes++;
+        if (udp_probes == 1 || pin_latency < response_pin_min)
+          response_pin_min = pin_latency;
+      end
     end
     if (entry_options(offset)[EXPECT_PROBE_FRAME]) begin
       frame_probes++;
@@ -373,15 +383,22 @@ package sfe_tb_pkg;
       cycles = int'(value[8 * port +: 8]);
       lower = (cycles + rx_core_cycles + tx_core_cycles) * core_period + (rx_ref_cycles + tx_ref_cycles) * REF_CYCLE;
       upper = lower + core_period + REF_CYCLE;
-      $display("port %0d RESP_LATENCY %0d core cycles, pin latency %0.1f ns, bounds %0.1f to %0.1f ns", port, cycles,
-               probe_pin_latency[port], lower, upper);
+      $display("port %0d RESP_LATENCY %0d core cycles (%s), pin latency %0.1f ns, bounds %0.1f to %0.1f ns", port,
+               cycles, probe_tcp[port] ? "tcp" : "udp", probe_pin_latency[port], lower, upper);
       if (probe_pin_latency[port] <= lower - 0.01 || probe_pin_latency[port] > upper + 0.01)
         fail($sformatf("port %0d: RESP_LATENCY %0d cycles, but the pin latency %0.1f ns is outside %0.1f to %0.1f ns",
                        port, cycles, probe_pin_latency[port], lower, upper));
-      if (cycles > register_latency_max)
-        register_latency_max = cycles;
+      if (probe_tcp[port]) begin
+        if (cycles > tcp_latency_max)
+          tcp_latency_max = cycles;
+        tcp_checks++;
+      end
+      else begin
+        if (cycles > udp_latency_max)
+          udp_latency_max = cycles;
+        udp_checks++;
+      end
       checked++;
-      register_checks++;
     end
     if (checked == 0)
       fail("RESP_LATENCY read with no uncontended response since the last read");

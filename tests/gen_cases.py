@@ -61,6 +61,7 @@ EXPECT_PROBE_RESPONSE = 1 << 2
 EXPECT_PROBE_FRAME = 1 << 3
 EXPECT_NEVER_GOOD = 1 << 4
 EXPECT_IGNORE_IDENT = 1 << 5
+EXPECT_PROBE_TCP = 1 << 6
 EXPECT_MARK = 0xE0
 
 STREAM_RESPONSE = 0
@@ -290,7 +291,7 @@ class Traffic:
              expect_options=0, expect=None, model_args=None, uncertain=False):
         """Schedule one frame; returns (start, end) in ns from the phase's epoch.
 
-        probe: None, "response" or "frame" marks the frame's response as a latency probe. good: whether the chip
+        probe: None, "response", "tcp_response" or "frame" marks the frame's response as a latency probe. good: whether the chip
         sees a good frame (default from options). expect: a function (out_port, frame, kind) -> options or None to
         drop the expectation, applied to each model output. uncertain: a reset may meet the frame, so each output
         that the frame would have with no reset held may appear, whole or cut, or not at all; the model's state
@@ -369,6 +370,8 @@ class Traffic:
                     stream = STREAM_RESPONSE
                     if probe == "response":
                         options |= EXPECT_PROBE_RESPONSE
+                    if probe == "tcp_response":
+                        options |= EXPECT_PROBE_RESPONSE | EXPECT_PROBE_TCP
                     if probe == "frame":
                         options |= EXPECT_PROBE_FRAME
                 else:
@@ -707,7 +710,7 @@ def case_workload():
     case = Case("workload", watchdog_us=3000, figures=True, mac_cycles=MAC_CYCLES)
     load_addresses(case)
     load_templates(case, (TEMPLATE_SOMEIP, TEMPLATE_SD_ACK))
-    load_service_filter(case, first_overflow=14)
+    filter_table = load_service_filter(case, first_overflow=14)
     preload_subscriptions(case)
     release(case)
 
@@ -759,6 +762,29 @@ def case_workload():
             key = METHOD_HOST_REQUEST if port == 3 else method
             traffic.send(port, someip_request(port, key, session), at=port * 3020 + round_index * 40,
                          probe="response")
+        traffic.close()
+        case.control.append((OP_SPI_READ_LATENCY << 24) | RESP_LATENCY)
+
+    # Uncontended TCP requests, a whole SOME/IP request in one segment of an established connection on each PHY
+    # port, in two rounds that meet all five clock phases. Their registers, templates and filter entry are loaded
+    # only here, after the virus periods, so the power window of the run stays where it was.
+    load_tcp_registers(case)
+    load_templates(case, (TEMPLATE_SYNACK, TEMPLATE_TCP_RESPONSE))
+    table, row = filter_table.add(fr.KIND_METHOD, TCP_METHOD, fr.ACTION_RESPOND, TEMPLATE_TCP_RESPONSE,
+                                  response_length=TCP_RESPONSE_LENGTH)
+    case.load(fr.table_writes(table, row, fr.filter_row(fr.KIND_METHOD, TCP_METHOD, fr.ACTION_RESPOND,
+                                                         TEMPLATE_TCP_RESPONSE, response_length=TCP_RESPONSE_LENGTH)))
+    clients = [(port, 1, TCP_CLIENT_PORT, 4000 + 1000 * port) for port in range(3)]
+    open_connections(case, clients)
+    for round_index in range(2):
+        traffic = Traffic(case)
+        traffic.open()
+        for port, client, src_port, _ in clients:
+            state = case.model.connection(station_ip(port, client), src_port)
+            session += 1
+            segment = client_frame(port, client, src_port, state["next_expected"], state["send_seq"],
+                                   fr.TCP_ACK | fr.TCP_PSH, request_message(session, length=20))
+            traffic.send(port, segment, at=port * 3020 + round_index * 60, probe="tcp_response")
         traffic.close()
         case.control.append((OP_SPI_READ_LATENCY << 24) | RESP_LATENCY)
 
