@@ -464,8 +464,9 @@ descriptor. It keeps one response in progress for each transmitter, takes a port
 builds the responses of different ports at the same time. It composes one word a cycle into a short queue for
 each port, and each queue feeds its own transmit FIFO whenever that FIFO has room.
 Without contention, the first word of a UDP response enters the transmit FIFO within 12 core cycles of the cycle in
-which the request's last word leaves its receive FIFO. The Ethernet header goes out while the checksums are being
-patched.
+which the request's last word leaves its receive FIFO. A response to a request that arrives over a served TCP
+connection takes up to 27 core cycles, because the tracker reads the message header back from reassembly and looks
+the message up after the segment's last word. The Ethernet header goes out while the checksums are being patched.
 
 Subscriptions
 -------------

@@ -133,8 +133,8 @@ Response path
 ~~~~~~~~~~~~~
 
 Cycles count from the cycle in which the last word of the request leaves its RX FIFO. The target is 12 cycles
-to the first response word in the TX FIFO, with no contention. It is a target until the bench reports
-``FIGURE response_cycles``.
+to the first response word in the TX FIFO, with no contention. The steps below follow a trace of the first
+uncontended UDP request of test=workload, which reads 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -143,25 +143,29 @@ to the first response word in the TX FIFO, with no contention. It is a target un
    * - Cycle
      - Step
    * - 1
-     - Parser closes the frame, FCS status and message ID valid
+     - Last word in the arbiter's output register
    * - 2
-     - Hash of the message ID registered as the filter address, overflow entries compared
-   * - 3 to 4
-     - Filter SRAM read and its output register
-   * - 5
-     - Key compare, action decoded, template address registered
+     - Parser closes the frame, FCS status and message ID valid, hash registered as the filter address
+   * - 3 to 5
+     - Filter SRAM read, its output register, key compare with the overflow entries
    * - 6
-     - Descriptor accepted into a slot, template map read, transmitter granted
-   * - 7
-     - Word 0 picked, read of frame row 2
-   * - 8
-     - Substitution of addresses and IDs into the port's word queue
+     - Action and template number out of the filter
+   * - 7 to 8
+     - Verdict unit records the frame's actions and issues the respond action
    * - 9
-     - First word written into the TX FIFO, map in its output register
-   * - 10
-     - Map kept in the slot, word 3 taken from frame row 2
-   * - 10 to 12
-     - Sums of the substituted fields completed with the map's IP and L4 bases, both checksums kept in the slot
+     - Descriptor accepted into a slot, template map read, transmitter granted
+   * - 10 to 11
+     - Template row read, word 0 substituted into the port's word queue
+   * - 12
+     - First word written into the TX FIFO
+
+A request that arrives over a served TCP connection takes 27 cycles, and so misses the target. The tracker decides
+only after the segment's last word. Its two input stages and the hand-over to its finishing step take cycles 3 to 7,
+the message header is read back from reassembly in cycles 8 to 10, the filter lookup runs in cycles 12 to 16, and
+the decision and the write-back of both connection rows take cycles 17 to 21. The verdict unit and the builder then
+take the same six cycles as for UDP. A SYN-ACK needs neither the header read nor the lookup and takes 17 cycles.
+Reaching 12 would need the header captured during the append, the lookup issued when the header completes and the
+decision worked out during the segment, which changes the tracker's stall and bypass rules that its model checks.
 
 The Ethernet header does not depend on any checksum, so it is sent while the checksums are patched. In the
 design's own numbering (32-bit words counted from 0 at the first destination MAC byte), the checksums lie in
@@ -184,7 +188,7 @@ these words.
      - word 12 (bytes 50 to 51)
      - word 13 (bytes 54 to 55)
 
-The earliest checksum word is word 6, which reaches the TX FIFO in cycle 15 at the earliest, three cycles after
+The earliest checksum word is word 6, which reaches the TX FIFO in cycle 18 at the earliest, three cycles after
 the patch is complete. Words 0 to 2 need no template row. From word 3 on, each port keeps up to two frame rows, and
 a row may be read in the cycle in which a word leaves the older one, so the words follow one a cycle for as long as
 the TX FIFO has room.
