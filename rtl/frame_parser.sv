@@ -135,6 +135,7 @@ module frame_parser
   logic at_options_high;
   logic at_option_length;
   logic at_option_type;
+  logic at_option_end;
 
   logic              ethertype_ok;
   logic              fragment;
@@ -207,6 +208,7 @@ module frame_parser
   assign at_options_high = at_position(6'd20, index, vlan_tagged);
   assign at_option_length = at_position(6'd21, index, vlan_tagged);
   assign at_option_type = at_position(6'd22, index, vlan_tagged);
+  assign at_option_end = at_position(6'd24, index, vlan_tagged);
 
   assign group_hit[GROUP_MAC_HIGH] = (index == 6'd1);
   assign group_hit[GROUP_MAC_LOW] = (index == 6'd2);
@@ -379,6 +381,8 @@ module frame_parser
     end
 
     // Single SubscribeEventgroup entry with one IPv4 endpoint option
+    // The key waits for the option's last byte (byte 97, the second of its word), since a frame that ends before it
+    // is not in the subscribe layout and goes to the host.
     if (start.frame_class == CLASS_SD) begin
       if (at_entries_high) begin
         next.sd_layout = start.sd_layout && (data[15:0] == 16'd0);
@@ -395,7 +399,10 @@ module frame_parser
       if (at_option_length) begin
         next.sd_layout = start.sd_layout && (data[31:16] == 16'd12) && (data[15:0] == 16'd9);
       end
-      if (at_option_type && start.sd_layout && (data[31:24] == 8'h04)) begin
+      if (at_option_type) begin
+        next.sd_layout = start.sd_layout && (data[31:24] == 8'h04);
+      end
+      if (at_option_end && start.sd_layout && (in_word.bytes != 2'd0)) begin
         key_here = 1'b1;
       end
     end

@@ -542,8 +542,13 @@ def someip_request(port, message_id, session, client=1, message_type=fr.SOMEIP_R
                         SOMEIP_PORT, message, vid=vid, ident=ident)
 
 
-def sd_subscribe_frame(port, ttl, session, service=EVENT_SERVICE, eventgroup=EVENTGROUP, client=1, vid=None):
+def sd_subscribe_frame(port, ttl, session, service=EVENT_SERVICE, eventgroup=EVENTGROUP, client=1, vid=None,
+                       length=None):
+    """A subscription; with length, its SD message is cut so that the frame has length bytes, with the IPv4 and UDP
+    lengths and checksums of the cut datagram."""
     message = fr.sd_subscribe(service, eventgroup, ttl, station_ip(port, client), EVENT_PORT, session=session)
+    if length is not None:
+        message = message[:length - (42 if vid is None else 46)]
     return fr.udp_frame(LOCAL_MAC, station_mac(port, client), station_ip(port, client), LOCAL_IP, SD_PORT,
                         SD_PORT, message, vid=vid)
 
@@ -1775,6 +1780,24 @@ def case_sd():
         traffic.close()
         address = fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, 1))
         case.read(address)
+
+    # Subscriptions that end before the last byte of their option (byte 97, 101 behind a tag) are not in the
+    # subscribe layout. Each goes to the host, gets no acknowledgement and leaves its row and SUBSCRIBES alone.
+    cut_frames = ((0, 89, None), (1, 90, None), (2, 93, None), (0, 96, None), (1, 97, None), (2, 101, 0x0C8))
+    for group in (cut_frames[:3], cut_frames[3:]):
+        traffic = Traffic(case)
+        traffic.open()
+        for number, (port, length, vid) in enumerate(group):
+            session += 1
+            frame = sd_subscribe_frame(port, 1000, session, vid=vid, length=length)
+            if len(frame) != length:
+                raise ValueError("cut subscription of the wrong length")
+            traffic.send(port, frame, at=12000 * number)
+        traffic.close()
+        for port, _, _ in group:
+            case.read(fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, port)))
+    for port in range(3):
+        case.read_counter(port, "SUBSCRIBES")
     return case
 
 
