@@ -46,6 +46,8 @@ module sd_table
   localparam logic [13:0] TTL_FOREVER = 14'h3FFF;
 
   // Tick, counted down and registered to keep the 32-bit compare off the scan control
+  // The count is 0 only after a reset, because TICK_DIVIDER is at least 300. That first load gives no tick, so the
+  // first tick comes TICK_DIVIDER cycles after the release and no release of rst_n or the core soft reset is a tick.
   logic [31:0] tick_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,6 +56,9 @@ module sd_table
       tick <= 1'b0;
     end else if (tick_count == 32'h0) begin
       tick_count <= cfg.tick_divider - 32'd1;
+      tick <= 1'b0;
+    end else if (tick_count == 32'h1) begin
+      tick_count <= cfg.tick_divider;
       tick <= 1'b1;
     end else begin
       tick_count <= tick_count - 32'd1;

@@ -1653,6 +1653,42 @@ def tcp_reset_slot(case):
         case.read_counter(1, name)
 
 
+RELEASE_AGE_TICK_CYCLES = 600
+RELEASE_AGE_CLIENT = station_ip(1, 7)
+
+
+def tcp_release_age(case):
+    """Age steps after a release of the core soft reset, which is no tick. Times are from the start of the release
+    write, which is taken at R, 5.6 to 6.0 us later. Ticks come every 5 us from R + 5 us, and with CONN_IDLE 2 step k
+    comes at R + 10k us. A SYN decided between the first and the second step is freed at the fifth step, so its row
+    is still in use 2.5 us before it. Were the release a tick, every step would come 5 us earlier and the row would
+    be free."""
+    case.write_reg("CONN_IDLE", 2)
+    case.write_reg("TICK_DIVIDER", RELEASE_AGE_TICK_CYCLES)
+    case.write_reg("CONTROL", 0x01)
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.write_at(0, fr.REGISTERS["CONTROL"], 0)
+    traffic.control_at(16500, lambda: None, lambda: case.model.tick(2), effect_delay=0)
+
+    # Class event at about 17.9 us and decision at 19.6 us, between the steps at R + 10 and R + 20 us
+    syn = fr.tcp_frame(LOCAL_MAC, station_mac(1, 7), RELEASE_AGE_CLIENT, LOCAL_IP, RESET_ROW_PORT, TCP_SERVED_PORT,
+                       600000, 0, fr.TCP_SYN)
+    traffic.send(1, syn, at=13300)
+    traffic.control_at(52000, lambda: None, lambda: case.model.tick(7), effect_delay=0)
+
+    # CONN_VALID0 taken at about 53.3 us, between the fourth step at R + 40 us and the fifth at R + 50 us
+    captured = {}
+
+    def capture():
+        captured["value"] = case.model.read(fr.REGISTERS["CONN_VALID0"])
+
+    traffic.control_at(50700, lambda: case.read_reg("CONN_VALID0", captured["value"]), capture, effect_delay=2600)
+    traffic.close()
+    if case.model.connection(RELEASE_AGE_CLIENT, RESET_ROW_PORT)["index"] != 0:
+        raise ValueError("the SYN after the release did not keep row 0")
+
+
 def case_tcp_reset_race():
     """Port soft resets that meet a served segment as it takes or frees a connection row or a reassembly slot."""
     case = Case("tcp_reset_race", watchdog_us=5500)
@@ -1669,6 +1705,7 @@ def case_tcp_reset_race():
     release(case)
     tcp_reset_take(case)
     tcp_reset_slot(case)
+    tcp_release_age(case)
     return case
 
 
@@ -1676,6 +1713,16 @@ def case_sd():
     """Subscriptions of two ports on one eventgroup: one refreshes, one expires and its copies stop; a third port
     subscribes for ever and then stops; SD messages that the chip leaves to the host."""
     case = Case("sd", watchdog_us=4000)
+
+    # No release of the core soft reset is a tick. At the reset TICK_DIVIDER the first tick comes a second after a
+    # release, so row 61 keeps its TTL through three releases.
+    tick_row = 61
+    case.load(fr.table_writes("subscr", tick_row, fr.subscr_row(EVENT_SERVICE, EVENTGROUP, 1, 1000)))
+    for _ in range(3):
+        release(case)
+        release(case, 0x1F)
+    case.read(fr.table_address("subscr", tick_row))
+
     load_addresses(case)
     load_templates(case, (TEMPLATE_SD_ACK,))
     table = fr.FilterTable()
