@@ -43,6 +43,10 @@ class Context:
     def holds(self, last_offset):
         return last_offset + (self.shift if last_offset >= 12 else 0) < len(self.frame)
 
+    def message_type(self):
+        """SOME/IP message type, or None for a frame that ends before it (a tagged frame of 60 bytes)."""
+        return self.byte(56) if self.holds(56) else None
+
 
 def parse(frame):
     ctx = Context(frame=bytes(frame))
@@ -314,7 +318,7 @@ class SfeModel:
                 return host
             return [], "forward"
         if ctx.dst_port == self.registers["SOMEIP_PORT"]:
-            message_type = ctx.byte(56)
+            message_type = ctx.message_type()
             if message_type not in (fr.SOMEIP_REQUEST, fr.SOMEIP_REQUEST_NO_RETURN):
                 return host
             hit = self.lookup(fr.KIND_METHOD, ctx.field(42, 4))
@@ -369,7 +373,7 @@ class SfeModel:
             return [], "forward"
         if ctx.ipv4 and ctx.protocol == fr.PROTOCOL_UDP and ctx.dst_port == self.registers["SOMEIP_PORT"]:
             message_id = ctx.field(42, 4)
-            message_type = ctx.byte(56)
+            message_type = ctx.message_type()
             hit = self.lookup(fr.KIND_METHOD, message_id)
             if message_type == fr.SOMEIP_NOTIFICATION and hit and hit["action"] == fr.ACTION_FANOUT:
                 targets = []
@@ -383,7 +387,7 @@ class SfeModel:
                 return targets, "fanout"
         addressed = ctx.ipv4 and ctx.dst_ip == self.registers["LOCAL_IP"] and ctx.protocol == fr.PROTOCOL_UDP
         if addressed and ctx.dst_port == self.registers["SOMEIP_PORT"]:
-            message_type = ctx.byte(56)
+            message_type = ctx.message_type()
             if message_type in (fr.SOMEIP_REQUEST, fr.SOMEIP_REQUEST_NO_RETURN):
                 hit = self.lookup(fr.KIND_METHOD, ctx.field(42, 4))
                 return self._request(port, ctx, hit, message_type == fr.SOMEIP_REQUEST, resp_full)

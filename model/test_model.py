@@ -142,6 +142,24 @@ def test_subscription_expiry_and_fanout():
     assert fr.subscr_fields(chip.subscr[fr.subscr_row_number(3, 1)])["ttl"] == fr.TTL_FOREVER
 
 
+def test_rules_need_their_last_field():
+    chip = make_chip()
+    message = fr.someip(fr.someip_key(SERVICE, METHOD), 1, fr.SOMEIP_REQUEST)[:14]
+    request = fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 40001, 30501, message, vid=7)
+    assert len(request) == fr.MIN_FRAME
+    assert chip.receive(0, request) == [(3, request, "forward")]
+    subscribe = fr.sd_subscribe(SERVICE, EVENTGROUP, 3, CLIENT_IP, 30490)
+    row = fr.subscr_row_number(3, 1)
+    for vid, cut in ((None, 97), (7, 101)):
+        frame = fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 30490, 30490, subscribe, vid=vid)[:cut]
+        assert chip.receive(1, frame) == [(3, frame, "forward")]
+        assert chip.subscr[row] == 0
+    frame = fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 30490, 30490, subscribe)
+    assert len(frame) == 98
+    assert [kind for _, _, kind in chip.receive(1, frame)] == ["response"]
+    assert chip.counter(1, "SUBSCRIBES") == 1
+
+
 def test_tcp_connection_sequence_numbers():
     chip = make_chip()
     client_seq = 1000

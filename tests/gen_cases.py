@@ -1845,6 +1845,21 @@ def case_sd():
             case.read(fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, port)))
     for port in range(3):
         case.read_counter(port, "SUBSCRIBES")
+
+    # A tagged host frame of 60 bytes to LOCAL_IP and SOMEIP_PORT ends before its SOME/IP message type, so it is no
+    # request. With no VLAN enabled it counts RX_UNMAPPED_VLAN.
+    session += 1
+    message = fr.someip(EVENT_ID, session, fr.SOMEIP_REQUEST)[:14]
+    frame = fr.udp_frame(LOCAL_MAC, station_mac(3, 1), HOST_IP, LOCAL_IP, CLIENT_PORT, SOMEIP_PORT, message,
+                         vid=UNMAPPED_VID)
+    if len(frame) != fr.MIN_FRAME:
+        raise ValueError("host frame of the wrong length")
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.send(3, frame, at=0)
+    traffic.close()
+    case.read_counter(3, "RX_FILTERED")
+    case.read_counter(3, "RX_UNMAPPED_VLAN")
     return case
 
 
