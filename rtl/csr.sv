@@ -189,11 +189,15 @@ module csr
       for (int index = 0; index < 8; index++) begin
         conn_select[index] <= taken_address[15:3] == 13'h0003 && taken_address[2:0] == 3'(index);
       end
-      table_select <= (taken_address >= 16'h0200 && taken_address < 16'h0220)
-                   || (taken_address >= 16'h0800 && taken_address < 16'h0C00)
-                   || (taken_address >= 16'h1000 && taken_address < 16'h1A00)
-                   || (taken_address >= 16'h2000 && taken_address < 16'h2600)
-                   || (taken_address >= 16'h4000 && taken_address < 16'h5000);
+      // Table ranges, decoded as their units decode them. An access that no unit acknowledges would hold the
+      // access sequence until rst_n.
+      table_select <= taken_address[15:5] == 11'h010
+                   || taken_address[15:10] == 6'b0000_10
+                   || taken_address[15:11] == 5'b0001_0
+                   || taken_address[15:9] == 7'b0001_100
+                   || taken_address[15:9] == 7'b0010_000
+                   || taken_address[15:9] == 7'b0010_010
+                   || taken_address[15:12] == 4'h4;
     end
   end
 

@@ -602,6 +602,20 @@ def case_spi():
     case.read(0x0030, 0)
     case.read(0x3000, 0)
 
+    # Holes beside every table range and between CONN_KEY and CONN_STATE. Each access must leave the register
+    # path free, so a register write, its read-back and ID follow it.
+    holes = [(0x0220, "read"), (0x07FF, "write"), (0x0C00, "read"), (0x0FFF, "write"), (0x1A00, "read"),
+             (0x1FFF, "write"), (0x2600, "read"), (0x3FFF, "write"), (0x5000, "read")]
+    holes += [(address, kind) for address in (0x2200, 0x2301, 0x23FF) for kind in ("write", "read")]
+    for number, (address, kind) in enumerate(holes):
+        if kind == "write":
+            case.write(address, 0x5A5A0000 | number)
+        else:
+            case.read(address, 0)
+        case.write_reg("LOCAL_IP", 0x0A000000 | (address << 8) | number)
+        case.read_reg("LOCAL_IP")
+        case.read_reg("ID")
+
     # Counters read zero and ignore a written value
     case.read_counter(1, "RX_FRAMES")
     case.write(fr.counter_address(2, "RESPONSES"), 0x1234)
