@@ -1483,6 +1483,8 @@ module tcp_tracker
         setup_rule = RULE_RST;
       end else if (pre_tcp_state == TCP_SYN_RCVD) begin
         setup_rule = RULE_QUIET;
+      end else if (pre_tcp_state == TCP_LAST_ACK) begin
+        setup_rule = RULE_FIN_RESEND;
       end else begin
         setup_rule = RULE_CHALLENGE;
       end

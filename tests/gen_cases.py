@@ -1183,9 +1183,11 @@ def tcp_decisions(case):
     segments.send(src_port, state()["next_expected"], state()["send_seq"], data,
                   message + request_message(53, length=24)[:10])
 
-    # FIN, the FIN again in LAST_ACK, a last ACK with a wrong ack number (entry kept) and the right one
+    # FIN, the FIN again in LAST_ACK, a RST with another sequence number (the FIN-ACK again, entry kept), a last
+    # ACK with a wrong ack number (entry kept) and the right one
     segments.send(src_port, state()["next_expected"], state()["send_seq"], fr.TCP_FIN | fr.TCP_ACK)
     segments.send(src_port, state()["next_expected"] - 1, state()["send_seq"], fr.TCP_FIN | fr.TCP_ACK)
+    segments.send(src_port, state()["next_expected"] + 1000, 0, fr.TCP_RST)
     segments.send(src_port, state()["next_expected"], state()["send_seq"] + 5, fr.TCP_ACK)
     row = state()["index"]
     segments.send(src_port, state()["next_expected"], state()["send_seq"], fr.TCP_ACK)
