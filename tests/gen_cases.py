@@ -816,7 +816,7 @@ def load_tcp_registers(case):
 def tcp_table_writes():
     """Templates other than the SYN-ACK, and the filter entry of the served method."""
     writes = []
-    for template in (TEMPLATE_ACK, TEMPLATE_FINACK, TEMPLATE_TCP_ERROR, TEMPLATE_TCP_RESPONSE):
+    for template in (TEMPLATE_ACK, TEMPLATE_FINACK, TEMPLATE_RST, TEMPLATE_TCP_ERROR, TEMPLATE_TCP_RESPONSE):
         kind, sample = template_sample(template)
         writes += fr.template_writes(template, kind, sample)
     table = fr.FilterTable()
@@ -928,6 +928,7 @@ def case_tcp():
     tcp_host_reset(case)
     tcp_fresh_segments(case)
     tcp_decisions(case)
+    tcp_message_end(case)
     tcp_idle_open(case)
     tcp_every_row(case)
     tcp_idle_free(case)
@@ -1206,6 +1207,76 @@ def tcp_decisions(case):
     segments.close()
     for name in ("TRK_OOO", "TRK_NOCONN", "RESPONSES"):
         case.read_counter(port, name)
+
+
+TCP_DOIP_PORT = 13401
+
+
+def tcp_message_end(case):
+    """Segments that carry bytes of the next message (0xC3) past their message's end, which must leave the slot's
+    later bytes as they were: a first segment, a continuation after the header, a continuation that completes a
+    length field split over two segments, a header with a length over 512, and a DoIP header of 8 bytes whose end
+    shares a word with the next bytes."""
+    port, client, src_port = 2, 2, 50040
+    ip = station_ip(port, client)
+    following = bytes([0xC3]) * 24
+    slot = min(number for number in range(32) if number not in case.model.slots)
+    for row in range(2, 8):
+        case.load(fr.table_writes("reasm", fr.reasm_row_number(slot, row), 0xA5A5A5A5A5A5A5A5))
+    open_connections(case, [(port, client, src_port, 90000)])
+
+    def send(segments, dst_port=TCP_SERVED_PORT, served_index=0, isn=0):
+        """Segments 10 us apart, each with the numbers of the connection after the segments before it, or isn for
+        a SYN. Every message must go to the slot that was loaded."""
+        shadow = copy.deepcopy(case.model)
+        traffic = Traffic(case)
+        traffic.open()
+        for number, (flags, payload) in enumerate(segments):
+            state = shadow.connection(ip, src_port, served_index)
+            seq, ack = (isn, 0) if flags & fr.TCP_SYN else (state["next_expected"], state["send_seq"])
+            frame = fr.tcp_frame(LOCAL_MAC, station_mac(port, client), ip, LOCAL_IP, src_port, dst_port, seq, ack,
+                                 flags, payload)
+            traffic.send(port, frame, at=10000 * number, expect=ignore_ident)
+            shadow.receive(port, frame)
+            if payload and shadow.connection(ip, src_port, served_index).get("slot", slot) != slot:
+                raise ValueError("a message is not in the slot that was loaded")
+        traffic.close()
+
+    def read_rows(rows):
+        for row in rows:
+            case.read(fr.table_address("reasm", fr.reasm_row_number(slot, row)))
+            case.read(fr.table_address("reasm", fr.reasm_row_number(slot, row)) + 1)
+
+    # 21 bytes in one segment, then 40 bytes split after 20, each answered and acknowledged by the next segment
+    data = fr.TCP_ACK | fr.TCP_PSH
+    send([(data, request_message(80, length=21) + following)])
+    read_rows(range(2, 8))
+    message = request_message(81, length=40)
+    send([(data, message[:20]), (data, message[20:] + following)])
+    read_rows(range(4, 8))
+
+    # 30 bytes whose length field is split after its second byte
+    message = request_message(82, length=30)
+    send([(data, message[:6]), (data, message[6:] + following)])
+    read_rows(range(3, 7))
+
+    # A length over 512 gets the RST, and nothing after the header is written
+    message = bytearray(request_message(83, length=16))
+    message[4:8] = (0x400).to_bytes(4, "big")
+    send([(data, bytes(message) + following)])
+    read_rows(range(2, 5))
+    if case.model.connection(ip, src_port)["index"] is not None:
+        raise ValueError("the bad header did not free the connection")
+
+    # DoIP, in the same slot: a message of 20 bytes, then one of 8 whose header ends in the word that holds its
+    # bytes 6 to 9, so its end comes from that word and not from the 20 bytes before
+    case.write_reg("SERVED_PORT1", (1 << 31) | (1 << 30) | TCP_DOIP_PORT)
+    send([(fr.TCP_SYN, b"")], TCP_DOIP_PORT, 1, isn=95000)
+    send([(fr.TCP_ACK, b""), (data, fr.doip(DOIP_TYPE, toggling(12))), (data, fr.doip(DOIP_TYPE) + following),
+          (fr.TCP_RST, b"")], TCP_DOIP_PORT, 1)
+    case.write_reg("SERVED_PORT1", 0)
+    read_rows(range(0, 4))
+    case.read_counter(port, "TRK_OOO")
 
 
 def tcp_idle_open(case):
