@@ -306,7 +306,9 @@ connection after that time, and CONN_IDLE must exceed the longest silence of the
 The 2-bit age of a row is kept as a stamp, the value of a 2-bit epoch when the row was taken or last cleared. An age
 step advances the epoch, and a row whose stamp equals the epoch plus one has age 3 and is freed, so a step changes
 no per-row counter. Each reassembly slot in use keeps the stamp of the row that holds it, written by the same
-decision, so the step releases the slots of the rows it frees in the same cycle without looking the rows up. The
+decision, so the step releases the slots of the rows it frees in the same cycle without looking the rows up. Each
+slot also keeps its message's length field (12 bits in flip-flops behind a clock gate of its own), taken as the
+header bytes are appended, so that the append of every segment stops at the message end. The
 tag compare of a lookup takes six 4:1 selects a row, one for each bit pair of the tag held one-hot. The compare of
 all 256 rows is registered in the cycle that starts the lookup. The next cycle registers the lowest candidate of each
 quarter of the rows and the index bits that the candidates have set and clear, and the read cycles pick the lowest
