@@ -363,8 +363,8 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - not counted
-   * - rc-1 (running)
-     - clean make signoff of c3dd4e1 with the designed clock tree and the Via1 rule; route stage done (core_clk 2.676 to 3.194 ns, skew 0.518 ns), ECO stages and sign-off still running; record in cts-5.rst
+   * - rc-1 (cut)
+     - clean make signoff of c3dd4e1 with the designed clock tree and the Via1 rule; route stage done (core_clk 2.676 to 3.194 ns, skew 0.518 ns) and the ECO stage (setup -1.626 ns, TNS -68.15, hold +0.028 ns); cut in the first local ECO round, and its build folder was lost with the machine it ran on; the RTL mends that followed replace it; record in cts-5.rst
      - -2.172 routed, before the ECO stages
      - -85.7
      - not counted
