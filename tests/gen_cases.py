@@ -2137,6 +2137,57 @@ def reset_window_expect(windows, options_added=EXPECT_OPTIONAL | EXPECT_CORRUPTI
     return make
 
 
+# A CONTROL write takes effect when its data bits are in, 5.55 us after spi_cs_n falls, and the port reset reaches
+# the MACs and the core a few core cycles later
+CONTROL_EFFECT_NS = 5590
+
+
+def port_reset_response(case):
+    """A port soft reset while the longest response is going into the transmit FIFO, on every port and at several
+    times, then a request, a host frame and a fan-out copy for that port, which must all be sent."""
+    load_templates(case, (TEMPLATE_LONGEST,))
+    table = fr.FilterTable()
+    table.add(fr.KIND_METHOD, METHOD_LONGEST, fr.ACTION_RESPOND, TEMPLATE_LONGEST)
+    table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
+    if table.overflow:
+        raise ValueError("the reset keys share a hash row")
+    case.load(table.writes())
+    preload_subscriptions(case)
+    sequence = 0x300
+
+    # The 104-byte response takes 26 words, which the transmit FIFO takes at the line rate, so it is still being
+    # written 144 ref_clk cycles after the request's last FCS dibit
+    attempts = [(port, cycles) for port in range(3) for cycles in (24, 64, 104, 144)]
+    attempts += [(3, 24), (3, 144)]
+    for port, cycles in attempts:
+        traffic = Traffic(case)
+        traffic.open()
+        sequence += 1
+        _, request_end = traffic.send(port, someip_request(port, METHOD_LONGEST, sequence), at=0,
+                                      expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL
+                                      | EXPECT_CORRUPTIBLE)
+        assert_at = request_end - 20 + REF_NS * cycles - CONTROL_EFFECT_NS
+        release_at = traffic.write_at(assert_at, fr.REGISTERS["CONTROL"], 1 << (port + 1))
+        traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+
+        # 10 us after the release
+        follow_at = release_at + CONTROL_EFFECT_NS + 10000
+        sequence += 1
+        traffic.send(port, someip_request(port, METHOD_LONGEST, sequence), at=follow_at)
+        sequence += 1
+        if port == 3:
+            traffic.send(0, host_bound_frame(0, sequence), at=follow_at)
+        else:
+            traffic.send(3, vlan_frame(VLAN_IDS[port], sequence), at=follow_at)
+        sequence += 1
+        traffic.send(3, notification(sequence))
+        traffic.close()
+
+    for port in range(4):
+        case.check_counters(("RESPONSES", "RESP_DROP"), ports=(port,))
+    case.check_counters(("FWD_DROP", "TX_NO_SUBSCRIBER"), ports=(3,))
+
+
 def case_resets():
     """Each reset alone in mid-traffic: rst_n, the core soft reset, and each port soft reset on receive and on
     transmit; an access right after each reset ends, no stale word at any port, and the next frame whole."""
@@ -2250,6 +2301,9 @@ def case_resets():
     background(traffic, [], until=15000)
     traffic.close()
     case.check_counters(("FWD_DROP",))
+
+    # Port soft reset against a response in flight
+    port_reset_response(case)
 
     # In test mode every port and the core run from core_clk whatever CONTROL holds, because the soft resets
     # are held off. With CONTROL at 0x1F, a host-bound frame and a host frame by VLAN are then forwarded, at the
