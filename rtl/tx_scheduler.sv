@@ -45,7 +45,6 @@ module tx_scheduler
   mode_t      mode [4];
   logic [1:0] source [4];
   logic [1:0] last_source [4];
-  logic [3:0] response_discard;
   logic [3:0] active;
   logic       token_valid;
   logic [1:0] token;
@@ -130,7 +129,7 @@ module tx_scheduler
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       resp_grant[d] = (mode[d] == MODE_IDLE) && !port_reset[d] && !want_any[d] && resp_pending[d];
-      resp_space[d] = (mode[d] == MODE_RESPONSE) && (!tx_full[d] || port_reset[d] || response_discard[d]);
+      resp_space[d] = (mode[d] == MODE_RESPONSE) && !tx_full[d];
     end
   end
 
@@ -148,7 +147,7 @@ module tx_scheduler
         end
         MODE_RESPONSE: begin
           tx_data[d] = resp_word[d];
-          tx_write[d] = response_take[d] && !port_reset[d] && !response_discard[d];
+          tx_write[d] = response_take[d] && !port_reset[d];
         end
         MODE_CLOSE: begin
           tx_data[d] = ABORT_WORD;
@@ -169,7 +168,6 @@ module tx_scheduler
         source[d] <= 2'd0;
         last_source[d] <= 2'd3;
       end
-      response_discard <= 4'b0;
     end else begin
       for (int d = 0; d < 4; d++) begin
         case (mode[d])
@@ -182,7 +180,6 @@ module tx_scheduler
               last_source[d] <= pick[d];
             end else if (resp_pending[d]) begin
               mode[d] <= MODE_RESPONSE;
-              response_discard[d] <= 1'b0;
             end
           end
           MODE_FORWARD: begin
@@ -196,11 +193,9 @@ module tx_scheduler
               mode[d] <= MODE_IDLE;
             end
           end
+          // The builder drops the response and its queue on the port reset, so its last word never comes
           MODE_RESPONSE: begin
-            if (port_reset[d]) begin
-              response_discard[d] <= 1'b1;
-            end
-            if (response_take[d] && resp_word[d].last) begin
+            if (port_reset[d] || (response_take[d] && resp_word[d].last)) begin
               mode[d] <= MODE_IDLE;
             end
           end
