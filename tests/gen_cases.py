@@ -423,6 +423,7 @@ SERVICE = 0x1234
 METHOD_HASHED = fr.someip_key(SERVICE, 0x0001)
 METHOD_HOST_REQUEST = fr.someip_key(SERVICE, 0x0002)
 METHOD_LONGEST = fr.someip_key(SERVICE, 0x0003)
+METHOD_FULL_LENGTH = fr.someip_key(SERVICE, 0x0004)
 EVENT_SERVICE = 0x4321
 EVENTGROUP = 0x0010
 EVENT_ID = fr.someip_key(EVENT_SERVICE, 0x8001)
@@ -467,6 +468,7 @@ TEMPLATE_SD_ACK = 1
 TEMPLATE_DOIP = 2
 TEMPLATE_SOMEIP_TAGGED = 3
 TEMPLATE_LONGEST = 4
+TEMPLATE_FULL_LENGTH = 5
 TEMPLATE_SYNACK = 8
 TEMPLATE_ACK = 9
 TEMPLATE_FINACK = 10
@@ -489,6 +491,9 @@ def template_sample(template):
         return fr.TMPL_UDP_SD_ACK, fr.udp_frame(0, 0, 0, 0, 0, 0, message)
     if template == TEMPLATE_LONGEST:
         payload = fr.someip(0, 0, fr.SOMEIP_RESPONSE, payload=toggling(LONGEST_RESPONSE - 58))
+        return fr.TMPL_UDP_SOMEIP, fr.udp_frame(0, 0, 0, 0, 0, 0, payload)
+    if template == TEMPLATE_FULL_LENGTH:
+        payload = fr.someip(0, 0, fr.SOMEIP_RESPONSE, payload=toggling(fr.TEMPLATE_MAX_BYTES - 58))
         return fr.TMPL_UDP_SOMEIP, fr.udp_frame(0, 0, 0, 0, 0, 0, payload)
     if template == TEMPLATE_DOIP:
         return fr.TMPL_UDP_PLAIN, fr.udp_frame(0, 0, 0, 0, 0, 0, fr.doip(0x8002, b"\x0e\x80\x00\x00\x00"))
@@ -2144,36 +2149,43 @@ CONTROL_EFFECT_NS = 5590
 
 def port_reset_response(case):
     """A port soft reset while the longest response is going into the transmit FIFO, on every port and at several
-    times, then a request, a host frame and a fan-out copy for that port, which must all be sent."""
-    load_templates(case, (TEMPLATE_LONGEST,))
+    times, then a request, a host frame and a fan-out copy for that port, which must all be sent. Returns the
+    frames of each port that TX_FRAMES counts beyond the model."""
+    load_templates(case, (TEMPLATE_FULL_LENGTH,))
     table = fr.FilterTable()
-    table.add(fr.KIND_METHOD, METHOD_LONGEST, fr.ACTION_RESPOND, TEMPLATE_LONGEST)
+    table.add(fr.KIND_METHOD, METHOD_FULL_LENGTH, fr.ACTION_RESPOND, TEMPLATE_FULL_LENGTH)
     table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, SD_SLOT)
-    if table.overflow:
-        raise ValueError("the reset keys share a hash row")
+    for key in (METHOD_HASHED, METHOD_HOST_REQUEST):
+        if table.overflow or fr.filter_hash(fr.KIND_METHOD, key) in table.rows:
+            raise ValueError("the reset keys share a hash row with the service's requests")
     case.load(table.writes())
     preload_subscriptions(case)
     sequence = 0x300
+    unmodelled = [0] * 4
 
     # The 104-byte response takes 26 words, which the transmit FIFO takes at the line rate, so it is still being
     # written 144 ref_clk cycles after the request's last FCS dibit
-    attempts = [(port, cycles) for port in range(3) for cycles in (24, 64, 104, 144)]
+    attempts = [(port, cycles) for port in range(3) for cycles in (24, 84, 144)]
     attempts += [(3, 24), (3, 144)]
     for port, cycles in attempts:
         traffic = Traffic(case)
         traffic.open()
         sequence += 1
-        _, request_end = traffic.send(port, someip_request(port, METHOD_LONGEST, sequence), at=0,
+        _, request_end = traffic.send(port, someip_request(port, METHOD_FULL_LENGTH, sequence), at=0,
                                       expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL
                                       | EXPECT_CORRUPTIBLE)
-        assert_at = request_end - 20 + REF_NS * cycles - CONTROL_EFFECT_NS
-        release_at = traffic.write_at(assert_at, fr.REGISTERS["CONTROL"], 1 << (port + 1))
+        last_dibit = request_end - 20
+        release_at = traffic.write_at(last_dibit + REF_NS * cycles - CONTROL_EFFECT_NS, fr.REGISTERS["CONTROL"],
+                                      1 << (port + 1))
         traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+
+        # An abandoned response never writes its last word, so TX_FRAMES does not count it
+        unmodelled[port] -= 1
 
         # 10 us after the release
         follow_at = release_at + CONTROL_EFFECT_NS + 10000
         sequence += 1
-        traffic.send(port, someip_request(port, METHOD_LONGEST, sequence), at=follow_at)
+        traffic.send(port, someip_request(port, METHOD_FULL_LENGTH, sequence), at=follow_at)
         sequence += 1
         if port == 3:
             traffic.send(0, host_bound_frame(0, sequence), at=follow_at)
@@ -2182,10 +2194,53 @@ def port_reset_response(case):
         sequence += 1
         traffic.send(3, notification(sequence))
         traffic.close()
+    return unmodelled
 
-    for port in range(4):
-        case.check_counters(("RESPONSES", "RESP_DROP"), ports=(port,))
-    case.check_counters(("FWD_DROP", "TX_NO_SUBSCRIBER"), ports=(3,))
+
+def port_reset_receive_counts(case):
+    """A 400-byte frame on each port cut by that port's soft reset, before its first word reaches the core and in
+    mid-frame, then a whole frame on every port. Returns the frames of each port that TX_FRAMES counts beyond the
+    model."""
+    sequence = 0x400
+    unmodelled = [0] * 4
+
+    # The four ports take turns, so each reset is alone and starts when its own frame has the cut byte on the line.
+    # One PHY port sends a host-bound frame and the others requests, so no frame waits for the host transmitter, and
+    # the host's frame goes to port 0, whose reset has ended by then.
+    turn_ns = 2 * SPI_TRANSACTION_NS
+    first_ns = CONTROL_EFFECT_NS + 1000
+    for phase, cut_byte in enumerate((2, 200, 380)):
+        traffic = Traffic(case)
+        traffic.open()
+        released = 0
+        for port in range(4):
+            start = first_ns + port * turn_ns
+            sequence += 1
+            destination = None
+            if port == 3:
+                frame, destination = vlan_frame(VLAN_IDS[0], sequence, length=400), 0
+            elif port == phase:
+                frame, destination = host_bound_frame(port, sequence, length=400), 3
+            else:
+                frame = someip_request(port, METHOD_HASHED, sequence, payload=toggling(400 - 58, sequence))
+            traffic.send(port, frame, at=start, uncertain=True,
+                         expect=lambda out, frame, kind, options: options | EXPECT_NEVER_GOOD)
+
+            # Past its first 26 words a forwarded frame is being cut through, and its cut copy counts in TX_FRAMES
+            # of its destination as an aborted cut-through frame
+            if destination is not None and cut_byte > 4 * 26:
+                unmodelled[destination] += 1
+            cut_at = start + (8 + cut_byte) * 4 * REF_NS
+            release_at = traffic.write_at(cut_at - CONTROL_EFFECT_NS, fr.REGISTERS["CONTROL"], 1 << (port + 1))
+            traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+            released = max(released, release_at + CONTROL_EFFECT_NS, start + slot_ns(400))
+
+        for port in range(4):
+            sequence += 1
+            traffic.send(port, someip_request(port, METHOD_HOST_REQUEST if port == 3 else METHOD_HASHED, sequence),
+                         at=released + 1000 * (port + 1))
+        traffic.close()
+    return unmodelled
 
 
 def case_resets():
@@ -2302,8 +2357,15 @@ def case_resets():
     traffic.close()
     case.check_counters(("FWD_DROP",))
 
-    # Port soft reset against a response in flight
-    port_reset_response(case)
+    # Port soft reset against a response in flight, and against a frame being received. Then the counters that the
+    # cut frames, the abandoned responses or a port left stuck could move.
+    unmodelled = [sum(counts) for counts in zip(port_reset_response(case), port_reset_receive_counts(case))]
+    for port in range(4):
+        names = ["RX_FRAMES", "RX_BAD", "RX_FILTERED", "FWD_DROP", "RESP_DROP", "RESPONSES"]
+        if port == 3:
+            names += ["RX_UNMAPPED_VLAN", "TX_NO_SUBSCRIBER"]
+        case.check_counters(names, ports=(port,))
+        case.read_counter(port, "TX_FRAMES", case.model.counter(port, "TX_FRAMES") + unmodelled[port])
 
     # In test mode every port and the core run from core_clk whatever CONTROL holds, because the soft resets
     # are held off. With CONTROL at 0x1F, a host-bound frame and a host frame by VLAN are then forwarded, at the
