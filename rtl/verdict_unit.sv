@@ -575,7 +575,9 @@ module verdict_unit
       count_event <= '0;
     end else begin
       count_event <= '0;
-      if (end_valid) begin
+      // The receive arbiter closes a frame cut by its port's reset with an error end word while the reset is held,
+      // and such a frame is counted nowhere
+      if (end_valid && !port_reset[end_port]) begin
         count_event[end_port][COUNT_RX_FRAMES] <= 1'b1;
         count_event[end_port][COUNT_RX_BAD] <= !end_good;
       end
