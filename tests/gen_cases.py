@@ -2174,6 +2174,7 @@ def port_reset_response(case):
         _, request_end = traffic.send(port, someip_request(port, METHOD_FULL_LENGTH, sequence), at=0,
                                       expect=lambda out, frame, kind, options: options | EXPECT_OPTIONAL
                                       | EXPECT_CORRUPTIBLE)
+        # The chip samples the last FCS dibit within 40 ns before the end that send() gives
         last_dibit = request_end - 20
         release_at = traffic.write_at(last_dibit + REF_NS * cycles - CONTROL_EFFECT_NS, fr.REGISTERS["CONTROL"],
                                       1 << (port + 1))
@@ -2359,13 +2360,15 @@ def case_resets():
 
     # Port soft reset against a response in flight, and against a frame being received. Then the counters that the
     # cut frames, the abandoned responses or a port left stuck could move.
-    unmodelled = [sum(counts) for counts in zip(port_reset_response(case), port_reset_receive_counts(case))]
+    response_counts = port_reset_response(case)
+    receive_counts = port_reset_receive_counts(case)
     for port in range(4):
         names = ["RX_FRAMES", "RX_BAD", "RX_FILTERED", "FWD_DROP", "RESP_DROP", "RESPONSES"]
         if port == 3:
             names += ["RX_UNMAPPED_VLAN", "TX_NO_SUBSCRIBER"]
         case.check_counters(names, ports=(port,))
-        case.read_counter(port, "TX_FRAMES", case.model.counter(port, "TX_FRAMES") + unmodelled[port])
+        case.read_counter(port, "TX_FRAMES", case.model.counter(port, "TX_FRAMES") + response_counts[port]
+                          + receive_counts[port])
 
     # In test mode every port and the core run from core_clk whatever CONTROL holds, because the soft resets
     # are held off. With CONTROL at 0x1F, a host-bound frame and a host frame by VLAN are then forwarded, at the
