@@ -905,7 +905,7 @@ transaction (6.4 us at 10 MHz) and releases at the end of the transaction that c
        in full
    * - Port soft reset (CONTROL bit n+1)
      - MAC n and both its FIFOs. A frame that port n was receiving is closed inside the chip with an error and is
-       counted nowhere. A frame that port n was sending is abandoned (tx_en falls at once, inside the preamble or a byte), and a frame being cut through from port n ends
+       counted nowhere, except that a copy already being cut through counts in TX_FRAMES of its destination. A frame that port n was sending is abandoned (tx_en falls at once, inside the preamble or a byte), and a frame being cut through from port n ends
        with up to four bytes of zeros and an inverted FCS
      - The receiver ignores the line and the transmitter sends nothing. Frames for port n are discarded and no new
        frame starts for it. After the release the first frame whose carrier begins after the receiver has seen the
