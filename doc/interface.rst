@@ -226,8 +226,9 @@ The first rule that matches decides. A frame that no rule handles goes to the ho
      - Forward to the host
 
 An SD frame is in the subscribe layout when its message ID is 0xFFFF8100, its entries array length is 16, its entry
-type is 0x06 (SubscribeEventgroup), its options array length is 12, its first option type is 0x04 (IPv4 endpoint),
-and the frame reaches byte 97. The action field of an EVENTGROUP entry is not used.
+type is 0x06 (SubscribeEventgroup), the entry names one option at index 0 (byte 67 is 0x00 and byte 69 is 0x10),
+its options array length is 12, its first option has length 9 and type 0x04 (IPv4 endpoint), and the frame reaches
+byte 97. The action field of an EVENTGROUP entry is not used.
 
 .. list-table::
    :header-rows: 1

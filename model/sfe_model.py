@@ -363,7 +363,8 @@ class SfeModel:
 
     def _sd_subscribe_layout(self, ctx):
         return (ctx.holds(97) and ctx.field(42, 4) == fr.SD_MESSAGE_ID and ctx.field(62, 4) == 16
-                and ctx.byte(66) == fr.SD_SUBSCRIBE and ctx.field(82, 4) == 12 and ctx.byte(88) == 0x04)
+                and ctx.byte(66) == fr.SD_SUBSCRIBE and ctx.byte(67) == 0 and ctx.byte(69) == 0x10
+                and ctx.field(82, 4) == 12 and ctx.field(86, 2) == 9 and ctx.byte(88) == 0x04)
 
     def _from_host(self, ctx, resp_full):
         port = HOST_PORT

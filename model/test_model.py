@@ -154,6 +154,11 @@ def test_rules_need_their_last_field():
         frame = fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 30490, 30490, subscribe, vid=vid)[:cut]
         assert chip.receive(1, frame) == [(3, frame, "forward")]
         assert chip.subscr[row] == 0
+    for offset, value in ((67, 0x01), (69, 0x20), (87, 10)):
+        frame = bytearray(fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 30490, 30490, subscribe))
+        frame[offset] = value
+        assert chip.receive(1, bytes(frame)) == [(3, bytes(frame), "forward")]
+        assert chip.subscr[row] == 0
     frame = fr.udp_frame(LOCAL_MAC, CLIENT_MAC, CLIENT_IP, LOCAL_IP, 30490, 30490, subscribe)
     assert len(frame) == 98
     assert [kind for _, _, kind in chip.receive(1, frame)] == ["response"]

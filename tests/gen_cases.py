@@ -1961,6 +1961,20 @@ def case_sd():
         traffic.close()
         for port, _, _ in group:
             case.read(fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, port)))
+
+    # Subscriptions whose entry names another option run (byte 67 or 69) or whose option has another length (bytes
+    # 86 to 87) are not in the subscribe layout either
+    odd_frames = ((0, 67, 0x01), (1, 69, 0x20), (2, 87, 10))
+    traffic = Traffic(case)
+    traffic.open()
+    for number, (port, offset, value) in enumerate(odd_frames):
+        session += 1
+        frame = bytearray(sd_subscribe_frame(port, 1000, session))
+        frame[offset] = value
+        traffic.send(port, bytes(frame), at=12000 * number)
+    traffic.close()
+    for port, _, _ in odd_frames:
+        case.read(fr.table_address("subscr", fr.subscr_row_number(SD_SLOT, port)))
     for port in range(3):
         case.read_counter(port, "SUBSCRIBES")
 
