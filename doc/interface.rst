@@ -401,7 +401,8 @@ t*32 to t*32+31 of the register map (templates 0 to 15 in ``u_tmpl0``, 16 to 31 
 
 Rows 1 to 13 hold the frame, 8 bytes a row, big-endian, with frame byte 0 in bits 63:56 of row 1, and rows 14 to 31
 are not read. A length above 104 is taken as 104, so such a template goes out cut to its first 104 bytes with its
-stored IPv4 length and checksums that do not verify. The limit keeps every response within the host head buffer
+stored IPv4 length and checksums that do not verify. A length below 60 is taken as 60, so such a template goes out
+as its first 60 bytes. The limit keeps every response within the host head buffer
 (section `Transmitters and forwarding`_), and it holds the SubscribeEventgroupAck with a tag (102 bytes). Every substituted
 field and both checksum fields hold 0 in the template. The IP base is the folded 16-bit one's complement sum of the
 template's IPv4 header. The L4 base is the folded sum of the protocol byte and the L4 length (IPv4 total length minus

@@ -425,7 +425,7 @@ class SfeModel:
         shift = fr.frame_shift(tagged)
         body = b"".join(self.template[fr.template_row_number(template, row)].to_bytes(8, "big")
                         for row in range(1, 32))
-        frame = bytearray(body[:min(info["length"], fr.TEMPLATE_MAX_BYTES)])
+        frame = bytearray(body[:max(fr.MIN_FRAME, min(info["length"], fr.TEMPLATE_MAX_BYTES))])
         substituted = bytearray(len(frame))
 
         def put(offset, length, value):

@@ -585,8 +585,12 @@ module resp_builder
   assign map_row = {row[map_select[0]][63:51], row[map_select[1]][50:35], row[map_select[2]][34:19], 19'h0};
   assign map_new.kind = template_kind_t'(map_row[63:61]);
   assign map_new.vlan_tagged = map_row[60];
-  // A longer template is cut to the limit, because the host head buffer is sized for the longest response
-  assign map_new.length = (map_row[59:51] > 9'(TEMPLATE_MAX_BYTES)) ? 9'(TEMPLATE_MAX_BYTES) : map_row[59:51];
+  // Template length held to 60 to 104 bytes
+  // A longer template is cut to the limit, because the host head buffer is sized for the longest response. A
+  // shorter one is sent as 60 bytes, since a frame of fewer than 4 words never reaches its last word and would hold
+  // its transmitter for good.
+  assign map_new.length = (map_row[59:51] > 9'(TEMPLATE_MAX_BYTES)) ? 9'(TEMPLATE_MAX_BYTES)
+                          : (map_row[59:51] < 9'(TEMPLATE_MIN_BYTES)) ? 9'(TEMPLATE_MIN_BYTES) : map_row[59:51];
   assign map_ids = map_new.kind == TMPL_UDP_SOMEIP || map_new.kind == TMPL_TCP_SOMEIP;
   assign map_request = map_ids || map_new.kind == TMPL_UDP_SD_ACK;
   assign map_extra = map_new.kind == TMPL_UDP_SD_ACK || map_new.kind == TMPL_TCP_CTRL || map_new.kind == TMPL_TCP_SOMEIP

@@ -182,6 +182,7 @@ package sfe_pkg;
   localparam int HEAD_WORDS = 32;
   localparam int HOST_HEAD_WORDS = 44;
   localparam int TEMPLATE_MAX_BYTES = 104;
+  localparam int TEMPLATE_MIN_BYTES = 60;
   localparam logic [31:0] CHIP_ID = 32'h5346_4531;
 
 endpackage

@@ -427,6 +427,7 @@ METHOD_HASHED = fr.someip_key(SERVICE, 0x0001)
 METHOD_HOST_REQUEST = fr.someip_key(SERVICE, 0x0002)
 METHOD_LONGEST = fr.someip_key(SERVICE, 0x0003)
 METHOD_FULL_LENGTH = fr.someip_key(SERVICE, 0x0004)
+METHOD_SHORT_MAP = fr.someip_key(SERVICE, 0x0005)
 EVENT_SERVICE = 0x4321
 EVENTGROUP = 0x0010
 EVENT_ID = fr.someip_key(EVENT_SERVICE, 0x8001)
@@ -472,6 +473,7 @@ TEMPLATE_DOIP = 2
 TEMPLATE_SOMEIP_TAGGED = 3
 TEMPLATE_LONGEST = 4
 TEMPLATE_FULL_LENGTH = 5
+TEMPLATE_SHORT_MAP = 6
 TEMPLATE_SYNACK = 8
 TEMPLATE_ACK = 9
 TEMPLATE_FINACK = 10
@@ -2069,6 +2071,23 @@ def case_forward():
             frame = notification(sequence, payload_length=160)
         traffic.send(3, frame, at=request_end - 1000)
         traffic.close()
+
+    # A template whose map gives 8 bytes is sent as 60, and the port's next response follows it
+    kind, sample = template_sample(TEMPLATE_SOMEIP)
+    rows = fr.template_rows(kind, sample)
+    rows[0] = (rows[0] & ~(0x1FF << 51)) | (8 << 51)
+    for row, value in enumerate(rows):
+        case.load(fr.table_writes("template", fr.template_row_number(TEMPLATE_SHORT_MAP, row), value))
+    table = fr.FilterTable()
+    table.add(fr.KIND_METHOD, METHOD_SHORT_MAP, fr.ACTION_RESPOND, TEMPLATE_SHORT_MAP)
+    case.load(table.writes())
+    traffic = Traffic(case)
+    traffic.open()
+    sequence += 1
+    traffic.send(1, someip_request(1, METHOD_SHORT_MAP, sequence), at=0)
+    sequence += 1
+    traffic.send(1, someip_request(1, METHOD_LONGEST, sequence), at=20000)
+    traffic.close()
 
     # Transmit underrun: core_clk stops 3 us into the longest response on every port, so each TX FIFO runs
     # empty in mid-frame. That frame ends with an inverted FCS, the rest of it must never go out as a frame of
