@@ -25,6 +25,18 @@ module sram_1p #(
   assign read = enable & ~write;
   assign bist_read = bist_enable & ~bist_write;
 
+  // Inputs change only at a clock edge
+  // The macro samples every input at the rising edge of clk, so an input that moves between edges, as an
+  // asynchronous clear would move it, can fall inside its setup and hold window and land a write on another row
+  // or in part. In a zero-delay simulation an input changed by a clock edge changes in the time step in which clk
+  // rose, and any other change is caught here.
+  always @(enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask) begin
+    assert ({enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask}
+            == $sampled({enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask})
+            || (clk && !$sampled(clk)))
+      else $error("SRAM inputs changed between rising edges of clk");
+  end
+
   // Macro by size
   generate
     if (DEPTH == 256 && WIDTH == 64) begin : g_256x64

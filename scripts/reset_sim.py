@@ -2,7 +2,8 @@
 """Four-state reset simulation of sfe_chip in Icarus: no output may be unknown after rst_n has acted.
 
 Icarus does not read every SystemVerilog form that the RTL uses, so Yosys elaborates the RTL first (read_slang and proc, no
-optimisation beyond removing unused wires) and Icarus simulates that Verilog with the kit's cell and SRAM models."""
+optimisation beyond removing unused wires) and Icarus simulates that Verilog with the kit's cell and SRAM models. The RTL's
+assertions are left out, as in synthesis."""
 import argparse
 import json
 import os
@@ -40,7 +41,7 @@ def main():
     libs += [pdk / "sg13g2_sram" / "lib" / f"{name}_typ_1p20V_25C.lib" for name in design["macros"]]
     elaborated = build / "sfe_chip_elaborated.v"
     script = "".join(f"read_liberty -lib {path}; " for path in libs)
-    script += "read_slang " + " ".join(str(path) for path in sources) + f" --top {design['top']}; "
+    script += "read_slang --ignore-assertions " + " ".join(str(path) for path in sources) + f" --top {design['top']}; "
     script += f"hierarchy -top {design['top']}; proc; bwmuxmap; opt_clean; write_verilog -noattr {elaborated}"
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=1200)
     (build / "elaborate.log").write_text(result.stdout + result.stderr)

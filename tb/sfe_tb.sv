@@ -212,6 +212,27 @@ module sfe_tb;
     #(RESET_TO_SPI);
   endtask
 
+  // An SPI write that rst_n meets: rst_n falls delay ns after the rising edge of spi_sck that samples the last data
+  // bit, and rises once the transaction is over and rst_n has been low for its minimum length. The status is not read.
+  // The transaction starts at a rising edge of core_clk, so that rst_n falls at the same phase of core_clk in every run.
+  task automatic spi_write_reset(logic [15:0] address, logic [31:0] data, realtime delay);
+    logic [63:0] miso_bits;
+    realtime fall;
+    @(posedge core_clk);
+    fork
+      spi_transfer({8'h02, address, data, 8'h00}, miso_bits);
+      begin
+        #(55.5 * SPI_PERIOD + delay);
+        rst_n = 1'b0;
+        fall = $realtime;
+      end
+    join
+    if ($realtime < fall + RESET_MINIMUM)
+      #(fall + RESET_MINIMUM - $realtime);
+    rst_n = 1'b1;
+    #(RESET_TO_SPI);
+  endtask
+
   task automatic drain(realtime idle_time, realtime timeout);
     realtime limit;
     limit = $realtime + timeout;
@@ -262,7 +283,16 @@ module sfe_tb;
           pc += 1;
         end
         OP_EPOCH: begin
-          @(posedge ref_clk);
+          // With an argument A other than 0 the epoch waits for a ref_clk edge that comes A / 10 ns to A / 10 ns plus a
+          // quarter of a core cycle after a core_clk edge, so that the phase meets core_clk at one phase in every run
+          begin
+            realtime after_core;
+            do begin
+              @(posedge ref_clk);
+              after_core = $realtime - core_edges[(core_edge_count - 1) % CORE_EDGES];
+            end while (argument != 0
+                       && (after_core < argument / 10.0 || after_core >= argument / 10.0 + core_period / 4.0));
+          end
           epoch = $realtime + 1.0;
           epoch_valid = 1;
           pc += 1;
@@ -349,6 +379,10 @@ module sfe_tb;
         OP_RESET_PIN: begin
           pulse_reset(argument * 1.0);
           pc += 1;
+        end
+        OP_SPI_WRITE_RESET: begin
+          spi_write_reset(argument[15:0], image[pc + 1], image[pc + 2] * 1.0);
+          pc += 3;
         end
         OP_RANDOM_RESET_PIN: begin
           #(($urandom % (image[pc + 1] + 1)) * 1.0);

@@ -52,6 +52,7 @@ package sfe_tb_pkg;
   localparam logic [7:0] OP_HOLD_CORE_CLK = 8'h24;
   localparam logic [7:0] OP_TEST_MODE = 8'h25;
   localparam logic [7:0] OP_SPI_READ_LATENCY = 8'h26;
+  localparam logic [7:0] OP_SPI_WRITE_RESET = 8'h27;
 
   // Stimulus program opcodes
   localparam logic [7:0] OP_FRAME = 8'h30;

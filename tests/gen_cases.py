@@ -46,6 +46,7 @@ OP_RANDOM_RESET_PIN = 0x23
 OP_HOLD_CORE_CLK = 0x24
 OP_TEST_MODE = 0x25
 OP_SPI_READ_LATENCY = 0x26
+OP_SPI_WRITE_RESET = 0x27
 OP_FRAME = 0x30
 OP_IDLE = 0x31
 
@@ -210,6 +211,14 @@ class Case:
         if model:
             self.model_reset_pin()
 
+    def write_reset(self, address, data, delay_ns):
+        """An SPI write that rst_n meets delay_ns after the write's request point. A table write must put back what its
+        row holds, so that the model is right whether or not it lands, and a register takes its reset value anyway."""
+        if address >= fr.TABLES["filter"][0] and self.model.read(address) != data & 0xFFFFFFFF:
+            raise ValueError(f"write at reset to {address:#06x} would change it")
+        self.control += [(OP_SPI_WRITE_RESET << 24) | address, data & 0xFFFFFFFF, round(delay_ns)]
+        self.model_reset_pin()
+
     def model_reset_pin(self):
         """rst_n: registers and counters to their reset values, tables kept, core state cleared."""
         self.model.registers = {name: fr.REGISTER_RESET.get(name, 0) for name in fr.REGISTERS}
@@ -275,10 +284,13 @@ class Traffic:
     """One phase of traffic: timed frames on the four ports and timed control steps, run through the model in the
     order in which the chip decides them."""
 
-    def __init__(self, case, idle_ns=2000, timeout_ns=400000):
+    def __init__(self, case, idle_ns=2000, timeout_ns=400000, phase_ns=None):
+        """phase_ns: the phase starts at a ref_clk edge that comes phase_ns to phase_ns plus a quarter of a core cycle
+        after a core_clk edge, so that its frames and steps meet core_clk at one phase."""
         self.case = case
         self.idle_ns = idle_ns
         self.timeout_ns = timeout_ns
+        self.phase_ns = phase_ns
         self.cursor = [0] * 4
         self.events = []
         self.block = Block()
@@ -385,7 +397,8 @@ class Traffic:
 
         # Programs
         case.blocks.append(self.block)
-        case.control += [OP_LOAD_EXPECT << 24, BlockRef(self.block), OP_EPOCH << 24,
+        phase = 0 if self.phase_ns is None else round(10 * self.phase_ns)
+        case.control += [OP_LOAD_EXPECT << 24, BlockRef(self.block), (OP_EPOCH << 24) | phase,
                          (OP_SET_FLAG << 24) | self.start_flag]
         for at, _, _, (emit, _, _) in control_steps:
             case.control += [OP_WAIT_UNTIL << 24, at]
@@ -2330,7 +2343,89 @@ def case_reset_sweep():
         traffic.open()
         check_frames(traffic, 0)
         traffic.close()
+
+    reset_sweep_sram_writes(case)
     return case
+
+
+# rst_n against SRAM writes in flight. The times come from a scratch build with the SRAM enables printed, and a
+# change of latency in the units on the way moves them. Each phase starts on a ref_clk edge 0.6 to 2.7 ns after a
+# core_clk edge.
+SRAM_RESET_PHASE_NS = 0.6
+SRAM_RESET_CLIENT = station_ip(1, 7)
+SRAM_RESET_CLIENT_PORT = 50100
+SRAM_RESET_TTL = 0x3000
+# A StopSubscribe at 0 and a SYN at 3015 ns have their writes in flight from 8999 to 9005 ns and from 8982 to
+# 8988 ns
+SRAM_RESET_SYN_START = 3015
+SRAM_RESET_FRAME_NS = (9002, 8986)
+# From the request point of the release, whose transaction starts at a core_clk edge, to the middle of the 25 ns in
+# which the scan's three write-backs are in flight
+SRAM_RESET_SCAN_NS = 313
+# From the request point of a table write, whose transaction starts at a core_clk edge, to the middle of the cycle
+# in which the write is on its way to the SRAM
+SRAM_RESET_TABLE_NS = {"filter": 55, "template": 46, "subscr": 55, "conn_key": 55, "conn_state": 55, "reasm": 55}
+
+
+def reset_sweep_sram_writes(case):
+    """rst_n between core_clk edges while an SRAM write is in flight: a StopSubscribe's row write, a SYN's connection
+    write-back, the expiry scan's write-backs, an SPI write to each of the ten SRAMs, and a BIST run. Every write puts
+    back what its row already holds, so each row must read back unchanged."""
+    stop = sd_subscribe_frame(0, 0, 700)
+    syn = fr.tcp_frame(LOCAL_MAC, station_mac(1, 7), SRAM_RESET_CLIENT, LOCAL_IP, SRAM_RESET_CLIENT_PORT,
+                       TCP_SERVED_PORT, 500000, 0, fr.TCP_SYN)
+
+    def configure():
+        load_addresses(case)
+        case.write_reg("SERVED_PORT0", (1 << 31) | TCP_SERVED_PORT)
+        case.write_reg("TCP_TEMPLATES", TEMPLATE_SYNACK)
+        release(case)
+
+    # Tables. Three neighbouring subscription rows with a finite TTL give three write-backs in a row at every tick.
+    load_templates(case, (TEMPLATE_SYNACK,))
+    table = fr.FilterTable()
+    table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
+              SD_SLOT)
+    case.load(table.writes())
+    for row in range(24, 27):
+        case.write(fr.table_address("subscr", row), fr.subscr_row(EVENT_SERVICE, EVENTGROUP, 0, SRAM_RESET_TTL))
+    for row in range(4):
+        case.write(fr.table_address("reasm", row), 0x5A5A0000 | row)
+    case.write(fr.table_address("template", 512), 0xA5A5A5A5)
+    configure()
+
+    # The rows that the frames write, first whole and then with rst_n in the cycle before the SRAM takes each write
+    for attempt, reset_at in enumerate((None,) + SRAM_RESET_FRAME_NS):
+        if attempt > 1:
+            configure()
+        traffic = Traffic(case, phase_ns=SRAM_RESET_PHASE_NS)
+        traffic.open()
+        traffic.send(0, stop, at=0, uncertain=bool(reset_at))
+        traffic.send(1, syn, at=SRAM_RESET_SYN_START, uncertain=bool(reset_at))
+        if reset_at:
+            traffic.control_at(reset_at, lambda: case.reset_pin(200, model=False), case.model_reset_pin,
+                               effect_delay=0)
+        traffic.close()
+
+    # The scan that the release starts
+    case.write_reg("TICK_DIVIDER", 300)
+    case.write_reset(fr.REGISTERS["CONTROL"], 0, SRAM_RESET_SCAN_NS)
+
+    # An SPI write to each SRAM. The core is held after each reset, which leaves the tables open to SPI.
+    filter_row = next(iter(table.rows))
+    targets = [("filter", filter_row), ("template", TEMPLATE_SYNACK * 32), ("template", 512),
+               ("subscr", fr.subscr_row_number(SD_SLOT, 0)), ("conn_key", 0), ("conn_state", 0)]
+    targets += [("reasm", row) for row in range(4)]
+    for name, row in targets:
+        address = fr.table_address(name, row)
+        case.write_reset(address, case.model.read(address), SRAM_RESET_TABLE_NS[name])
+    for name, row in targets:
+        case.read(fr.table_address(name, row))
+
+    # Last, a BIST run. The rows of the SRAM under test are then unknown, and nothing reads them.
+    case.write_reset(fr.REGISTERS["BIST_CONTROL"], 1, 1000)
+    case.read_reg("STATUS", 0x1F)
+    case.read_reg("BIST_STATUS")
 
 
 CASES = {
