@@ -102,17 +102,9 @@ module mbist_ctrl
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
-      issue_valid <= 1'b0;
       issue_read <= 1'b0;
-      issue_write <= 1'b0;
-      issue_value <= 1'b0;
-      issue_address <= '0;
     end else begin
-      issue_valid <= busy;
       issue_read <= busy && op_read;
-      issue_write <= busy && !op_read;
-      issue_value <= op_value;
-      issue_address <= address;
       if (start && !busy) begin
         if (traffic_held) begin
           busy <= 1'b1;
@@ -149,14 +141,16 @@ module mbist_ctrl
   end
 
   // BIST ports, registered towards the SRAM pins
+  // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
+  // turns the ports off at the next edge, and address and data keep their last values.
   logic [3:0] issue_sram;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_sram <= '0;
-    end else begin
-      issue_sram <= sram;
-    end
+  always_ff @(posedge clk) begin
+    issue_valid <= rst_n && busy;
+    issue_write <= rst_n && busy && !op_read;
+    issue_value <= op_value;
+    issue_address <= address;
+    issue_sram <= sram;
   end
 
   always_comb begin

@@ -193,6 +193,8 @@ module msg_filter
   end
 
   // Filter SRAM inputs
+  // These registers take no asynchronous reset, because the macro's inputs may move only at a clock edge. The reset
+  // turns the enable and write off at the next edge, and address, data and mask keep their last values.
   logic        memory_enable;
   logic        memory_write;
   logic [8:0]  memory_address;
@@ -201,20 +203,12 @@ module msg_filter
   logic [63:0] memory_rdata;
   logic [63:0] row;
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      memory_enable <= 1'b0;
-      memory_write <= 1'b0;
-      memory_address <= '0;
-      memory_wdata <= '0;
-      memory_wmask <= '0;
-    end else begin
-      memory_enable <= issue_parser || issue_tracker || issue_table;
-      memory_write <= issue_table && tbl_req.write;
-      memory_address <= issue_table ? tbl_req.address[9:1] : hash;
-      memory_wdata <= {tbl_req.data, tbl_req.data};
-      memory_wmask <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
-    end
+  always_ff @(posedge clk) begin
+    memory_enable <= table_rst_n && (issue_parser || issue_tracker || issue_table);
+    memory_write <= table_rst_n && issue_table && tbl_req.write;
+    memory_address <= issue_table ? tbl_req.address[9:1] : hash;
+    memory_wdata <= {tbl_req.data, tbl_req.data};
+    memory_wmask <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
   end
 
   sram_1p #(

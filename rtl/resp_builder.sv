@@ -422,26 +422,21 @@ module resp_builder
     end
   end
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      memory_enable <= '0;
-      memory_write <= '0;
-      memory_address <= '0;
-      memory_wdata <= '0;
-      memory_wmask <= '0;
-    end else begin
-      for (int memory = 0; memory < 2; memory++) begin
-        memory_enable[memory] <= issue_map[memory] || issue_row[memory] || issue_table[memory];
-        memory_write[memory] <= issue_table[memory] && tbl_req.write;
-        memory_wdata[memory] <= {tbl_req.data, tbl_req.data};
-        memory_wmask[memory] <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
-        if (issue_map[memory]) begin
-          memory_address[memory] <= {desc.template_number[3:0], 5'd0};
-        end else if (!issue_table[memory]) begin
-          memory_address[memory] <= {active_template[row_port[memory]][3:0], row_next[row_port[memory]]};
-        end else begin
-          memory_address[memory] <= tbl_req.address[9:1];
-        end
+  // Template SRAM inputs
+  // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
+  // turns the enables and writes off at the next edge, and addresses, data and masks keep their last values.
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 2; memory++) begin
+      memory_enable[memory] <= table_rst_n && (issue_map[memory] || issue_row[memory] || issue_table[memory]);
+      memory_write[memory] <= table_rst_n && issue_table[memory] && tbl_req.write;
+      memory_wdata[memory] <= {tbl_req.data, tbl_req.data};
+      memory_wmask[memory] <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+      if (issue_map[memory]) begin
+        memory_address[memory] <= {desc.template_number[3:0], 5'd0};
+      end else if (!issue_table[memory]) begin
+        memory_address[memory] <= {active_template[row_port[memory]][3:0], row_next[row_port[memory]]};
+      end else begin
+        memory_address[memory] <= tbl_req.address[9:1];
       end
     end
   end

@@ -172,39 +172,33 @@ module sd_table
                                        || (issue_table && tbl_req.write && table_hit));
 
   // Subscription SRAM inputs
+  // These registers take no asynchronous reset, because the macro's inputs may move only at a clock edge. The reset
+  // turns the enable and write off at the next edge, and address, data and mask keep their last values.
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
   logic [47:0] memory_wdata;
   logic [47:0] memory_wmask;
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      memory_enable <= 1'b0;
-      memory_write <= 1'b0;
-      memory_address <= '0;
-      memory_wdata <= '0;
-      memory_wmask <= '0;
+  always_ff @(posedge clk) begin
+    memory_enable <= table_rst_n && (issue_early || issue_update || issue_scan);
+    memory_write <= table_rst_n && (issue_write || issue_update || (issue_table && tbl_req.write));
+    if (issue_write) begin
+      memory_address <= write_address;
+      memory_wdata <= write_data;
+      memory_wmask <= {48{1'b1}};
+    end else if (issue_fan) begin
+      memory_address <= {fan_query_slot, fan_issued};
+    end else if (issue_table) begin
+      memory_address <= tbl_req.address[8:1];
+      memory_wdata <= {tbl_req.data[15:0], tbl_req.data};
+      memory_wmask <= tbl_req.address[0] ? {16'hFFFF, 32'h0} : {16'h0, 32'hFFFF_FFFF};
+    end else if (scan_update) begin
+      memory_address <= tag_row[3];
+      memory_wdata <= {34'h0, scan_ttl - 14'd1};
+      memory_wmask <= {34'h0, 14'h3FFF};
     end else begin
-      memory_enable <= issue_early || issue_update || issue_scan;
-      memory_write <= issue_write || issue_update || (issue_table && tbl_req.write);
-      if (issue_write) begin
-        memory_address <= write_address;
-        memory_wdata <= write_data;
-        memory_wmask <= {48{1'b1}};
-      end else if (issue_fan) begin
-        memory_address <= {fan_query_slot, fan_issued};
-      end else if (issue_table) begin
-        memory_address <= tbl_req.address[8:1];
-        memory_wdata <= {tbl_req.data[15:0], tbl_req.data};
-        memory_wmask <= tbl_req.address[0] ? {16'hFFFF, 32'h0} : {16'h0, 32'hFFFF_FFFF};
-      end else if (scan_update) begin
-        memory_address <= tag_row[3];
-        memory_wdata <= {34'h0, scan_ttl - 14'd1};
-        memory_wmask <= {34'h0, 14'h3FFF};
-      end else begin
-        memory_address <= scan_next[7:0];
-      end
+      memory_address <= scan_next[7:0];
     end
   end
 

@@ -685,23 +685,17 @@ module tcp_tracker
   logic [31:0] decide_chip_base;
   logic [11:0] decide_step;
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      conn_key_enable <= 1'b0;
-      conn_state_enable <= 1'b0;
-      conn_write <= 1'b0;
-      conn_read_tag <= 1'b0;
-      conn_read_spi <= 1'b0;
-    end else begin
-      conn_key_enable <= 1'b0;
-      conn_state_enable <= 1'b0;
-      conn_write <= 1'b0;
-      conn_read_tag <= 1'b0;
-      conn_read_spi <= 1'b0;
+  // Connection table enables
+  // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
+  // turns them off at the next edge.
+  always_ff @(posedge clk) begin
+    conn_key_enable <= 1'b0;
+    conn_state_enable <= 1'b0;
+    conn_write <= 1'b0;
+    if (table_rst_n) begin
       if (engine_read) begin
         conn_key_enable <= 1'b1;
         conn_state_enable <= 1'b1;
-        conn_read_tag <= 1'b1;
       end else if (finish_write_grant) begin
         conn_key_enable <= 1'b1;
         conn_state_enable <= 1'b1;
@@ -710,6 +704,20 @@ module tcp_tracker
         conn_key_enable <= table_key;
         conn_state_enable <= !table_key;
         conn_write <= tbl_req.write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      conn_read_tag <= 1'b0;
+      conn_read_spi <= 1'b0;
+    end else begin
+      conn_read_tag <= 1'b0;
+      conn_read_spi <= 1'b0;
+      if (engine_read) begin
+        conn_read_tag <= 1'b1;
+      end else if (!finish_write_grant && table_conn_issue) begin
         conn_read_tag <= !tbl_req.write;
         conn_read_spi <= 1'b1;
       end
@@ -989,28 +997,41 @@ module tcp_tracker
   assign table_reasm_issue = table_state == TABLE_ISSUE && table_reasm && !append_bank_any
                           && !(header_granted && !table_bank[1]);
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      bank_enable <= 4'd0;
-      bank_write <= 4'd0;
-      bank_read_tag <= 4'd0;
-      header_read_tag <= 1'b0;
-    end else begin
-      header_read_tag <= header_granted;
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_enable[bank] <= 1'b0;
-        bank_write[bank] <= 1'b0;
-        bank_read_tag[bank] <= 1'b0;
+  // Bank enables
+  // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
+  // turns them off at the next edge.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_enable[bank] <= 1'b0;
+      bank_write[bank] <= 1'b0;
+      if (table_rst_n) begin
         if (append_bank_write[bank]) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
         end else if (header_granted && bank < 2) begin
           bank_enable[bank] <= 1'b1;
-          bank_read_tag[bank] <= 1'b1;
         end else if (table_reasm_issue && table_bank == bank[1:0]) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= tbl_req.write;
-          bank_read_tag[bank] <= !tbl_req.write;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      bank_read_tag <= 4'd0;
+      header_read_tag <= 1'b0;
+    end else begin
+      header_read_tag <= header_granted;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_read_tag[bank] <= 1'b0;
+        if (!append_bank_write[bank]) begin
+          if (header_granted && bank < 2) begin
+            bank_read_tag[bank] <= 1'b1;
+          end else if (table_reasm_issue && table_bank == bank[1:0]) begin
+            bank_read_tag[bank] <= !tbl_req.write;
+          end
         end
       end
     end
