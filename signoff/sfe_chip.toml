@@ -74,7 +74,7 @@ reason = "the spi_sck flops are cleared while rst_n is low or spi_cs_n is high, 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "outside reset pin, released through a reset synchronizer in each clock domain"
+reason = "outside reset pin, released through a reset synchronizer in each clock domain. Its assertion clears flops between clock edges, but no register that drives an SRAM input takes it as an asynchronous clear, because the enables and writes are cleared from the synchronizer's output at the next core_clk edge and the address, data and mask registers have no reset, so an SRAM's inputs change only at a clock edge"
 
 [[crossing]]
 scheme = "reset"
