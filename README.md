@@ -7,81 +7,92 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run route-12)](runs/route-12_2026-12-25.png)
+![Routed chip (run route-12, RTL before the mends of run mend-1)](runs/route-12_2026-12-25.png)
 
-This release is the frozen RTL (e5c0c65) on the frozen outline, routed, repaired on its extracted wires by the ECO,
-a local ECO in three rounds and a final ECO in four, and taken through a sign-off run (run route-12,
-runs/route-12.rst). It is **not signed off**. Setup, hold, slew, capacitance and clock-pin slew pass in every mode
-and corner (worst setup +0.080 ns, hold +0.050 ns). The core_clk tree still spreads its registers over 1.13 ns
-against the 0.6 ns skew target and reaches 3.65 ns against the 3.5 ns insertion target. DRC and LVS pass on this GDS. Static IR drop
-is a quarter of its limit.
+The RTL at this commit is the frozen RTL (e5c0c65) with the mends of run mend-1 (runs/mend-1.rst): seven functional
+defects, a reset hazard at the SRAM inputs and a port that a short template could stop are mended, each with a bench
+check that failed before its mend. The SPI inputs are now timed against the falling edge of spi_sck, and scan_en in
+the capture mode. This RTL has **no signed-off layout yet**. Its first clean `make signoff` (run rc-2, commit 9f74c53)
+was started when the mends landed (runs/runs.rst gives the stage it has reached). The layout figures in the table come
+from route-12, the last layout that went through a whole sign-off run. Route-12 is of the RTL before the mends, so
+those figures show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its
+core_clk tree spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns
+insertion target.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | route-12 sign-off |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-12, sign-off gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12, sign-off rtl and equiv |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 9f74c53 |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-12 (earlier RTL), sign-off gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12 (earlier RTL), sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 97.9%, branches 96.4% | `make bench-mutants`, 8796260 |
-| Cycles per minimum-size frame | at most 40 | 23 | route-12 sign-off, test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | 12 | route-12 sign-off, test=workload |
+| Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 9f74c53, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 9f74c53, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 8796260 |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 95,142 logic cells at synthesis, 136,852 placed with the trees, repairs and diodes. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rebuild-1 sign-off |
-| Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12, `scripts/utilization.py` |
-| Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | route-5 |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.284 ns, ref_clk +3.43 ns, spi_sck +0.14 ns | route-5 |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner; spi_sck skew 0.798 ns, scan_clk 1.836 ns (open) | route-12, `scripts/clock_tree.py` |
-| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 |
-| Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12, sign-off |
-| Routed setup and hold, every mode and corner | not negative | setup +0.080 ns (func and mbist, slow), output setup +0.121 ns, hold +0.050 ns (fast); recovery, removal and pulse width pass | route-12, sign-off |
-| Slew and capacitance | Liberty's limits | no pin over in any mode or corner | route-12, sign-off |
-| Clock-pin slew at the typical corner | at most 150 ps | 117.17 ps, no pin over | route-12, sign-off |
-| Antennas | none | none | route-12, sign-off |
-| LVS | every pin and port on its net | pass (26 of 26 items, 4,190 s) | route-12, sign-off lvs |
-| DRC | clean | pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12, sign-off drc |
-| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.41 mV on VDD (0.45%), 2.64 mV on VSS, at 85.69 mW | route-12, sign-off ir |
-| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.41 mV VDD, 2.64 mV VSS; 67.28 mA through the pads of each rail, equal to the power | route-12, `scripts/ir_clock.py` |
-| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12, `scripts/scan_sim.py` |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,280 logic cells at synthesis (rc-2); 136,852 placed with the trees, repairs and diodes in rebuild-1 (earlier RTL, 95,142 at synthesis). The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-2 synthesis, rebuild-1 sign-off |
+| Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
+| Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-2 floorplan |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.010 ns, ref_clk +3.519 ns, spi_sck +0.443 ns (inputs against the falling edge) | rc-2 placement |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner; spi_sck skew 0.798 ns, scan_clk 1.836 ns (open) | route-12 (earlier RTL), `scripts/clock_tree.py` |
+| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12 (earlier RTL), `scripts/clock_tree.py` |
+| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 (earlier RTL) |
+| Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12 (earlier RTL), sign-off |
+| Routed setup and hold, every mode and corner | not negative | setup +0.080 ns (func and mbist, slow), output setup +0.121 ns, hold +0.050 ns (fast); recovery, removal and pulse width pass | route-12 (earlier RTL), sign-off |
+| Slew and capacitance | Liberty's limits | no pin over in any mode or corner | route-12 (earlier RTL), sign-off |
+| Clock-pin slew at the typical corner | at most 150 ps | 117.17 ps, no pin over | route-12 (earlier RTL), sign-off |
+| Antennas | none | none | route-12 (earlier RTL), sign-off |
+| LVS | every pin and port on its net | pass (26 of 26 items, 4,190 s) | route-12 (earlier RTL), sign-off lvs |
+| DRC | clean | pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12 (earlier RTL), sign-off drc |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.41 mV on VDD (0.45%), 2.64 mV on VSS, at 85.69 mW | route-12 (earlier RTL), sign-off ir |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.41 mV VDD, 2.64 mV VSS; 67.28 mA through the pads of each rail, equal to the power | route-12 (earlier RTL), `scripts/ir_clock.py` |
+| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12 (earlier RTL), `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
 | Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim` |
 
 ## What is open
 
-Every miss of the release stands in `signoff/pending` with its figure. In short: the core_clk tree's skew and insertion delay
-(project check). Route-12's tree came from the tree builder with patches and delay stages, and no tree of that kind
-met the skew (runs/cts-4.rst, runs/clock-eco-1.rst). The clock-tree stage now builds core_clk from the floorplan
-instead: a trunk from the pad to a root, chains of repeaters to one tap in each of 24 regions, so that no clock wire
-crosses an SRAM, a fixed depth below each tap, and trim stages set on global-route parasitics (plan, section "Clock
-distribution"; runs/cts-5.rst). On the placement of rebuild-1 it gives core_clk 2.962 to 3.397 ns with 0.436 ns of
-skew at global route, against 2.771 to 3.929 ns and 1.158 ns for the old tree. The first clean `make signoff` with
-it (release candidate rc-1, commit c3dd4e1) has routed it: after the route stage core_clk runs from 2.676 to
-3.194 ns with 0.518 ns of skew and ref_clk spreads over 0.435 ns, inside the limits, while spi_sck spreads over
-0.600 ns, just over. rc-1's ECO stages and sign-off are still running, so the release is unchanged.
+Every known miss stands in `signoff/pending` with its figure.
 
-The figures above come from the route-12 build, whose stages ran one at a time. `make signoff` has run to its end from a clean checkout of route-12's flow (run rebuild-1, runs/rebuild-1.rst), in
-three invocations that reused the stages already built: the first was cut by the end of a working session, and the
-second lost its sign-off run to the kernel's out-of-memory handler while trial runs shared the machine. The rebuild
-tracks route-12 closely (setup +0.093 ns, hold +0.051 ns, DRC clean, IR 5.30 mV), but its core_clk skew is 1.288 ns
-and its LVS finds one short. The router had put the Via1 cuts of two nets 0.22 um apart on neighbouring pins of one
-gate. That is the kit's minimum spacing and the DRC deck passes it, but the extraction that LVS uses joins cuts that
-close into one contact. Every detailed route now runs with Via1 cuts held 0.23 um apart, and the kit's value is put
-back when the router returns (`flow/scripts/via_spacing.tcl`). Run again on rebuild-1's databases with that rule,
-the route stage ended exactly as before and the ECO stage, where the short had appeared, placed the same two cuts
-0.255 um apart, both with 0 router violations. LVS on a rebuild with the rule is still to come. Route-12, whose LVS
-passes, stays the release, and the LVS short is not in `signoff/pending`, which lists the release's misses.
+- The layout of this RTL. Run rc-2 (`make signoff` of commit 9f74c53) rebuilds every stage from synthesis with the
+  mended RTL and constraints, the designed clock tree and the Via1 rule, and its sign-off and project checks are
+  still to come. Its placement meets the placed setup target (core_clk -0.010 ns with ideal clocks).
+- Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
+  27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
+  reads the message header back from reassembly and looks the message up in series (plan, section "Response
+  path"). UDP requests take 12. The design is kept, and the interface specification gives the figure for each kind.
+- The core_clk tree's skew and insertion delay (project check). Route-12's tree came from the tree builder with
+  patches and delay stages, and no tree of that kind met the skew (runs/cts-4.rst, runs/clock-eco-1.rst). The
+  clock-tree stage now builds core_clk from the floorplan: a trunk from the pad to a root, chains of repeaters to one
+  tap in each of 24 regions, so that no clock wire crosses an SRAM, a fixed depth below each tap, and trim stages set
+  on global-route parasitics (plan, section "Clock distribution"; runs/cts-5.rst). In the route stage of rc-1, a
+  clean build of the earlier RTL, it gave core_clk 2.676 to 3.194 ns with 0.518 ns of skew and ref_clk 0.435 ns,
+  inside the limits, and spi_sck 0.600 ns, just over. rc-1 was cut in its ECO stages, and its build folder was lost.
+- LVS with the Via1 rule. Rebuild-1's LVS found one short where the router had put the Via1 cuts of two nets
+  0.22 um apart, the kit's minimum, which the extraction that LVS uses joins into one contact. Every detailed route now
+  holds Via1 cuts 0.23 um apart (`flow/scripts/via_spacing.tcl`, runs/via-1.rst). No LVS has yet run on a layout
+  routed with the rule.
+- The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
+  Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
+  run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2.
 
-Two weaknesses are known and not yet settled. The sign-off's power run counts 0.011 mW for the ten SRAMs, which is
-what the kit's Liberty characterizes, against 9.5 mW in the plan's estimate of their access power. Even with that
-estimate added, the drop would stay far inside its limits (5.30 mV at 85.67 mW in rebuild-1), but the IR maps carry
-the Liberty figure. The specification lets a SYN cut by a port reset hold its tag "a few core cycles", with no bound,
-so the bench accepts either outcome of a segment from another port in those cycles (tb/README.rst).
+Weaknesses that are known and not settled:
 
-The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
-Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
-run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2.
+- The sign-off's power run counts 0.011 mW for the ten SRAMs, which is what the kit's Liberty characterizes, against
+  9.5 mW in the plan's estimate of their access power. Even with that estimate added, the drop stays far inside its
+  limits (5.30 mV at 85.67 mW in rebuild-1), but the IR maps carry the Liberty figure.
+- The specification lets a SYN cut by a port reset hold its tag "a few core cycles", with no bound, so the bench
+  accepts either outcome of a segment from another port in those cycles (tb/README.rst).
+- rst_n still clears the units' other state asynchronously. When it falls within the setup and hold window of the
+  registers that drive an SRAM, an enable can take its old value while an address or data register takes a new one.
+  That window is the registers' own, far narrower than the macro's, and timing analysis does not check it.
+- An in-order segment with a bad FCS writes its payload into its reassembly slot before the FCS is known, where the
+  model writes nothing. Only an SPI read of the slot shows the difference.
+- The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
+  flop without reset that reaches an output only through a response cannot fail it.
+- The twelve bench runs take about 360 s together, against the sign-off command's guideline of 40 s, so gatesim and
+  mutants are slow.
 
 ## Using the repository
 
