@@ -372,6 +372,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - not counted
+   * - rc-2 (running)
+     - clean make signoff of 9f74c53, the RTL with the mends of mend-1; placement done (96,280 logic cells at synthesis)
+     - -0.010 / +3.519 / +0.443
+     - -0.030
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not counted
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -385,4 +394,4 @@ tree and global route of the merged unit work, ``cts-2.rst`` the clock trees red
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
 is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off, ``route-6.rst`` the sign-off's corner scaling in the flow and the ECO that routes again, and ``route-8.rst`` the balanced core_clk tree, the SRAM read registers at their pins and the timing-driven placement that was tried and left off, ``route-9.rst`` the local ECO of routes 9 to 11, which keeps the routed wires, ``route-12.rst`` the final ECO, which closes setup, slew and clock slew, ``clock-eco-1.rst`` the clock-balancing
 ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, ``cts-4.rst`` core_clk balanced on global-route parasitics at the
-clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, and ``via-1.rst`` the router's Via1 spacing rule.
+clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, and ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2.
