@@ -117,9 +117,10 @@ Each of them was first shown by its directed test failing on that RTL.
      - medium
      - The header is sent while checksums are patched, the map is read when the descriptor is queued, and
        colliding keys go to 16 overflow entries compared with the hash.
-     - test=workload (FIGURE response_cycles, the largest RESP_LATENCY after uncontended requests to a key in its
-       hash row and to a key in an overflow entry, at most 12)
-     - test=workload reports 12 cycles in the sign-off of runs route-12 and rebuild-1
+     - test=workload (the largest RESP_LATENCY after uncontended UDP requests to a key in its hash row and to a key
+       in an overflow entry, at most 12, printed as ``latency udp``)
+     - test=workload reports 12 cycles in the sign-off of runs route-12 and rebuild-1, and ``latency udp 12`` in the
+       bench of commit 9f74c53
    * - R13
      - A builder that serves one response at a time holds each 15-word response for at least 7 word times at
        FIFO_DEPTH 8. Under the virus mix it is 93% busy, transmitters wait for it, and responses are dropped.
