@@ -2705,13 +2705,13 @@ SRAM_RESET_PHASE_NS = 0.6
 SRAM_RESET_CLIENT = station_ip(1, 7)
 SRAM_RESET_CLIENT_PORT = 50100
 SRAM_RESET_TTL = 0x3000
-# A StopSubscribe at 0 and a SYN at 3015 ns have their writes in flight from 8999 to 9005 ns and from 8982 to
+# A StopSubscribe at 0 and a SYN at 3015 ns have their writes in flight from 9032 to 9038 ns and from 8982 to
 # 8988 ns
 SRAM_RESET_SYN_START = 3015
-SRAM_RESET_FRAME_NS = (9002, 8986)
+SRAM_RESET_FRAME_NS = (9035, 8986)
 # From the request point of the release, whose transaction starts at a core_clk edge, to the middle of the 25 ns in
-# which the scan's three write-backs are in flight
-SRAM_RESET_SCAN_NS = 313
+# which the three write-backs of the scan at the first tick are in flight
+SRAM_RESET_SCAN_NS = 2805
 # From the request point of a table write, whose transaction starts at a core_clk edge, to the middle of the cycle
 # in which the write is on its way to the SRAM
 SRAM_RESET_TABLE_NS = {"filter": 55, "template": 46, "subscr": 55, "conn_key": 55, "conn_state": 55, "reasm": 55}
@@ -2757,7 +2757,7 @@ def reset_sweep_sram_writes(case):
                                effect_delay=0)
         traffic.close()
 
-    # The scan that the release starts
+    # The scan at the first tick, 300 cycles after the release
     case.write_reg("TICK_DIVIDER", 300)
     case.write_reset(fr.REGISTERS["CONTROL"], 0, SRAM_RESET_SCAN_NS)
 
