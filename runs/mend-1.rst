@@ -98,7 +98,11 @@ After the mends every run passes: ``signoff run signoff/sfe_chip.toml --only loc
 The block of test=reset_sweep was timed before the other mends were merged. On the merged RTL with the SRAM-facing
 registers put back as they were, the assertion still fires in every SRAM wrapper (filter and both template SRAMs
 24 times each, connection SRAMs 4, reassembly banks 2, subscription SRAM 3 where it fired 5 times before the merge),
-so two of its resets no longer meet their write.
+so two of its resets no longer met their write. Those two were moved (the StopSubscribe to 9035 ns, and the
+expiry-scan reset to 2805 ns after the release, since the scan now starts at the first tick), and the enables
+printed by a scratch build of that RTL show all 14 resets meeting a write in flight, for seeds 1 to 3 and with the
+block moved by up to 40 us. Nothing in the bench itself checks that a reset still meets its write, so a later
+change of latency in these units needs that measurement again.
 
 The reference model already followed the specification in these cases, apart from a SOME/IP frame that ends before
 its message type (byte 56, or 60 tagged), which it read as a request. It now gives such a frame no message type, as
