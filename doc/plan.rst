@@ -436,7 +436,7 @@ Resets
      - Minimum length
      - Release
    * - rst_n (pad)
-     - Every flop, the soft reset bits set (CONTROL = 0x1F)
+     - Every flop but the SRAM input registers (below), the soft reset bits set (CONTROL = 0x1F)
      - 200 ns with both clocks running
      - core_clk and ref_clk domains two edges of their clock after rst_n rises, spi_sck domain at spi_cs_n falling
    * - Port soft reset n
@@ -456,6 +456,13 @@ The rst_n length covers the slowest thing it must clear. The ref_clk reset synch
 edges (40 ns) and the core_clk one two core_clk edges (16.7 ns). The FIFO pointers and their synchronized copies
 are cleared asynchronously, so both sides start from equal pointers whichever domain is released first. 200 ns
 is ten ref_clk periods, five times the longest of these. rst_n may rise only while spi_cs_n is high.
+
+rst_n may fall at any time, in traffic, and must leave every SRAM row as it was. A write is registered at one
+core_clk edge and sampled by the macro at the next, so an asynchronous clear of its registers could move an SRAM
+input inside the macro's setup and hold window and land the write on another row or in part. The registers that
+drive the SRAMs' enables and writes are therefore cleared from the reset synchronizer's output at the next
+core_clk edge, and the address, data and mask registers have no reset. An assertion in ``sram_1p`` checks that the
+macro's inputs change only at a clock edge, and test=reset_sweep asserts rst_n against a write to every SRAM.
 
 Soft resets are levels held in CONTROL, so they last at least until the next write, one 64-bit transaction of
 6.4 us. That is far longer than the two ref_clk edges of the port reset synchronizer, one word time (320 ns) of
