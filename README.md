@@ -24,7 +24,7 @@ insertion target.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 9f74c53 |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | 24 of 24 items (twelve runs from three random starts and from all ones, on each netlist) | route-12 (earlier RTL), sign-off gatesim |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); final netlist not yet built. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12 (earlier RTL), sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 9f74c53 |
 | Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 9f74c53, test=workload |
