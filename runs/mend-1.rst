@@ -139,8 +139,11 @@ stall and bypass rules that its Murphi model checks.
 What was not run or is open
 ---------------------------
 
-* Coverage, mutants and the gate-level bench were not run on each branch, only on the merged RTL (section below,
-  when run).
+* Coverage, mutants and the gate-level bench ran on the merged RTL (commit 9f74c53), not on each mend alone.
+  ``make bench-mutants`` gave lines 98.4%, branches 97.3%, mutants 26 of 30 and 18 of 20 in control, with six
+  survivors that tb/README.rst lists with their reasons. ``signoff run ... --only lock,design,gatesim`` on rc-2's
+  synthesized netlist passed all twelve runs from three random starts and from all ones; its final-netlist item
+  could not run, since no final database exists yet.
 * A write to a table gap is checked only for the register path's recovery, not for the rows around it.
 * An in-order segment with a bad FCS still writes its payload into the slot before the FCS is known, while the
   model writes nothing for a bad frame. The slot's rows then differ from the model's, which only an SPI read of the
