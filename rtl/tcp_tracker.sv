@@ -968,52 +968,84 @@ module tcp_tracker
     .bank_bytes   (append_bytes_next)
   );
 
-  // Message end of the stage 1 word
+  // Message end of the appended word
   // The IP length does not stop a segment at its message end, so bytes from the end on are masked out of the bank
   // writes. Each slot keeps its message's length field (bytes 4 to 7) for the later segments, as bits 8:0 and a
   // nonzero flag for each byte above them. Every part is loaded from its own byte, so a repeated segment overwrites
   // what a bad one left. The end is never below the header length, and no byte past the header comes before the
-  // field is complete.
+  // field is complete. The slot's copy is read with the stage 1 word and the field is merged and the mask applied a
+  // stage later, on the registered word, so that neither the realignment nor the slot select sits in front of the
+  // mask. A word of the same slot one cycle behind takes the merged field instead of the copy.
   logic [31:0][2:0] slot_length_high;
   logic [31:0][8:0] slot_length_low;
   logic [10:0]      append_end;
-  logic [3:0]       field_valid;
+  logic [3:0]       field_valid_next;
+  logic [2:0]       copy_high_next;
+  logic [8:0]       copy_low_next;
+  logic [3:0]       append_field_valid;
+  logic [4:0]       append_slot;
+  logic             append_doip;
+  logic [2:0]       append_copy_high;
+  logic [8:0]       append_copy_low;
   logic [2:0]       field_high;
   logic [8:0]       field_low;
   logic             field_write;
-  logic             field_doip;
   logic             field_bad;
   logic [9:0]       message_end;
   logic [3:0][7:0]  message_keep;
 
-  // Length field with the bytes of this word over the slot's copy
+  // Field bytes of the stage 1 word and the slot's copy
   assign append_end = {1'b0, stage1_offset} + {8'd0, append_byte_count};
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      field_valid[lane] = stage1_offset <= 10'(4 + lane) && append_end > 11'(4 + lane);
+      field_valid_next[lane] = stage1_offset <= 10'(4 + lane) && append_end > 11'(4 + lane);
     end
-    field_high = slot_length_high[stage1_slot];
-    field_low = slot_length_low[stage1_slot];
-    if (field_valid[0]) begin
-      field_high[0] = append_word_next[31:24] != 8'd0;
-    end
-    if (field_valid[1]) begin
-      field_high[1] = append_word_next[23:16] != 8'd0;
-    end
-    if (field_valid[2]) begin
-      field_high[2] = append_word_next[15:9] != 7'd0;
-      field_low[8] = append_word_next[8];
-    end
-    if (field_valid[3]) begin
-      field_low[7:0] = append_word_next[7:0];
+    copy_high_next = slot_length_high[stage1_slot];
+    copy_low_next = slot_length_low[stage1_slot];
+    if (field_write && append_slot == stage1_slot) begin
+      copy_high_next = field_high;
+      copy_low_next = field_low;
     end
   end
 
-  assign field_write = field_valid != 4'd0;
-  assign field_doip = port_doip[stage1_port];
-  assign field_bad = field_high != 3'd0 || field_low > 9'd504 || (!field_doip && field_low < 9'd8);
-  assign message_end = field_bad ? (field_doip ? 10'd8 : 10'd16) : {1'b0, field_low} + 10'd8;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_field_valid <= 4'd0;
+    end else begin
+      append_field_valid <= field_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    append_slot <= stage1_slot;
+    append_doip <= port_doip[stage1_port];
+    append_copy_high <= copy_high_next;
+    append_copy_low <= copy_low_next;
+  end
+
+  // Length field with the bytes of the appended word over the slot's copy
+  always_comb begin
+    field_high = append_copy_high;
+    field_low = append_copy_low;
+    if (append_field_valid[0]) begin
+      field_high[0] = append_word[31:24] != 8'd0;
+    end
+    if (append_field_valid[1]) begin
+      field_high[1] = append_word[23:16] != 8'd0;
+    end
+    if (append_field_valid[2]) begin
+      field_high[2] = append_word[15:9] != 7'd0;
+      field_low[8] = append_word[8];
+    end
+    if (append_field_valid[3]) begin
+      field_low[7:0] = append_word[7:0];
+    end
+  end
+
+  assign field_write = append_field_valid != 4'd0;
+  assign field_bad = field_high != 3'd0 || field_low > 9'd504 || (!append_doip && field_low < 9'd8);
+  assign message_end = field_bad ? (append_doip ? 10'd8 : 10'd16) : {1'b0, field_low} + 10'd8;
 
   // Slot copies of the length field
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot_length
@@ -1021,7 +1053,7 @@ module tcp_tracker
 
     clk_gate u_length_gate (
       .clk         (clk),
-      .enable      (field_write && stage1_slot == slot),
+      .enable      (field_write && append_slot == slot),
       .test_enable (test_enable),
       .gated_clk   (length_clock)
     );
@@ -1037,7 +1069,7 @@ module tcp_tracker
     for (int bank = 0; bank < 4; bank++) begin
       logic [6:0] row;
 
-      row = {1'b0, append_address_next[bank][3:0], 2'(bank)};
+      row = {1'b0, append_bank_address[bank][3:0], 2'(bank)};
       if (row < message_end[9:3]) begin
         message_keep[bank] = 8'hFF;
       end else if (row == message_end[9:3]) begin
@@ -1062,9 +1094,7 @@ module tcp_tracker
   always_ff @(posedge clk) begin
     append_word <= append_word_next;
     append_bank_address <= append_address_next;
-    for (int bank = 0; bank < 4; bank++) begin
-      append_bank_bytes[bank] <= append_bytes_next[bank] & message_keep[bank];
-    end
+    append_bank_bytes <= append_bytes_next;
   end
 
   // Header rows of a slot: row 0 in bank 0 and row 1 in bank 1, at one address
@@ -1136,7 +1166,7 @@ module tcp_tracker
     for (int bank = 0; bank < 4; bank++) begin
       if (append_bank_write[bank]) begin
         bank_address[bank] <= append_bank_address[bank];
-        bank_bytes[bank] <= append_bank_bytes[bank];
+        bank_bytes[bank] <= append_bank_bytes[bank] & message_keep[bank];
       end else if (header_granted && bank < 2) begin
         bank_address[bank] <= {finish_port_slot, 4'd0};
       end else if (table_reasm_issue && table_bank == bank[1:0]) begin
