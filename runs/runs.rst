@@ -372,10 +372,19 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - not counted
-   * - rc-2 (running)
-     - clean make signoff of 9f74c53, the RTL with the mends of mend-1; placement done (96,280 logic cells at synthesis)
-     - -0.010 / +3.519 / +0.443
-     - -0.030
+   * - rc-2 (stopped)
+     - clean make signoff of 9f74c53, the RTL with the mends of mend-1; placed at -0.010 / +3.519 / +0.443 ns (ideal clocks, TNS -0.03); stopped in its ECO stage, since every routed miss was the tracker's message-end logic; record in rc-2.rst
+     - -3.758 routed
+     - -287.3
+     - not counted
+     - +0.008
+     - 0
+     - 0 router violations
+     - not counted
+   * - rc-3 (running)
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later
+     - not yet
+     - not yet
      - not counted
      - not run
      - not run
@@ -394,4 +403,4 @@ tree and global route of the merged unit work, ``cts-2.rst`` the clock trees red
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
 is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off, ``route-6.rst`` the sign-off's corner scaling in the flow and the ECO that routes again, and ``route-8.rst`` the balanced core_clk tree, the SRAM read registers at their pins and the timing-driven placement that was tried and left off, ``route-9.rst`` the local ECO of routes 9 to 11, which keeps the routed wires, ``route-12.rst`` the final ECO, which closes setup, slew and clock slew, ``clock-eco-1.rst`` the clock-balancing
 ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, ``cts-4.rst`` core_clk balanced on global-route parasitics at the
-clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, and ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2.
+clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, and ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it.
