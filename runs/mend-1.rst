@@ -88,6 +88,10 @@ Defects and their checks
      - ``port 1 response: missing expected frame at word 3464 (tag 27, 60 bytes)``, then the port's later
        responses
 
+The first layout of these mends (run rc-2, runs/rc-2.rst) missed setup by 3.76 ns in the tracker's message-end
+logic, which commit 5caa308 moved one stage later, ahead of the bank byte registers. The bench figures below are of
+commit 9f74c53. The whole bench passed again on 5caa308 (17 of 17 items).
+
 After the mends every run passes: ``signoff run signoff/sfe_chip.toml --only lock,design,bench -j 6`` gave::
 
     PASS  design       14 of 14 items passed, 3 s
