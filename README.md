@@ -12,8 +12,10 @@ through synthesis, then the project's own OpenROAD stages.
 The RTL at this commit is the frozen RTL (e5c0c65) with the mends of run mend-1 (runs/mend-1.rst): seven functional
 defects, a reset hazard at the SRAM inputs and a port that a short template could stop are mended, each with a bench
 check that failed before its mend. The SPI inputs are now timed against the falling edge of spi_sck, and scan_en in
-the capture mode. This RTL has **no signed-off layout yet**. Its first clean `make signoff` (run rc-2, commit 9f74c53)
-was started when the mends landed (runs/runs.rst gives the stage it has reached). The layout figures in the table come
+the capture mode. This RTL has **no signed-off layout yet**. The first clean `make signoff` of the mends (run rc-2,
+runs/rc-2.rst) routed without overflow or router violations but missed setup by 3.76 ns in the tracker's new
+message-end logic, which now works a stage later. The clean `make signoff` of this RTL (run rc-3, commit 5caa308)
+was started when it landed, and runs/runs.rst gives the stage it has reached. The layout figures in the table come
 from route-12, the last layout that went through a whole sign-off run. Route-12 is of the RTL before the mends, so
 those figures show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its
 core_clk tree spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns
@@ -23,17 +25,17 @@ insertion target.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 9f74c53 |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); final netlist not yet built. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 5caa308 |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL at 9f74c53: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); final netlist not yet built. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis (9f74c53) with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12 (earlier RTL), sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 9f74c53 |
-| Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 9f74c53, test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 9f74c53, test=workload |
+| Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 5caa308, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 5caa308, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 9f74c53 |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,280 logic cells at synthesis (rc-2); 136,852 placed with the trees, repairs and diodes in rebuild-1 (earlier RTL, 95,142 at synthesis). The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-2 synthesis, rebuild-1 sign-off |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,666 logic cells at synthesis (rc-3); 136,852 placed with the trees, repairs and diodes in rebuild-1 (earlier RTL, 95,142 at synthesis). The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-3 synthesis, rebuild-1 sign-off |
 | Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
-| Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-2 floorplan |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.010 ns, ref_clk +3.519 ns, spi_sck +0.443 ns (inputs against the falling edge) | rc-2 placement |
+| Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.577 ns (TNS -6.9 ns, a builder queue path), missed; ref_clk +3.488 ns, spi_sck +0.666 ns (inputs against the falling edge) | rc-3 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner; spi_sck skew 0.798 ns, scan_clk 1.836 ns (open) | route-12 (earlier RTL), `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12 (earlier RTL), `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 (earlier RTL) |
@@ -55,9 +57,10 @@ insertion target.
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL. Run rc-2 (`make signoff` of commit 9f74c53) rebuilds every stage from synthesis with the
+- The layout of this RTL. Run rc-3 (`make signoff` of commit 5caa308) rebuilds every stage from synthesis with the
   mended RTL and constraints, the designed clock tree and the Via1 rule, and its sign-off and project checks are
-  still to come. Its placement meets the placed setup target (core_clk -0.010 ns with ideal clocks).
+  still to come. Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal
+  clocks, on a path inside the response builder's queue), which the later stages repair.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
