@@ -382,9 +382,9 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - not counted
    * - rc-3 (running)
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later
-     - not yet
-     - not yet
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue
+     - -0.577 / +3.488 / +0.666
+     - -6.887
      - not counted
      - not run
      - not run
