@@ -382,7 +382,7 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - not counted
    * - rc-3 (running)
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue; global route 0 overflow (26.65%), setup -2.831 ns before and -1.027 ns after repair at global route, hold +0.032 ns, the worst paths in the builder's queue; detailed routing running at this commit
      - -0.577 / +3.488 / +0.666
      - -6.887
      - not counted

@@ -28,10 +28,10 @@ insertion target.
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 5caa308 |
 | Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL at 9f74c53: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); final netlist not yet built. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis (9f74c53) with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12 (earlier RTL), sign-off rtl and equiv |
-| Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 9f74c53 |
+| Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 5caa308 |
 | Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 5caa308, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 5caa308, test=workload |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make bench-mutants`, 9f74c53 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the same six survivors, tb/README.rst) | `make bench-mutants`, 5caa308 |
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,666 logic cells at synthesis (rc-3); 136,852 placed with the trees, repairs and diodes in rebuild-1 (earlier RTL, 95,142 at synthesis). The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-3 synthesis, rebuild-1 sign-off |
 | Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
