@@ -60,7 +60,8 @@ Every known miss stands in `signoff/pending` with its figure.
 - The layout of this RTL. Run rc-3 (`make signoff` of commit 5caa308) rebuilds every stage from synthesis with the
   mended RTL and constraints, the designed clock tree and the Via1 rule, and its sign-off and project checks are
   still to come. Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal
-  clocks, on a path inside the response builder's queue), which the later stages repair.
+  clocks, on a path inside the response builder's queue). At global route it stood at -1.027 ns after repair,
+  with no overflow, and detailed routing was running when this commit landed.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
