@@ -103,6 +103,27 @@ foreach {iterm net} $held_loads {
 }
 
 if { $mode == "func" } {
+  # spi_sck falling group
+  # The spi_sck pad passes a falling edge about 0.7 ns later than a rising one at the slow corner. On rc-3's routed
+  # database the registers on the falling edge came 0.64 ns after the spi_miso launch flop, over the 0.6 ns skew
+  # target, so their inverter takes the hub buffer's input instead of its output, one buffer (0.14 ns) earlier.
+  set fall_moves 0
+  set hub [$block findInst spi_sck_hub_cell]
+  if { $hub != "NULL" } {
+    set hub_input [[$hub findITerm A] getNet]
+    set hub_output [[$hub findITerm X] getNet]
+    set inverter_pins [lmap iterm [$hub_output getITerms] {
+      expr { [$iterm isInputSignal] && [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue] }
+    }]
+    foreach iterm $inverter_pins {
+      lappend extra_nets [$hub_input getName] [$hub_output getName]
+      $iterm disconnect
+      $iterm connect $hub_input
+      incr fall_moves
+    }
+  }
+  puts "spi_sck falling-group inverters moved ahead of the hub: $fall_moves"
+
   # Output registers behind a gated clock
   # scan_out[2] is driven by a flop of the builder's request store, behind a clock gate and two buffers, 3.13 ns
   # after the clock pad at the slow corner. Its pad then takes 4.5 ns into the board's 10 pF, and the path missed by
@@ -366,6 +387,19 @@ puts "Nets routed again: $unrouted of [dict size $changed] changed"
 if { [llength $unguided] > 0 } {
   error "Changed nets without global route guides: $unguided"
 }
+
+# Clock trunk nets
+# The detailed router leaves the double-width wires of the clock trunk rule open when it starts from a routed
+# database. The first local ECO round of rc-3 left 41 trunk and chain nets open in its extraction, which timed
+# core_clk 0.4 ns early. Their wires are routed again from their guides, as the ECO stage routes every net.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "Trunk nets routed again: $trunk_nets"
 
 set route_options [list -output_drc $build/${output}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -save_guide_updates -verbose 1]

@@ -217,6 +217,19 @@ dict for {name net} $changed {
 }
 puts "Nets routed again: $unrouted of [dict size $changed] changed"
 
+# Clock trunk nets
+# The detailed router leaves the double-width wires of the clock trunk rule open when it starts from a routed
+# database. The first local ECO round of rc-3 left 41 trunk and chain nets open in its extraction, which timed
+# core_clk 0.4 ns early. Their wires are routed again from their guides, as the ECO stage routes every net.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "Trunk nets routed again: $trunk_nets"
+
 set route_options [list -output_drc $build/${output}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -save_guide_updates -verbose 1]
 file delete $build/${output}_drc.rpt
