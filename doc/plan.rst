@@ -942,7 +942,10 @@ spi_miso launch flop beside its pad. The input pad passes a falling edge about 0
 the slow corner (0.68 against 0.13 ns), so the falling group hangs straight behind one inverter at the group's hub
 while the rising group has two buffers there first. A chain of repeaters brings the clock from the buffer beside
 the mux to the hub. The spi_miso launch flop keeps a short branch of its own from the mux's output, two buf_4s and
-an inverter beside the pad.
+an inverter beside the pad. Routed, the falling group still came 0.64 ns after that flop in run rc-3, so the final
+ECO feeds the falling group's inverter from the hub buffer's input, one buffer earlier (0.574 ns in a trial round,
+runs/rc-3.rst). The spi_miso flop itself cannot move later, because the spi_miso output keeps only about 0.25 ns of
+setup slack.
 
 Timing repair and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -996,6 +999,9 @@ and a buf_16 at the centre of each group of far flops on a clock branch whose pi
 round moves the clock of a failing output path up to two buffers earlier in its tree, its third repairs hold in the
 capture mode, and its fourth puts a buf_8 beside each one-size gate on a failing path with more than 0.6 ns of
 slew, which the resizer cannot judge while the gate's net keeps its extracted wire (runs/route-12.rst).
+The local and final ECO rounds route the double-width trunk and chain nets of the clock trees again from their
+guides, because the detailed router left them open when it started from a routed database (41 nets in rc-3's first
+local ECO round, runs/rc-3.rst).
 The GDS gets the kit's seal ring and a block fill of Activ, GatPoly and every metal outside the macros and pads.
 Run route-12 routed the frozen RTL without overflow or routing violation. At sign-off it meets setup (+0.080 ns),
 hold (+0.050 ns), slew, capacitance and clock-pin slew in every mode and corner, and the routed core_clk tree spreads

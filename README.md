@@ -14,12 +14,16 @@ defects, a reset hazard at the SRAM inputs and a port that a short template coul
 check that failed before its mend. The SPI inputs are now timed against the falling edge of spi_sck, and scan_en in
 the capture mode. This RTL has **no signed-off layout yet**. The first clean `make signoff` of the mends (run rc-2,
 runs/rc-2.rst) routed without overflow or router violations but missed setup by 3.76 ns in the tracker's new
-message-end logic, which now works a stage later. The clean `make signoff` of this RTL (run rc-3, commit 5caa308)
-was started when it landed, and runs/runs.rst gives the stage it has reached. The layout figures in the table come
-from route-12, the last layout that went through a whole sign-off run. Route-12 is of the RTL before the mends, so
-those figures show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its
-core_clk tree spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns
-insertion target.
+message-end logic, which now works a stage later. The clean `make signoff` of this RTL (run rc-3, runs/rc-3.rst)
+routed without router violations and reached the local ECO, where two faults of the ECO scripts showed up: the
+rounds left the clock trunk's double-width nets open, and spi_sck spread over 0.64 ns. Both are mended (commit
+58b5cca), and rc-3 runs again from its kept ECO stage, whose setup is still 2.63 ns short at the clock-gate enables
+of the filter's overflow entries. The layout figures in the table come from route-12, the last layout that went
+through a whole sign-off run, unless a row names rc-3. Route-12 is of the RTL before the mends, so those figures
+show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its core_clk tree
+spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns insertion
+target. Route-12 and rebuild-1 were built by the flow of commit 6fd4769, whose clock-tree stage used the tree
+builder with patches and delay stages; checking out that commit and running `make signoff` rebuilds them.
 
 ## Targets and results
 
@@ -36,7 +40,7 @@ insertion target.
 | Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.577 ns (TNS -6.9 ns, a builder queue path), missed; ref_clk +3.488 ns, spi_sck +0.666 ns (inputs against the falling edge) | rc-3 placement |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.513 to 3.647 ns, skew 1.134 ns at the slow corner; spi_sck skew 0.798 ns, scan_clk 1.836 ns (open) | route-12 (earlier RTL), `scripts/clock_tree.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | route stage of rc-3: core_clk 2.753 to 3.182 ns, skew 0.429 ns; ref_clk 0.391 ns; spi_sck 0.640 ns, missed (0.574 ns in a trial round of the mended final ECO); scan_clk 1.179 ns, reported. Final database of route-12 (earlier RTL): core_clk 2.513 to 3.647 ns, skew 1.134 ns | rc-3 route stage and route-12 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12 (earlier RTL), `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 (earlier RTL) |
 | Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12 (earlier RTL), sign-off |
@@ -57,11 +61,14 @@ insertion target.
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL. Run rc-3 (`make signoff` of commit 5caa308) rebuilds every stage from synthesis with the
-  mended RTL and constraints, the designed clock tree and the Via1 rule, and its sign-off and project checks are
-  still to come. Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal
-  clocks, on a path inside the response builder's queue). At global route it stood at -1.027 ns after repair,
-  with no overflow, and detailed routing was running when this commit landed.
+- The layout of this RTL. Run rc-3 (`make signoff` of commit 5caa308, resumed with the ECO scripts of 58b5cca)
+  rebuilds every stage from synthesis with the mended RTL and constraints, the designed clock tree and the Via1 rule.
+  Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
+  response builder's queue). It routed with no overflow and no router violation, and the ECO stage left setup at
+  -2.629 ns (TNS -203.1 ns) and hold at +0.042 ns. The worst paths end at the clock-gate enables of the message
+  filter's overflow entries: the lower half of each entry has 8 to 13 gate clones spread over 1 mm, and the ECO
+  stage buffered their enable nets while they had no wire (runs/rc-3.rst). The local and final ECO rounds, GDS,
+  sign-off and project checks of rc-3 are still to come.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
@@ -70,9 +77,10 @@ Every known miss stands in `signoff/pending` with its figure.
   patches and delay stages, and no tree of that kind met the skew (runs/cts-4.rst, runs/clock-eco-1.rst). The
   clock-tree stage now builds core_clk from the floorplan: a trunk from the pad to a root, chains of repeaters to one
   tap in each of 24 regions, so that no clock wire crosses an SRAM, a fixed depth below each tap, and trim stages set
-  on global-route parasitics (plan, section "Clock distribution"; runs/cts-5.rst). In the route stage of rc-1, a
-  clean build of the earlier RTL, it gave core_clk 2.676 to 3.194 ns with 0.518 ns of skew and ref_clk 0.435 ns,
-  inside the limits, and spi_sck 0.600 ns, just over. rc-1 was cut in its ECO stages, and its build folder was lost.
+  on global-route parasitics (plan, section "Clock distribution"; runs/cts-5.rst). In rc-3's route stage it gives
+  core_clk 2.753 to 3.182 ns with 0.429 ns of skew and ref_clk 0.391 ns, inside the limits, and spi_sck 0.640 ns.
+  The final ECO now feeds the spi_sck falling group one buffer earlier, which gave 0.574 ns in a trial round. No final
+  database of this tree has been measured yet.
 - LVS with the Via1 rule. Rebuild-1's LVS found one short where the router had put the Via1 cuts of two nets
   0.22 um apart, the kit's minimum, which the extraction that LVS uses joins into one contact. Every detailed route now
   holds Via1 cuts 0.23 um apart (`flow/scripts/via_spacing.tcl`, runs/via-1.rst). No LVS has yet run on a layout
