@@ -8,14 +8,18 @@ package. What the pins and registers do is specified in the Chaves-SFE interface
 budgets behind them are derived in the Chaves-SFE plan.
 
 Every figure below names the run that made it. Most come from run rebuild-1, the first ``make signoff`` from a
-clean checkout (runs/rebuild-1.rst), whose flow, RTL and constraints are those of the release layout, run route-12
-(runs/route-12.rst). The pad currents, power, IR drop and pad order are generated includes, so that the section
-`Refreshing the figures`_ can bring them up to date from a later run.
+clean checkout (runs/rebuild-1.rst), whose flow, RTL and constraints are those of run route-12 (runs/route-12.rst).
+Both are layouts of the RTL before the mends of run mend-1, so they show what the flow reached, not the mended chip.
+The pins, pads and clocks are the same in both RTLs, and so is the register map. The pad currents, power, IR drop
+and pad order are generated includes, so that the section `Refreshing the figures`_ can bring them up to date from a
+later run.
 
 Status
 ------
 
-The chip is **not signed off**. The sign-off run of rebuild-1 ended with::
+The chip is **not signed off**. The layout of the mended RTL (run rc-3, runs/rc-3.rst) has been routed and is in its
+ECO rounds, with setup still short after the ECO stage, so no figure of it stands in these notes yet. The sign-off
+run of rebuild-1, on the earlier RTL, ended with::
 
     SIGNOFF FAIL sfe_chip (not signed off): 28 passed; failed: lvs; open: routing; not applicable: frozen, rebuilt, levels, faults
 
