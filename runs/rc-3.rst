@@ -1,12 +1,13 @@
-RC-3: the mended RTL through its ECO stage
-==========================================
+RC-3: the mended RTL to its local ECO
+====================================
 
 Run rc-3 is the clean ``make signoff`` of the mended RTL with the tracker's message-end mask a stage later (commit
 5caa308), at 8 threads. It was resumed in a second session from its build folder, where every stage up to the
 clock trees was kept by hash, and it reached the first local ECO round. There two faults of the flow showed up.
 The ECO rounds left the clock trunk's double-width nets open, and the spi_sck tree spread over 0.64 ns. Both are
-mended in the ECO scripts (commit 58b5cca), and the run was started again from its kept ECO stage. Setup after the
-ECO stage is still 2.63 ns short, on the enables of the message filter's overflow-entry clock gates.
+mended in the ECO scripts (commit 58b5cca), and the run was started again from its kept ECO stage. Its first local
+ECO round then left setup at -0.902 ns, on a string of rebuffer cells in the builder's queue that the final ECO is
+written to remove.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,11 @@ ECO stage is still 2.63 ns short, on the enables of the message filter's overflo
      - 6,380 s
    * - First local ECO round
      - 41 clock trunk and chain nets open in the extraction; stopped
-     -
+     - 3,420 s
+   * - First local ECO round again, trunk nets routed from their guides
+     - 51 trunk nets routed again, two antenna rounds, 0 router violations, no open net; setup -0.902 ns (TNS
+       -57.4 ns), hold +0.072 ns; core_clk 2.40 to 3.12 ns in the flow's clock report
+     - about 3,800 s
 
 Clock trees on the route stage's database, from ``scripts/clock_tree.py`` with its slow and fast SPEF:
 
@@ -86,8 +91,9 @@ open nets of the same kind, and core_clk pins at 1.93 ns where the route stage h
 had 414 um of wire between pins 655 um apart). The router gave no violation for them in either run.
 
 Both ECO scripts now destroy the wires of every net with a non-default rule before the detailed route, so that the
-router routes them from their guides as the ECO stage does. The trial round with that change routed 51 such nets
-again.
+router routes them from their guides as the ECO stage does. The first local ECO round, run again with that change,
+routed 51 such nets again and left no open net, and its clock report read core_clk from 2.40 to 3.12 ns, as the
+ECO stage's database does.
 
 spi_sck skew
 ------------
@@ -116,10 +122,21 @@ The clock-tree stage gives each clock gate a clone in every region that holds it
 each overflow entry (action, template, subscription slot, length and the lowest key bits) feeds logic all over the
 filter and the verdict, so its 32 registers lie in many regions, and its enable reaches 8 to 13 gate cells between
 x = 399 and 1,371 um and y = 2,135 and 3,024 um. The upper halves, which hold key bits for the compare, have 2 to 6
-gate cells within 300 um. The ECO stage's repair
-buffered those nets while they had no wire, with wire-load models (EST-0027), and its estimate of -0.658 ns became
--2.629 ns once they were routed. This is not mended yet. The local ECO rounds size cells only, so the next runs
-will show whether they close it.
+gate cells within 300 um. The ECO stage's repair buffered those enable nets while they had no wire, with wire-load
+models (EST-0027), so its estimate of -0.658 ns became -2.629 ns once they were routed, behind buf_2 cells driving
+up to 0.78 pF.
 
-Not run: the local ECO's rounds after the fault, the final ECO, GDS, sign-off and the project's checks on the final
-database.
+The first local ECO round sized those drivers up on the extracted wires, and the overflow enables came to
+-0.60 ns, with a tracker bank byte at -0.60 ns too. The worst paths are now the builder's queue again (12 endpoints
+from -0.82 to -0.90 ns), from ``compose_position`` to ``entry_word``, through 30 rebuffer cells in a row that the
+route stage's setup repair left there (3.5 ns of the path)::
+
+    u_core.u_builder.compose_position[5]_reg/Q         0.368    3.307
+    rebuffer39121/X (sg13g2_buf_2)   1  0.003 pF  0.136    3.833
+    ...  (28 more rebuffer cells)
+    rebuffer39092/X (sg13g2_buf_8)   1  0.009 pF  0.110    7.194
+
+The final ECO's first round removes rebuffer strings on failing paths, as it did on route-12.
+
+Not run when this record was written: the second and third local ECO rounds, the final ECO, GDS, sign-off and the
+project's checks on the final database.

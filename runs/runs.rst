@@ -382,11 +382,11 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - not counted
    * - rc-3 (running)
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue; global route 0 overflow (26.65%), setup -1.027 ns after repair there; routed -2.575 ns; ECO stage -2.629 ns (TNS -203.1), hold +0.042 ns, 0 router violations, worst at the overflow-entry clock-gate enables of the filter; its first local ECO round left 41 clock trunk nets open and was stopped; started again from the ECO stage with the ECO scripts of 58b5cca; record in rc-3.rst
-     - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage
-     - -6.887 placed; -203.1 after the ECO stage
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue; global route 0 overflow (26.65%), setup -1.027 ns after repair there; routed -2.575 ns; ECO stage -2.629 ns (TNS -203.1), hold +0.042 ns, 0 router violations, worst at the overflow-entry clock-gate enables of the filter; its first local ECO round left 41 clock trunk nets open and was stopped; started again from the ECO stage with the ECO scripts of 58b5cca, whose first local ECO round left no open net; record in rc-3.rst
+     - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage; -0.902 after the first local ECO round
+     - -6.887 placed; -203.1 after the ECO stage; -57.4 after the first local ECO round
      - not counted
-     - +0.042
+     - +0.072
      - 0
      - 0 router violations
      - not counted

@@ -17,8 +17,8 @@ runs/rc-2.rst) routed without overflow or router violations but missed setup by 
 message-end logic, which now works a stage later. The clean `make signoff` of this RTL (run rc-3, runs/rc-3.rst)
 routed without router violations and reached the local ECO, where two faults of the ECO scripts showed up: the
 rounds left the clock trunk's double-width nets open, and spi_sck spread over 0.64 ns. Both are mended (commit
-58b5cca), and rc-3 runs again from its kept ECO stage, whose setup is still 2.63 ns short at the clock-gate enables
-of the filter's overflow entries. The layout figures in the table come from route-12, the last layout that went
+58b5cca), and rc-3 runs again from its kept ECO stage. Its first local ECO round, with no open net, left setup at
+-0.902 ns on a string of rebuffer cells in the builder's queue, which the final ECO is written to remove. The layout figures in the table come from route-12, the last layout that went
 through a whole sign-off run, unless a row names rc-3. Route-12 is of the RTL before the mends, so those figures
 show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its core_clk tree
 spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns insertion
@@ -65,10 +65,11 @@ Every known miss stands in `signoff/pending` with its figure.
   rebuilds every stage from synthesis with the mended RTL and constraints, the designed clock tree and the Via1 rule.
   Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
   response builder's queue). It routed with no overflow and no router violation, and the ECO stage left setup at
-  -2.629 ns (TNS -203.1 ns) and hold at +0.042 ns. The worst paths end at the clock-gate enables of the message
-  filter's overflow entries: the lower half of each entry has 8 to 13 gate clones spread over 1 mm, and the ECO
-  stage buffered their enable nets while they had no wire (runs/rc-3.rst). The local and final ECO rounds, GDS,
-  sign-off and project checks of rc-3 are still to come.
+  -2.629 ns (TNS -203.1 ns) and hold at +0.042 ns, at the clock-gate enables of the message filter's overflow
+  entries: the lower half of each entry has 8 to 13 gate clones spread over 1 mm, and the ECO stage buffered their
+  enable nets while they had no wire. The first local ECO round sized those drivers on the extracted wires and left
+  -0.902 ns (TNS -57.4 ns), hold +0.072 ns, worst in the builder's queue behind 30 rebuffer cells (runs/rc-3.rst).
+  The other local and final ECO rounds, GDS, sign-off and project checks of rc-3 are still to come.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
