@@ -1,5 +1,5 @@
 RC-3: the mended RTL to its local ECO
-====================================
+=====================================
 
 Run rc-3 is the clean ``make signoff`` of the mended RTL with the tracker's message-end mask a stage later (commit
 5caa308), at 8 threads. It was resumed in a second session from its build folder, where every stage up to the
