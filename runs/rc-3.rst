@@ -102,8 +102,18 @@ The spi_sck pad passes a falling edge 0.71 ns later than a rising one at the slo
 against 0.682 ns). The falling group's 31 registers in the centre channel arrived at 2.34 to 2.37 ns, the rising
 group at 1.78 to 1.83 ns, and the spi_miso launch flop, on its own branch beside its pad, at 1.73 ns. That flop
 cannot move later, since spi_miso has only 0.251 ns of setup slack, so the falling group's inverter now takes its
-input from the hub buffer's input instead of its output, in the final ECO's first round. On the trial round spi_sck
-spread over 0.574 ns (1.724 to 2.298 ns), with the spi_miso branch at 0.328 ns.
+input from the hub buffer's input instead of its output, in the final ECO's first round.
+
+A trial of that first final ECO round with both changes, on the route stage's database at 4 threads, left no open
+net and setup at -2.040 ns (it starts from the route stage, not from the local ECO). ``scripts/clock_tree.py``
+passed on it::
+
+    CLOCK TREE PASS: insertion/skew slow core_clk 3.17/0.43 ns, slow ref_clk 2.63/0.39 ns, slow spi_sck 2.30/0.57 ns,
+    slow scan_clk 3.21/1.20 ns, fast core_clk 1.42/0.19 ns, fast ref_clk 1.08/0.18 ns, fast spi_sck 0.98/0.27 ns,
+    fast scan_clk 1.42/0.59 ns
+
+spi_sck spread over 0.574 ns there (1.724 to 2.298 ns), with the spi_miso branch at 0.328 ns. The trial is not part
+of the run, and rc-3's final database still has to show the same.
 
 Setup after the ECO stage
 -------------------------

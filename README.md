@@ -40,7 +40,7 @@ builder with patches and delay stages; checking out that commit and running `mak
 | Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.577 ns (TNS -6.9 ns, a builder queue path), missed; ref_clk +3.488 ns, spi_sck +0.666 ns (inputs against the falling edge) | rc-3 placement |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | route stage of rc-3: core_clk 2.753 to 3.182 ns, skew 0.429 ns; ref_clk 0.391 ns; spi_sck 0.640 ns, missed (0.574 ns in a trial round of the mended final ECO); scan_clk 1.179 ns, reported. Final database of route-12 (earlier RTL): core_clk 2.513 to 3.647 ns, skew 1.134 ns | rc-3 route stage and route-12 final, `scripts/clock_tree.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | route stage of rc-3: core_clk 2.753 to 3.182 ns, skew 0.429 ns; ref_clk 0.391 ns; spi_sck 0.640 ns, missed; a trial round of the mended final ECO on that database passed (core_clk 0.431 ns, spi_sck 0.574 ns); scan_clk 1.179 ns, reported. Final database of route-12 (earlier RTL): core_clk 2.513 to 3.647 ns, skew 1.134 ns | rc-3 route stage and route-12 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12 (earlier RTL), `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 (earlier RTL) |
 | Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12 (earlier RTL), sign-off |
