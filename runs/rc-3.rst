@@ -42,6 +42,11 @@ written to remove.
        -57.4 ns), hold +0.072 ns; core_clk 2.40 to 3.12 ns in the flow's clock report
      - about 3,800 s
 
+.. image:: rc-3_route_2026-12-26.png
+   :width: 400
+
+The route stage's picture (``route.png`` of the flow), with the SRAM columns against the west and east core edges.
+
 Clock trees on the route stage's database, from ``scripts/clock_tree.py`` with its slow and fast SPEF:
 
 .. list-table::
