@@ -18,12 +18,14 @@ message-end logic, which now works a stage later. The clean `make signoff` of th
 routed without router violations and reached the local ECO, where two faults of the ECO scripts showed up: the
 rounds left the clock trunk's double-width nets open, and spi_sck spread over 0.64 ns. Both are mended (commit
 58b5cca), and rc-3 runs again from its kept ECO stage. Its first local ECO round, with no open net, left setup at
--0.902 ns on a string of rebuffer cells in the builder's queue, which the final ECO is written to remove. The layout figures in the table come from route-12, the last layout that went
-through a whole sign-off run, unless a row names rc-3. Route-12 is of the RTL before the mends, so those figures
-show what the flow reached and are not figures of this RTL. Route-12 was not signed off either: its core_clk tree
-spread its registers over 1.13 ns against the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns insertion
-target. Route-12 and rebuild-1 were built by the flow of commit 6fd4769, whose clock-tree stage used the tree
-builder with patches and delay stages; checking out that commit and running `make signoff` rebuilds them.
+-0.902 ns on a string of rebuffer cells in the builder's queue, which the final ECO is written to remove. The
+layout figures in the table come from route-12, the last layout that went through a whole sign-off run, unless a
+row names rc-3. Route-12 is of the RTL before the mends, so those figures show what the flow reached and are not
+figures of this RTL. Route-12 was not signed off either: its core_clk tree spread its registers over 1.13 ns against
+the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns insertion target. Its flow, whose clock-tree stage
+used the tree builder with patches and delay stages, is the one of commit 6fd4769: `make signoff` at that commit
+rebuilds run rebuild-1, the clean build of route-12's flow, RTL and constraints (route-12 itself ran some stages on
+4 threads, so it is not repeated exactly).
 
 ## Targets and results
 
