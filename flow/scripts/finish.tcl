@@ -1,7 +1,7 @@
 # Final checks, database, netlists, parasitics and constraints
 source $::env(SFE_FLOW)/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $build/5_eco_final.odb
+read_db $build/5_eco_last.odb
 read_built_constraints
 set block [ord::get_db_block]
 
@@ -33,8 +33,8 @@ foreach net {VDD VSS} {
 
 # Antennas and routing rules
 check_antennas -report_file $build/6_final_antenna.rpt
-# The local ECO routes last.
-set drc_report $build/5_eco_final_drc.rpt
+# The last ECO routes last.
+set drc_report $build/5_eco_last_drc.rpt
 if { ![file exists $drc_report] } {
   error "no report of the last detailed route"
 }
