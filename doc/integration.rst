@@ -7,21 +7,21 @@ and has three clock pads. These notes are for the board and system teams and for
 package. What the pins and registers do is specified in the Chaves-SFE interface specification, and the sizes and
 budgets behind them are derived in the Chaves-SFE plan.
 
-Every figure below names the run that made it. Most come from run rebuild-1, the first ``make signoff`` from a
-clean checkout (runs/rebuild-1.rst), whose flow, RTL and constraints are those of run route-12 (runs/route-12.rst).
-Both are layouts of the RTL before the mends of run mend-1, so they show what the flow reached, not the mended chip.
-The pins, pads and clocks are the same in both RTLs, and so is the register map. The pad currents, power, IR drop
-and pad order are generated includes, so that the section `Refreshing the figures`_ can bring them up to date from a
-later run.
+Every figure below names the run that made it. The layout of the RTL at this commit is run rc-3 (runs/rc-3.rst),
+whose figures stand here where its sign-off items have run. The others come from run rebuild-1, the first ``make
+signoff`` from a clean checkout (runs/rebuild-1.rst), whose flow, RTL and constraints are those of run route-12
+(runs/route-12.rst). Both are layouts of the RTL before the mends of run mend-1. The pins, pads and clocks are the
+same in both RTLs, and so is the register map. The pad currents, power, IR drop and pad order are generated
+includes, so that the section `Refreshing the figures`_ can bring them up to date from a later run.
 
 Status
 ------
 
-The chip is **not signed off**. The layout of the mended RTL (run rc-3, runs/rc-3.rst) has been routed and is in its
-ECO rounds, with setup still short after the ECO stage, so no figure of it stands in these notes yet. The sign-off
-run of rebuild-1, on the earlier RTL, ended with::
+The chip is **not signed off**. The final database of rc-3 has been through the sign-off command's checks in two
+parts, without DRC, the bench, gate-level simulation, coverage and mutants, so no whole sign-off run exists for it
+yet. The part without LVS ended with::
 
-    SIGNOFF FAIL sfe_chip (not signed off): 28 passed; failed: lvs; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PARTIAL sfe_chip (not signed off): 21 passed; open: routing; not applicable: frozen; not run: bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -30,27 +30,33 @@ run of rebuild-1, on the earlier RTL, ended with::
    * - Item
      - State
      - Run
-   * - LVS
-     - One short between two nets whose Via1 cuts stand 0.22 um apart on neighbouring pins of one gate. That is the
-       kit's minimum spacing and DRC passes it, but the extraction that LVS uses joins the two cuts. Route-12's LVS
-       passes, which is why route-12 stays the release.
-     - rebuild-1 fails, route-12 passes
+   * - Timing
+     - Setup +0.020 ns (an output path to scan_out[3]) and +0.043 ns inside the core at the slow corner, hold
+       +0.069 ns at the fast corner, in every mode; slew, capacitance and fanout within their limits; clock-pin slew
+       60.2 ps at typical
+     - rc-3, sign-off
+   * - Clock trees
+     - core_clk 2.666 to 3.066 ns after the pad at the slow corner, skew 0.400 ns; ref_clk skew 0.377 ns; spi_sck
+       skew 0.539 ns; scan_clk insertion 3.066 ns, against the specification's 3.5 ns and 0.6 ns
+     - rc-3, project check
+   * - Power and IR drop
+     - 78.54 mW on the workload; static drop 3.71 mV on VDD and 2.57 mV on VSS at that load, 3.14 and 2.57 mV at
+       clock cells
+     - rc-3, sign-off and project check
    * - Routing
      - Open on one item, which counts the 45 signal nets that end on the bond pads as routed above Metal5. No
        signal wire is routed on TopMetal1 or TopMetal2. The item stands in the pending list as a fault of the
        check.
-     - rebuild-1, route-12
-   * - core_clk tree
-     - Insertion delay 2.473 to 3.761 ns and skew 1.288 ns at the slow corner, against the specification's 3.5 ns
-       and 0.6 ns. Route-12 gives 2.513 to 3.647 ns and 1.134 ns.
-     - rebuild-1, project check
-   * - spi_sck and scan trees
-     - spi_sck skew 0.799 ns and scan_clk skew 1.954 ns at the slow corner, over the 0.6 ns limit
-     - rebuild-1, project check
-   * - Everything else
-     - Bench, gate-level simulation on both netlists, equivalence, crossings, setup (+0.093 ns) and hold
-       (+0.051 ns) in every mode and corner, slew, capacitance, antennas, power grid, IR drop and the whole DRC
-       deck pass. Scan shift through every chain passes.
+     - rc-3, sign-off
+   * - Equivalence, RTL match, structure, crossings, placement, macros, grid, antennas
+     - pass
+     - rc-3, sign-off
+   * - LVS
+     - Not yet finished on rc-3. Rebuild-1's LVS found one short where the router had put two Via1 cuts 0.22 um
+       apart, which rc-3's router rule keeps at 0.23 um.
+     - rebuild-1 fails, route-12 passes
+   * - DRC, bench, gate-level simulation
+     - Not run on rc-3. The whole DRC deck and gate-level simulation of both netlists pass on rebuild-1.
      - rebuild-1
 
 Supplies and power
@@ -108,32 +114,33 @@ The three functional clocks are independent of each other. In both scan modes ev
      - west, 910 um
      - 120 MHz
      - func, mbist
-     - 2.473 to 3.761, 1.288
-     - 1.245 to 1.994, 0.749
+     - 2.666 to 3.066, 0.400
+     - 1.255 to 1.423, 0.168
    * - ``ref_clk``
      - south, 1440 um
      - 50 MHz
      - func, mbist
-     - 1.726 to 2.070, 0.344
-     - 0.812 to 0.968, 0.156
+     - 2.062 to 2.439, 0.377
+     - 0.890 to 1.086, 0.196
    * - ``spi_sck``
      - west, 1700 um
      - at most 10 MHz
      - func, mbist
-     - 1.478 to 2.277, 0.799
-     - 0.658 to 1.024, 0.365
+     - 1.689 to 2.228, 0.539
+     - 0.702 to 0.986, 0.284
    * - scan_clk
      - ``core_clk`` pad
      - at most 20 MHz
      - shift, capture
-     - 1.807 to 3.761, 1.954
-     - 0.813 to 1.994, 1.181
+     - 1.965 to 3.066, 1.100
+     - 0.834 to 1.423, 0.589
 
 Insertion delay counts from the pad to each register's clock pin, on the extracted parasitics of the final
-database (project check ``scripts/clock_tree.py``, run rebuild-1). The specification allows 3.5 ns of insertion and
-0.6 ns of skew. The slow corner misses both on ``core_clk`` and the skew on ``spi_sck`` and scan_clk. The branch
-from the ``spi_sck`` test clock mux to the ``spi_miso`` launch flop takes 0.211 ns (limit 0.8 ns). Within each
-mode, setup and hold pass at every corner in the sign-off of rebuild-1, with these trees.
+database (project check ``scripts/clock_tree.py``, run rc-3). The specification allows 3.5 ns of insertion and
+0.6 ns of skew, and every functional tree meets both at the slow corner. The scan_clk skew is reported only, since
+shift and capture run at 20 MHz. The branch from the ``spi_sck`` test clock mux to the ``spi_miso`` launch flop
+takes 0.317 ns (limit 0.8 ns). Within each mode, setup and hold pass at every corner in the sign-off timing of
+rc-3, with these trees.
 
 Reset and bring-up
 ------------------
@@ -271,28 +278,28 @@ constraints time it in this way.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 6,704
-     - 6,703
+     - 6,803
+     - 6,802
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 6,704
-     - 6,704
+     - 6,803
+     - 6,803
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 6,704
-     - 6,704
+     - 6,803
+     - 6,803
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 6,705, with 3 lockup latches
-     - 6,705
+     - 6,804, with 3 lockup latches
+     - 6,804
 
 Chain 0 starts with falling-edge flops of the SPI slave, so it shifts in one cycle fewer than it has flops.
 Lockup latches join the parts of a chain in different clock domains, so the tester needs no other clock. The order
 of every chain is written by the flow to ``build/flow/scan_chains.json``. The figures are from the project's scan
-simulation of rebuild-1's final netlist, which shifted ones, zeros and random data through every chain at 20 MHz
+simulation of rc-3's final netlist, which shifted ones, zeros and random data through every chain at 20 MHz
 without a mismatch.
 
 Pad order

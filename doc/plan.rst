@@ -998,7 +998,10 @@ pin is over 0.9 ns of slew, a buf_4 at each SRAM input over 0.45 ns (three quart
 and a buf_16 at the centre of each group of far flops on a clock branch whose pins see more than 0.16 ns. Its second
 round moves the clock of a failing output path up to two buffers earlier in its tree, its third repairs hold in the
 capture mode, and its fourth puts a buf_8 beside each one-size gate on a failing path with more than 0.6 ns of
-slew, which the resizer cannot judge while the gate's net keeps its extracted wire (runs/route-12.rst).
+slew, which the resizer cannot judge while the gate's net keeps its extracted wire (runs/route-12.rst). Buffering
+those gates moves loads, and other one-size gates can come onto a failing path that way, so a last ECO (eco_last)
+does the same once more on the fourth round's extraction (runs/rc-3.rst). Each round is a flow stage of its own,
+kept by the hash of its inputs.
 The local and final ECO rounds route the double-width trunk and chain nets of the clock trees again from their
 guides, because the detailed router left them open when it started from a routed database (41 nets in rc-3's first
 local ECO round, runs/rc-3.rst).

@@ -1,13 +1,14 @@
-RC-3: the mended RTL to its local ECO
-=====================================
+RC-3: the layout of the mended RTL
+==================================
 
 Run rc-3 is the clean ``make signoff`` of the mended RTL with the tracker's message-end mask a stage later (commit
-5caa308), at 8 threads. It was resumed in a second session from its build folder, where every stage up to the
-clock trees was kept by hash, and it reached the first local ECO round. There two faults of the flow showed up.
-The ECO rounds left the clock trunk's double-width nets open, and the spi_sck tree spread over 0.64 ns. Both are
-mended in the ECO scripts (commit 58b5cca), and the run was started again from its kept ECO stage. Its first local
-ECO round then left setup at -0.902 ns, on a string of rebuffer cells in the builder's queue that the final ECO is
-written to remove.
+5caa308), at 8 threads. It ran over three sessions from one build folder, where each stage was kept by hash. Its
+first local ECO round showed two faults of the ECO scripts: the rounds left the clock trunk's double-width nets open,
+and the spi_sck tree spread over 0.64 ns. Both were mended (commit 58b5cca), and the run went on from its kept ECO
+stage. The local and final ECO rounds then brought setup from -2.629 ns to -0.093 ns on a single path, and a last ECO
+stage (commit aadf0c4) buffered the two one-size gates on that path. The final database has +0.020 ns of setup and
++0.069 ns of hold in the flow's extraction, no router violation and no antenna violation, and the clock trees pass
+the project's check.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,36 @@ written to remove.
      - 51 trunk nets routed again, two antenna rounds, 0 router violations, no open net; setup -0.902 ns (TNS
        -57.4 ns), hold +0.072 ns; core_clk 2.40 to 3.12 ns in the flow's clock report
      - about 3,800 s
+   * - Local ECO, second round
+     - 4 drivers over slew or capacitance (2 sized up, 2 buffered), one antenna round; setup -0.965 ns (TNS
+       -57.2 ns), hold +0.068 ns
+     - 1,930 s
+   * - Local ECO, third round (capture)
+     - 2 hold buffers; capture setup +6.498 ns, hold +0.071 ns
+     - 1,191 s
+   * - Final ECO, first round
+     - 77 rebuffer cells on failing paths removed (29 nets merged), the spi_sck falling-group inverter fed ahead of
+       the hub, 1 pad input and 46 SRAM inputs buffered, two antenna rounds; setup -0.791 ns (TNS -10.7 ns, 45
+       endpoints), hold +0.071 ns
+     - 2,328 s
+   * - Final ECO, second round
+     - 12 rebuffer cells removed (9 nets), 26 SRAM inputs buffered, no failing output path (no clock moved), one
+       antenna round; setup -0.864 ns (TNS -7.8 ns, 35 endpoints), hold +0.070 ns
+     - 1,690 s
+   * - Final ECO, third round (capture)
+     - 2 hold buffers; hold +0.069 ns
+     - 984 s
+   * - Final ECO, fourth round
+     - 23 one-size drivers on failing paths buffered, 5 SRAM inputs, one antenna round; setup -0.093 ns on one
+       endpoint, hold +0.069 ns
+     - 1,784 s
+   * - Last ECO
+     - 2 one-size drivers buffered; 0 router violations after six passes, no antenna round; setup +0.020 ns, hold
+       +0.069 ns, no failing endpoint
+     - 1,421 s
+   * - Finish and GDS
+     - 0 router violations, 0 antenna violations, both supply nets connected
+     - 501 s, 276 s
 
 .. image:: rc-3_route_2026-12-26.png
    :width: 400
@@ -153,5 +184,90 @@ route stage's setup repair left there (3.5 ns of the path)::
 
 The final ECO's first round removes rebuffer strings on failing paths, as it did on route-12.
 
-Not run when this record was written: the second and third local ECO rounds, the final ECO, GDS, sign-off and the
-project's checks on the final database.
+Setup through the ECO rounds
+----------------------------
+
+The local ECO's second round could only size cells and left setup where it was (-0.965 ns). The final ECO's first
+round removed 77 rebuffer cells from failing paths, among them the string of 30 in the builder's queue, and setup
+came to -0.791 ns with 45 failing endpoints. What was left then ran through gates that come in one size and drive
+long wires with 1 to 2 ns of slew, at the tracker's bank bytes and at the overflow enables::
+
+    _204837_/Y (sg13g2_nor4_2)       1  0.088 pF  1.199   5.019
+    _204842_/Y (sg13g2_a22oi_1)      1  0.112 pF  1.195   6.521
+    ...
+    _326415_/Y (sg13g2_nand3_1)      1  0.113 pF  1.532  10.739
+    u_core.u_tracker.bank_bytes[21]_reg/D               -0.791   slack (VIOLATED)
+
+The fourth round put a buf_8 beside 23 such gates and left one failing path, in the message filter's overflow
+data, through two gates that had not been on a failing path when the round started::
+
+    _192440_/Y (sg13g2_nor3_2)       1  0.200 pF  1.956   7.542
+    _192453_/Y (sg13g2_nand4_1)      1  0.089 pF  1.839   9.784
+    u_core.u_msg_filter.overflow_data[4]_reg/D          -0.093   slack (VIOLATED)
+
+The last ECO stage (``flow/scripts/eco_last.tcl``) does the same once more on the fourth round's extraction. It
+buffered those two gates, and the final database has no failing endpoint in the flow's extraction (worst +0.020 ns).
+
+From this run on, each ECO round is a flow stage of its own. The first local round's database, made by the same
+script before that change, was kept for its new stage.
+
+Final database
+--------------
+
+.. image:: rc-3_final_2026-12-27.png
+   :width: 400
+
+The project's checks on the final database, each run as ``make checks`` runs it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Result
+   * - ``scripts/clock_tree.py`` (own extraction)
+     - CLOCK TREE PASS. Slow corner: core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew
+       0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; spi_miso branch 0.317 ns; scan_clk insertion 3.066 ns
+       (skew 1.100 ns, reported only). Fast corner: core_clk skew 0.17 ns
+   * - ``scripts/scan_sim.py``
+     - SCAN SIM PASS, four chains of 6,802 to 6,804 flops, 34,100 shift cycles at 20 MHz, no mismatch
+   * - ``scripts/utilization.py``
+     - UTILIZATION PASS, 52.64% at the floorplan, 65.93% on the final database (133,622 cells, 2,970,002 um2)
+
+Sign-off of the final database
+------------------------------
+
+A whole sign-off run takes about three hours, most of it in DRC, and did not fit in the session that made the
+final database. Its checks ran in two parts on the final database instead, each with its own output folder:
+``signoff run signoff/sfe_chip.toml --only lock,design,logic,layout,timing -j 4`` (signoff 1.6d, 2,820 s) and
+``--only lvs``. The first ended with::
+
+    SIGNOFF PARTIAL sfe_chip (not signed off): 21 passed; open: routing; not applicable: frozen; not run: bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sign-off figure
+     - Rc-3
+   * - Setup, func and mbist: slow, typical, fast
+     - +0.020 ns (output path to scan_out[3]; +0.043 ns inside the core), +2.864 ns, +4.020 ns
+   * - Hold, every mode: slow, typical, fast
+     - +0.195, +0.121, +0.069 ns
+   * - Setup, shift and capture: slow, typical, fast
+     - +6.504, +9.183, +10.537 ns
+   * - Clock-pin slew at typical (limit 150 ps)
+     - 60.2 ps
+   * - Placed cells, cell area, utilization
+     - 138,555, 2,996,854 um2, 66.34%
+   * - Wire length, vias, router violations
+     - 12.74 m, 1,161,062, 0
+   * - Power on the workload, IR drop VDD / VSS
+     - 78.54 mW, 3.71 / 2.57 mV
+   * - Equivalence, RTL match, structure, crossings, macros, grid, antennas
+     - pass
+
+Routing stays open on its 'tool:' row, the same top_layer item (45 bond-pad nets) as on every earlier run.
+``scripts/ir_clock.py`` read the IR run of the first part: 3.14 mV on VDD and 2.57 mV on VSS at clock cells,
+61.36 mA through the pads of each rail. The LVS part had not finished when this record was written. DRC, the bench
+on the RTL and both netlists, coverage and mutants did not run on rc-3.

@@ -381,15 +381,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - not counted
-   * - rc-3 (running)
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later; placed (96,666 logic cells at synthesis), worst path in the builder's queue; global route 0 overflow (26.65%), setup -1.027 ns after repair there; routed -2.575 ns; ECO stage -2.629 ns (TNS -203.1), hold +0.042 ns, 0 router violations, worst at the overflow-entry clock-gate enables of the filter; its first local ECO round left 41 clock trunk nets open and was stopped; started again from the ECO stage with the ECO scripts of 58b5cca, whose first local ECO round left no open net; record in rc-3.rst
-     - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage; -0.902 after the first local ECO round
-     - -6.887 placed; -203.1 after the ECO stage; -57.4 after the first local ECO round
-     - not counted
-     - +0.072
+   * - rc-3
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later, over three sessions from one build folder; global route 0 overflow (26.65%); routed -2.575 ns; ECO stage -2.629 ns; its first local ECO round left 41 clock trunk nets open and ran again with the ECO scripts of 58b5cca; after the local and final ECO rounds -0.093 ns on one path, which the last ECO stage of aadf0c4 buffered; final database +0.020 ns, hold +0.069 ns in the flow's extraction; clock trees and scan shift pass; record in rc-3.rst
+     - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage; +0.020 final (flow's extraction)
+     - -6.887 placed; -203.1 after the ECO stage; 0 final
+     - 133,622 final
+     - +0.069
      - 0
      - 0 router violations
-     - not counted
+     - 2,970,002
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -403,4 +403,5 @@ tree and global route of the merged unit work, ``cts-2.rst`` the clock trees red
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
 is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off, ``route-6.rst`` the sign-off's corner scaling in the flow and the ECO that routes again, and ``route-8.rst`` the balanced core_clk tree, the SRAM read registers at their pins and the timing-driven placement that was tried and left off, ``route-9.rst`` the local ECO of routes 9 to 11, which keeps the routed wires, ``route-12.rst`` the final ECO, which closes setup, slew and clock slew, ``clock-eco-1.rst`` the clock-balancing
 ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, ``cts-4.rst`` core_clk balanced on global-route parasitics at the
-clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, and ``rc-3.rst`` the open trunk nets of the local ECO, the spi_sck skew and the overflow-entry gate enables.
+clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, and ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
+overflow-entry gate enables and the ECO rounds to its final database.

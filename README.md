@@ -7,54 +7,52 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run route-12, RTL before the mends of run mend-1)](runs/route-12_2026-12-25.png)
+![Routed chip (run rc-3, the RTL of this commit)](runs/rc-3_final_2026-12-27.png)
 
 The RTL at this commit is the frozen RTL (e5c0c65) with the mends of run mend-1 (runs/mend-1.rst): seven functional
 defects, a reset hazard at the SRAM inputs and a port that a short template could stop are mended, each with a bench
 check that failed before its mend. The SPI inputs are now timed against the falling edge of spi_sck, and scan_en in
-the capture mode. This RTL has **no signed-off layout yet**. The first clean `make signoff` of the mends (run rc-2,
-runs/rc-2.rst) routed without overflow or router violations but missed setup by 3.76 ns in the tracker's new
-message-end logic, which now works a stage later. The clean `make signoff` of this RTL (run rc-3, runs/rc-3.rst)
-routed without router violations and reached the local ECO, where two faults of the ECO scripts showed up: the
-rounds left the clock trunk's double-width nets open, and spi_sck spread over 0.64 ns. Both are mended (commit
-58b5cca), and rc-3 runs again from its kept ECO stage. Its first local ECO round, with no open net, left setup at
--0.902 ns on a string of rebuffer cells in the builder's queue, which the final ECO is written to remove. The
-layout figures in the table come from route-12, the last layout that went through a whole sign-off run, unless a
-row names rc-3. Route-12 is of the RTL before the mends, so those figures show what the flow reached and are not
-figures of this RTL. Route-12 was not signed off either: its core_clk tree spread its registers over 1.13 ns against
-the 0.6 ns skew target and reached 3.65 ns against the 3.5 ns insertion target. Its flow, whose clock-tree stage
-used the tree builder with patches and delay stages, is the one of commit 6fd4769: `make signoff` at that commit
-rebuilds run rebuild-1, the clean build of route-12's flow, RTL and constraints (route-12 itself ran some stages on
-4 threads, so it is not repeated exactly).
+the capture mode. Its layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of this RTL, built over three
+sessions from one build folder with the ECO scripts of commits 58b5cca and aadf0c4. The chip is **not signed off**:
+no whole sign-off run of rc-3 exists yet. Its final database went through the sign-off command in two parts,
+without DRC, the bench, gate-level simulation, coverage and mutants. Every timing, layout and logic check of those
+parts passes (setup +0.020 ns, hold +0.069 ns, IR drop 3.71 mV), except the routing item that stands in
+`signoff/pending` as a fault of the check, and its clock trees, scan chains and utilization pass the project's
+checks. Rows below name rc-3 where it has a figure. The other layout figures come from route-12, the last layout
+that went through a whole sign-off run, and its clean rebuild rebuild-1. Both are of the RTL before the mends, so
+those figures show what the flow reached and are not figures of this RTL. Their flow, whose clock-tree stage used
+the tree builder with patches and delay stages, is the one of commit 6fd4769: `make signoff` at that commit rebuilds
+run rebuild-1, the clean build of route-12's flow, RTL and constraints (route-12 itself ran some stages on 4
+threads, so it is not repeated exactly).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 5caa308 |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL at 9f74c53: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); final netlist not yet built. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis (9f74c53) with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | route-12 (earlier RTL), sign-off rtl and equiv |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL at 9f74c53: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); not yet run on rc-3's final netlist. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis (9f74c53) with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | rc-3, sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 5caa308 |
 | Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 5caa308, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 5caa308, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the same six survivors, tb/README.rst) | `make bench-mutants`, 5caa308 |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,666 logic cells at synthesis (rc-3); 136,852 placed with the trees, repairs and diodes in rebuild-1 (earlier RTL, 95,142 at synthesis). The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-3 synthesis, rebuild-1 sign-off |
-| Core utilization at the floorplan | 52% | 52.06%, 65.82% on the final database | route-12 (earlier RTL), `scripts/utilization.py` |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,666 logic cells at synthesis; 138,555 placed cells on the final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-3 synthesis and sign-off placement |
+| Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.577 ns (TNS -6.9 ns, a builder queue path), missed; ref_clk +3.488 ns, spi_sck +0.666 ns (inputs against the falling edge) | rc-3 placement |
-| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | route stage of rc-3: core_clk 2.753 to 3.182 ns, skew 0.429 ns; ref_clk 0.391 ns; spi_sck 0.640 ns, missed; a trial round of the mended final ECO on that database passed (core_clk 0.431 ns, spi_sck 0.574 ns); scan_clk 1.179 ns, reported. Final database of route-12 (earlier RTL): core_clk 2.513 to 3.647 ns, skew 1.134 ns | rc-3 route stage and route-12 final, `scripts/clock_tree.py` |
-| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.21 ns | route-12 (earlier RTL), `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | 0 overflows, 15.59 m of wire | route-8 (earlier RTL) |
-| Detailed routing | no violation | 0 after the route, the ECO and each round of the local and final ECOs; the sign-off's top_layer item counts the bond pads (open) | route-12 (earlier RTL), sign-off |
-| Routed setup and hold, every mode and corner | not negative | setup +0.080 ns (func and mbist, slow), output setup +0.121 ns, hold +0.050 ns (fast); recovery, removal and pulse width pass | route-12 (earlier RTL), sign-off |
-| Slew and capacitance | Liberty's limits | no pin over in any mode or corner | route-12 (earlier RTL), sign-off |
-| Clock-pin slew at the typical corner | at most 150 ps | 117.17 ps, no pin over | route-12 (earlier RTL), sign-off |
-| Antennas | none | none | route-12 (earlier RTL), sign-off |
-| LVS | every pin and port on its net | pass (26 of 26 items, 4,190 s) | route-12 (earlier RTL), sign-off lvs |
-| DRC | clean | pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12 (earlier RTL), sign-off drc |
-| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 5.41 mV on VDD (0.45%), 2.64 mV on VSS, at 85.69 mW | route-12 (earlier RTL), sign-off ir |
-| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 5.41 mV VDD, 2.64 mV VSS; 67.28 mA through the pads of each rail, equal to the power | route-12 (earlier RTL), `scripts/ir_clock.py` |
-| Scan shift through every chain | every bit | four chains of 6,703 to 6,705 flops, no mismatch | route-12 (earlier RTL), `scripts/scan_sim.py` |
+| Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
+| spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
+| Global routing on Metal2 to Metal5 | no overflow | 0 overflows (26.65% of resources used) | rc-3 route stage |
+| Detailed routing | no violation | 0 after the route, the ECO and every ECO round; 0 opens and 0 shorts of 134,142 nets, 12.74 m of wire, none on TopMetal1 or TopMetal2; the sign-off's top_layer item counts the bond pads (open) | rc-3, sign-off routing |
+| Routed setup and hold, every mode and corner | not negative | setup +0.043 ns in the core and +0.020 ns at scan_out[3] (func and mbist, slow), hold +0.069 ns (fast); recovery, removal and pulse width pass | rc-3, sign-off slack |
+| Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
+| Clock-pin slew at the typical corner | at most 150 ps | 60.2 ps, no pin over | rc-3, sign-off clocks |
+| Antennas | none | none | rc-3, sign-off antenna |
+| LVS | every pin and port on its net | not yet finished on rc-3; route-12 (earlier RTL): pass (26 of 26 items, 4,190 s); rebuild-1 (earlier RTL): one short at two Via1 cuts 0.22 um apart, the reason for the router's Via1 rule | route-12 and rebuild-1, sign-off lvs |
+| DRC | clean | not run on rc-3; route-12 (earlier RTL): pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12 (earlier RTL), sign-off drc |
+| Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 3.71 mV on VDD (0.31%), 2.57 mV on VSS, at 78.54 mW | rc-3, sign-off ir and power |
+| IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 3.14 mV VDD, 2.57 mV VSS; 61.36 mA through the pads of each rail, equal to the power | rc-3, `scripts/ir_clock.py` on the sign-off IR run |
+| Scan shift through every chain | every bit | four chains of 6,803 to 6,804 flops, no mismatch | rc-3 final netlist, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass | `make early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
 | Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim` |
@@ -63,34 +61,27 @@ rebuilds run rebuild-1, the clean build of route-12's flow, RTL and constraints 
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL. Run rc-3 (`make signoff` of commit 5caa308, resumed with the ECO scripts of 58b5cca)
-  rebuilds every stage from synthesis with the mended RTL and constraints, the designed clock tree and the Via1 rule.
-  Its placement misses the placed setup target (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
-  response builder's queue). It routed with no overflow and no router violation, and the ECO stage left setup at
-  -2.629 ns (TNS -203.1 ns) and hold at +0.042 ns, at the clock-gate enables of the message filter's overflow
-  entries: the lower half of each entry has 8 to 13 gate clones spread over 1 mm, and the ECO stage buffered their
-  enable nets while they had no wire. The first local ECO round sized those drivers on the extracted wires and left
-  -0.902 ns (TNS -57.4 ns), hold +0.072 ns, worst in the builder's queue behind 30 rebuffer cells (runs/rc-3.rst).
-  The other local and final ECO rounds, GDS, sign-off and project checks of rc-3 are still to come.
+- A whole sign-off run of rc-3. Its final database has been through the sign-off's logic, layout and timing checks
+  (all pass but the routing item below) and the project's checks, but not through DRC, the bench and gate-level
+  simulation, coverage and mutants in one run. The next `make signoff` in rc-3's build folder starts at the
+  sign-off run, since every flow stage is kept by hash; it takes about three hours, most of it in DRC.
+- The placed setup target. Rc-3's placement misses it (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
+  response builder's queue), and its routed database needed the ECO stage, three local and four final ECO rounds and
+  a last ECO to close setup, from -2.629 ns after the ECO stage (runs/rc-3.rst). The clock-gate enables of the message
+  filter's overflow entries are the slowest nets the ECOs leave: the lower half of each entry has 8 to 13 gate clones
+  spread over 1 mm.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
   path"). UDP requests take 12. The design is kept, and the interface specification gives the figure for each kind.
-- The core_clk tree's skew and insertion delay (project check). Route-12's tree came from the tree builder with
-  patches and delay stages, and no tree of that kind met the skew (runs/cts-4.rst, runs/clock-eco-1.rst). The
-  clock-tree stage now builds core_clk from the floorplan: a trunk from the pad to a root, chains of repeaters to one
-  tap in each of 24 regions, so that no clock wire crosses an SRAM, a fixed depth below each tap, and trim stages set
-  on global-route parasitics (plan, section "Clock distribution"; runs/cts-5.rst). In rc-3's route stage it gives
-  core_clk 2.753 to 3.182 ns with 0.429 ns of skew and ref_clk 0.391 ns, inside the limits, and spi_sck 0.640 ns.
-  The final ECO now feeds the spi_sck falling group one buffer earlier, which gave 0.574 ns in a trial round. No final
-  database of this tree has been measured yet.
 - LVS with the Via1 rule. Rebuild-1's LVS found one short where the router had put the Via1 cuts of two nets
   0.22 um apart, the kit's minimum, which the extraction that LVS uses joins into one contact. Every detailed route now
-  holds Via1 cuts 0.23 um apart (`flow/scripts/via_spacing.tcl`, runs/via-1.rst). No LVS has yet run on a layout
-  routed with the rule.
+  holds Via1 cuts 0.23 um apart (`flow/scripts/via_spacing.tcl`, runs/via-1.rst). Rc-3 is the first layout routed
+  with the rule, and its LVS had not finished at this commit.
 - The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
   Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
-  run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2.
+  run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2 (rc-3, tried again
+  with signoff 1.6d).
 
 Weaknesses that are known and not settled:
 
@@ -122,7 +113,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make place` | Synthesis, floorplan, pads, macros, scan, power grid, placement under `build/flow/` |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make model` | Murphi models of the TCP tracker (outside CI) |
-| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO, the three local and four final ECO rounds, fill, seal ring and GDS under `build/flow/` |
+| `make cts`, `make route`, `make gds` | Clock trees, capture-mode hold repair, routing with its ECO, the three local and four final ECO rounds and the last ECO, fill, seal ring and GDS under `build/flow/` |
 | `make signoff` | GDS, then the whole sign-off run and the project's own checks (`make checks`) |
 | `make ir-estimate` | Power estimate and static drop of both rails on the placed database (an estimate, not the sign-off IR run) |
 | `make checks` | Scan shift through every chain, clock insertion and skew, utilization, IR drop at the clock buffers with pad currents |
