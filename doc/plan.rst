@@ -943,8 +943,8 @@ the slow corner (0.68 against 0.13 ns), so the falling group hangs straight behi
 while the rising group has two buffers there first. A chain of repeaters brings the clock from the buffer beside
 the mux to the hub. The spi_miso launch flop keeps a short branch of its own from the mux's output, two buf_4s and
 an inverter beside the pad. Routed, the falling group still came 0.64 ns after that flop in run rc-3, so the final
-ECO feeds the falling group's inverter from the hub buffer's input, one buffer earlier (0.574 ns in a trial round,
-runs/rc-3.rst). The spi_miso flop itself cannot move later, because the spi_miso output keeps only about 0.25 ns of
+ECO feeds the falling group's inverter from the hub buffer's input, one buffer earlier (0.539 ns on rc-3's final
+database, runs/rc-3.rst). The spi_miso flop itself cannot move later, because the spi_miso output keeps only about 0.25 ns of
 setup slack.
 
 Timing repair and routing

@@ -149,7 +149,7 @@ passed on it::
     fast scan_clk 1.42/0.59 ns
 
 spi_sck spread over 0.574 ns there (1.724 to 2.298 ns), with the spi_miso branch at 0.328 ns. The trial is not part
-of the run, and rc-3's final database still has to show the same.
+of the run. On rc-3's final database spi_sck spreads over 0.539 ns (section Final database).
 
 Setup after the ECO stage
 -------------------------
