@@ -155,7 +155,8 @@ What is open
   routed chains can come out faster than judged here. Only a routed run shows by how much.
 * spi_sck at 0.600 ns after routing needs a few tens of picoseconds more in the spi_miso flop's branch, which has
   0.47 ns to spare under its 0.8 ns limit, or less ahead of the falling group.
-* The figures after the ECO stages, and the whole sign-off of rc-1, are still to come.
+* Rc-1 was cut in its ECO stages and its build folder was lost. Run rc-3 took this tree to a final database, where
+  core_clk spreads over 0.400 ns and spi_sck over 0.539 ns (runs/rc-3.rst).
 
 The judging script and the trial build folders are not committed. The stage script is flow/scripts/cts.tcl.
 
