@@ -19,7 +19,7 @@ Status
 
 The chip is **not signed off**. The final database of rc-3 has been through the sign-off command's checks in two
 parts, without DRC, the bench, gate-level simulation, coverage and mutants, so no whole sign-off run exists for it
-yet. The part without LVS ended with::
+yet. The part without LVS ended as below, and LVS passed on its own (26 of 26 items)::
 
     SIGNOFF PARTIAL sfe_chip (not signed off): 21 passed; open: routing; not applicable: frozen; not run: bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
 
@@ -52,9 +52,9 @@ yet. The part without LVS ended with::
      - pass
      - rc-3, sign-off
    * - LVS
-     - Not yet finished on rc-3. Rebuild-1's LVS found one short where the router had put two Via1 cuts 0.22 um
-       apart, which rc-3's router rule keeps at 0.23 um.
-     - rebuild-1 fails, route-12 passes
+     - Pass, every pin and port on its net. Rebuild-1's LVS had found one short where the router put two Via1 cuts
+       0.22 um apart, which the router's rule now keeps at 0.23 um.
+     - rc-3, sign-off
    * - DRC, bench, gate-level simulation
      - Not run on rc-3. The whole DRC deck and gate-level simulation of both netlists pass on rebuild-1.
      - rebuild-1

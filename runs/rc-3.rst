@@ -266,8 +266,10 @@ final database. Its checks ran in two parts on the final database instead, each 
      - 78.54 mW, 3.71 / 2.57 mV
    * - Equivalence, RTL match, structure, crossings, macros, grid, antennas
      - pass
+   * - LVS
+     - pass, 26 of 26 items
 
 Routing stays open on its 'tool:' row, the same top_layer item (45 bond-pad nets) as on every earlier run.
 ``scripts/ir_clock.py`` read the IR run of the first part: 3.14 mV on VDD and 2.57 mV on VSS at clock cells,
-61.36 mA through the pads of each rail. The LVS part had not finished when this record was written. DRC, the bench
+61.36 mA through the pads of each rail. The LVS part passed (26 of 26 items, 5,946 s), on the first layout routed with the router's Via1 rule. DRC, the bench
 on the RTL and both netlists, coverage and mutants did not run on rc-3.

@@ -382,7 +382,7 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - not counted
    * - rc-3
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later, over three sessions from one build folder; global route 0 overflow (26.65%); routed -2.575 ns; ECO stage -2.629 ns; its first local ECO round left 41 clock trunk nets open and ran again with the ECO scripts of 58b5cca; after the local and final ECO rounds -0.093 ns on one path, which the last ECO stage of aadf0c4 buffered; final database +0.020 ns, hold +0.069 ns in the flow's extraction; clock trees and scan shift pass; record in rc-3.rst
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later, over three sessions from one build folder; global route 0 overflow (26.65%); routed -2.575 ns; ECO stage -2.629 ns; its first local ECO round left 41 clock trunk nets open and ran again with the ECO scripts of 58b5cca; after the local and final ECO rounds -0.093 ns on one path, which the last ECO stage of aadf0c4 buffered; final database +0.020 ns, hold +0.069 ns; sign-off's timing, layout, logic and LVS checks pass but the routing tool: item, DRC and the benches not run; clock trees and scan shift pass; record in rc-3.rst
      - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage; +0.020 final (flow's extraction)
      - -6.887 placed; -203.1 after the ECO stage; 0 final
      - 133,622 final

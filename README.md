@@ -16,7 +16,7 @@ the capture mode. Its layout is run rc-3 (runs/rc-3.rst), the clean `make signof
 sessions from one build folder with the ECO scripts of commits 58b5cca and aadf0c4. The chip is **not signed off**:
 no whole sign-off run of rc-3 exists yet. Its final database went through the sign-off command in two parts,
 without DRC, the bench, gate-level simulation, coverage and mutants. Every timing, layout and logic check of those
-parts passes (setup +0.020 ns, hold +0.069 ns, IR drop 3.71 mV), except the routing item that stands in
+parts and LVS pass (setup +0.020 ns, hold +0.069 ns, IR drop 3.71 mV), except the routing item that stands in
 `signoff/pending` as a fault of the check, and its clock trees, scan chains and utilization pass the project's
 checks. Rows below name rc-3 where it has a figure. The other layout figures come from route-12, the last layout
 that went through a whole sign-off run, and its clean rebuild rebuild-1. Both are of the RTL before the mends, so
@@ -48,7 +48,7 @@ threads, so it is not repeated exactly).
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
 | Clock-pin slew at the typical corner | at most 150 ps | 60.2 ps, no pin over | rc-3, sign-off clocks |
 | Antennas | none | none | rc-3, sign-off antenna |
-| LVS | every pin and port on its net | not yet finished on rc-3; route-12 (earlier RTL): pass (26 of 26 items, 4,190 s); rebuild-1 (earlier RTL): one short at two Via1 cuts 0.22 um apart, the reason for the router's Via1 rule | route-12 and rebuild-1, sign-off lvs |
+| LVS | every pin and port on its net | pass (26 of 26 items, 5,946 s), the first layout routed with the Via1 rule; rebuild-1 (earlier RTL) had one short at two Via1 cuts 0.22 um apart | rc-3, sign-off lvs |
 | DRC | clean | not run on rc-3; route-12 (earlier RTL): pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12 (earlier RTL), sign-off drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 3.71 mV on VDD (0.31%), 2.57 mV on VSS, at 78.54 mW | rc-3, sign-off ir and power |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 3.14 mV VDD, 2.57 mV VSS; 61.36 mA through the pads of each rail, equal to the power | rc-3, `scripts/ir_clock.py` on the sign-off IR run |
@@ -62,7 +62,7 @@ threads, so it is not repeated exactly).
 Every known miss stands in `signoff/pending` with its figure.
 
 - A whole sign-off run of rc-3. Its final database has been through the sign-off's logic, layout and timing checks
-  (all pass but the routing item below) and the project's checks, but not through DRC, the bench and gate-level
+  and LVS (all pass but the routing item below) and the project's checks, but not through DRC, the bench and gate-level
   simulation, coverage and mutants in one run. The next `make signoff` in rc-3's build folder starts at the
   sign-off run, since every flow stage is kept by hash; it takes about three hours, most of it in DRC.
 - The placed setup target. Rc-3's placement misses it (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
@@ -74,10 +74,6 @@ Every known miss stands in `signoff/pending` with its figure.
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
   path"). UDP requests take 12. The design is kept, and the interface specification gives the figure for each kind.
-- LVS with the Via1 rule. Rebuild-1's LVS found one short where the router had put the Via1 cuts of two nets
-  0.22 um apart, the kit's minimum, which the extraction that LVS uses joins into one contact. Every detailed route now
-  holds Via1 cuts 0.23 um apart (`flow/scripts/via_spacing.tcl`, runs/via-1.rst). Rc-3 is the first layout routed
-  with the rule, and its LVS had not finished at this commit.
 - The sign-off's routing check counts the 45 signal nets that end on the kit's bond pads (TopMetal2) as nets above
   Metal5, although no signal is routed there. That item stands in `signoff/pending` as a fault of the check, and the
   run's own wire-length figures stand in for it: 0 um of routed wire on TopMetal1 and TopMetal2 (rc-3, tried again
