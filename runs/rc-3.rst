@@ -270,6 +270,8 @@ final database. Its checks ran in two parts on the final database instead, each 
      - pass, 26 of 26 items
 
 Routing stays open on its 'tool:' row, the same top_layer item (45 bond-pad nets) as on every earlier run.
-``scripts/ir_clock.py`` read the IR run of the first part: 3.14 mV on VDD and 2.57 mV on VSS at clock cells,
-61.36 mA through the pads of each rail. The LVS part passed (26 of 26 items, 5,946 s), on the first layout routed with the router's Via1 rule. DRC, the bench
-on the RTL and both netlists, coverage and mutants did not run on rc-3.
+``scripts/ir_clock.py`` read the IR run of the first part: 3.14 mV on VDD and 2.57 mV on VSS at clock cells, 61.36
+mA through the pads of each rail. The LVS part passed (26 of 26 items, 5,946 s), on the first layout routed with the
+router's Via1 rule. A third part, ``--only gatesim``, was stopped at the end of the session with 48 of its 96 bench
+runs finished (32 on the synthesized netlist, 16 on the final one), each with BENCH PASS, so the check has no
+verdict. DRC, the bench on the RTL, coverage and mutants did not run on rc-3.
