@@ -304,7 +304,8 @@ transmitter are ordered only by the rule above.
 Bad frames
 ~~~~~~~~~~
 
-A bad frame is counted in RX_FRAMES and RX_BAD and has no other action. When it was already being cut through to a
+A bad frame is counted in RX_FRAMES and RX_BAD and has no other action, except that the payload of a served TCP
+segment may already be in a reassembly slot (section `TCP endpoint`_). When it was already being cut through to a
 port, that port sends it to its end with an inverted FCS. Whether the cut-through had started depends on timing, so
 at each port that the frame would have been forwarded to, either nothing appears or the frame with an inverted FCS.
 
@@ -696,8 +697,9 @@ The error template must hold a SOME/IP header without payload (16 bytes of TCP p
 every RESPOND entry of a served port must equal its template's TCP payload length, because the chip advances its send
 sequence by these values and not by what the template holds. Slot s holds the message bytes from its byte 0 in REASM
 rows s*64 to s*64+63, 8 bytes a row, big-endian. Only the bytes of the message are written, and the rest of a row
-keeps its old contents. A SYN writes its CONN_KEY row with slot 0, phase NONE and unacked clear. With phase NONE
-the slot field keeps its last value and has no meaning. An entry freed by a segment is written with CONN_KEY = 0 and
+keeps its old contents. Payload is written as it arrives, so a segment that proves bad leaves its bytes past the
+bytes taken, or in the slot that it gave back. A SYN writes its CONN_KEY row with slot 0, phase NONE and unacked
+clear. With phase NONE the slot field keeps its last value and has no meaning. An entry freed by a segment is written with CONN_KEY = 0 and
 its CONN_STATE row unchanged, and its valid flag clears. Every free releases the entry's slot.
 
 Responses sent again

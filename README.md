@@ -89,8 +89,6 @@ Weaknesses that are known and not settled:
 - rst_n still clears the units' other state asynchronously. When it falls within the setup and hold window of the
   registers that drive an SRAM, an enable can take its old value while an address or data register takes a new one.
   That window is the registers' own, far narrower than the macro's, and timing analysis does not check it.
-- An in-order segment with a bad FCS writes its payload into its reassembly slot before the FCS is known, where the
-  model writes nothing. Only an SPI read of the slot shows the difference.
 - The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
   flop without reset that reaches an output only through a response cannot fail it.
 - The twelve bench runs take about 360 s together, against the sign-off command's guideline of 40 s, so gatesim and
