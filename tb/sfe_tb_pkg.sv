@@ -73,6 +73,7 @@ package sfe_tb_pkg;
   localparam int EXPECT_NEVER_GOOD = 4;
   localparam int EXPECT_IGNORE_IDENT = 5;
   localparam int EXPECT_PROBE_TCP = 6;
+  localparam int EXPECT_CUT = 7;
   localparam logic [7:0] EXPECT_MARK = 8'hE0;
 
   logic [31:0] image [IMAGE_WORDS];
@@ -421,6 +422,12 @@ package sfe_tb_pkg;
           record_probe(offset, start_time, port);
         return;
       end
+      if (entry_options(offset)[EXPECT_CUT]) begin
+        fail($sformatf("port %0d %s: %s, which must arrive cut, not seen before a good frame of %0d bytes", port,
+                       stream_name(stream), describe(offset), frame.size()));
+        pop(port, stream);
+        continue;
+      end
       if (entry_options(offset)[EXPECT_OPTIONAL] || entry_options(offset)[EXPECT_CORRUPTIBLE]) begin
         pop(port, stream);
         skipped[port][stream]++;
@@ -449,7 +456,8 @@ package sfe_tb_pkg;
         if (entry_options(offset)[EXPECT_CORRUPTIBLE] && is_prefix(offset, frame, length)) begin
           pop(port, stream);
           corrupted_frames[port]++;
-          $display("port %0d: corrupted frame (%s) accepted for %s", port, reason, describe(offset));
+          $display("port %0d: corrupted frame (%s, %0d bytes) accepted for %s", port, reason, length,
+                   describe(offset));
           return;
         end
       end
@@ -477,7 +485,10 @@ package sfe_tb_pkg;
           int offset;
           offset = head_offset(port, stream);
           pop(port, stream);
-          if (entry_options(offset)[EXPECT_OPTIONAL] || entry_options(offset)[EXPECT_CORRUPTIBLE])
+          if (entry_options(offset)[EXPECT_CUT])
+            fail($sformatf("port %0d %s: missing %s, which must arrive cut", port, stream_name(stream),
+                           describe(offset)));
+          else if (entry_options(offset)[EXPECT_OPTIONAL] || entry_options(offset)[EXPECT_CORRUPTIBLE])
             skipped[port][stream]++;
           else
             fail($sformatf("port %0d %s: missing %s", port, stream_name(stream), describe(offset)));

@@ -63,6 +63,7 @@ EXPECT_PROBE_FRAME = 1 << 3
 EXPECT_NEVER_GOOD = 1 << 4
 EXPECT_IGNORE_IDENT = 1 << 5
 EXPECT_PROBE_TCP = 1 << 6
+EXPECT_CUT = 1 << 7
 EXPECT_MARK = 0xE0
 
 STREAM_RESPONSE = 0
@@ -2488,6 +2489,50 @@ def port_reset_receive_counts(case):
     return unmodelled
 
 
+def port_reset_cut_copy(case, fills=((20, 96), (20, 128), (24, 96), (24, 128), (4, 112), (5, 112), (6, 112),
+                                     (7, 112), (8, 112))):
+    """Port 1's soft reset cuts a host-bound frame just after the host transmitter has taken its first words behind a
+    long frame of port 0, while a long frame of port 2 waits for the host transmitter. The frame of port 2 may be
+    dropped before it starts, but once started it must leave whole, however full its head buffer was. The run must
+    begin with this block, because FWD_DROP of port 2 is checked against every frame of port 2 that the host did
+    not get."""
+    sequence = 0x500
+
+    # Port 0's 400-byte frame has its last FCS dibit on the line at E, when port 1's frame has 16 words in the chip
+    # and port 2's frame the given number. Both wait for the host transmitter, which takes port 1's next. The reset's
+    # request point comes the given number of ref_clk cycles after E, once the host transmitter has taken the first
+    # words of port 1's frame, which must therefore leave as a cut copy. Port 2's frame starts behind the copy with
+    # a backlog that grows with its words at E: with 4 it always starts, and from about 7 on it is dropped.
+    for words, cycles in fills:
+        traffic = Traffic(case)
+        traffic.open()
+        sequence += 1
+        _, end = traffic.send(0, host_bound_frame(0, sequence, length=400), at=2000)
+        last_dibit = end - 20
+
+        # A word is in the chip once its four bytes and the four held back behind them are in
+        sequence += 1
+        traffic.send(1, host_bound_frame(1, sequence, length=300), at=last_dibit - (8 + 4 * 16 + 4) * 4 * REF_NS,
+                     uncertain=True, expect=lambda out, frame, kind, options: (options & ~EXPECT_OPTIONAL)
+                     | EXPECT_CUT | EXPECT_NEVER_GOOD)
+        sequence += 1
+        waiting = EXPECT_OPTIONAL if words > 4 else 0
+        traffic.send(2, host_bound_frame(2, sequence, length=464), at=last_dibit - (8 + 4 * words + 4) * 4 * REF_NS,
+                     expect=lambda out, frame, kind, options, waiting=waiting: options | waiting)
+
+        release_at = traffic.write_at(last_dibit + REF_NS * cycles - CONTROL_EFFECT_NS, fr.REGISTERS["CONTROL"],
+                                      1 << 2)
+        traffic.write_at(release_at, fr.REGISTERS["CONTROL"], 0)
+        traffic.close()
+
+    # Every cut copy counts in TX_FRAMES of the host port, and no frame of port 2 is bad
+    for name in ("RX_FRAMES", "RX_BAD"):
+        case.read_counter(2, name)
+    case.read_counter_skips(2, "FWD_DROP", 3, 1 + 2, base=case.model.counter(2, "FWD_DROP"))
+    case.read_counter_skips(3, "TX_FRAMES", 3, 1 + 2, base=case.model.counter(3, "TX_FRAMES") + len(fills),
+                            negate=True)
+
+
 def case_resets():
     """Each reset alone in mid-traffic: rst_n, the core soft reset, and each port soft reset on receive and on
     transmit; an access right after each reset ends, no stale word at any port, and the next frame whole."""
@@ -2502,6 +2547,7 @@ def case_resets():
 
     configure()
     sequence = 0
+    port_reset_cut_copy(case)
 
     def background(traffic, windows, skip_port=None, until=60000):
         """Minimum-size traffic on every port. A PHY port sends requests and every fourth frame a host-bound one,
