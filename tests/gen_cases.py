@@ -2123,6 +2123,42 @@ def case_forward():
     return case
 
 
+def short_bad_copy(case, attempts=((2, 4), (2, 6), (2, 8), (3, 16), (4, 20))):
+    """A bad frame of port 1 that ends after 24 bytes, already cut through to the host behind a long frame of port
+    0, while a long frame of port 2 waits for the host transmitter. The frame of port 2 may be dropped before it
+    starts, but once started it must leave whole. The run must begin with this block, because FWD_DROP of port 2 is
+    checked against every frame of port 2 that the host did not get."""
+    sequence = 0x600
+
+    # Port 0's 400-byte frame has its last FCS dibit on the line at E, when the given numbers of words of port 1's and
+    # port 2's frames are in the chip. Port 1's frame is not IPv4, so it goes to the host from its fourth word on,
+    # and the host transmitter takes it at the end of port 0's frame, before its carrier drops. With 4 words of
+    # port 2's frame at E, port 2's frame always starts behind the cut copy.
+    for port1_words, port2_words in attempts:
+        traffic = Traffic(case)
+        traffic.open()
+        sequence += 1
+        _, end = traffic.send(0, host_bound_frame(0, sequence, length=400), at=2000)
+        last_dibit = end - 20
+
+        # A word is in the chip once its four bytes and the four held back behind them are in
+        sequence += 1
+        short = bytearray(host_bound_frame(1, sequence, length=300))
+        short[12:14] = (0x88B5).to_bytes(2, "big")
+        traffic.send(1, short, at=last_dibit - (8 + 4 * port1_words + 4) * 4 * REF_NS, options=SEND_ABORT, mark=28,
+                     good=False, expect=lambda out, frame, kind, options: (options & ~EXPECT_OPTIONAL) | EXPECT_CUT)
+        sequence += 1
+        waiting = EXPECT_OPTIONAL if port2_words > 4 else 0
+        traffic.send(2, host_bound_frame(2, sequence, length=464),
+                     at=last_dibit - (8 + 4 * port2_words + 4) * 4 * REF_NS,
+                     expect=lambda out, frame, kind, options, waiting=waiting: options | waiting)
+        traffic.close()
+
+    for name in ("RX_FRAMES", "RX_BAD"):
+        case.read_counter(2, name)
+    case.read_counter_skips(2, "FWD_DROP", 3, 1 + 2, base=case.model.counter(2, "FWD_DROP"))
+
+
 def case_errors():
     """Bad FCS, rx_er, runts, an aborted frame and an oversize frame on every port, each followed by a good frame."""
     case = Case("errors", watchdog_us=3000)
@@ -2131,6 +2167,7 @@ def case_errors():
     load_templates(case, (TEMPLATE_SOMEIP,))
     load_service_filter(case, first_overflow=5)
     release(case)
+    short_bad_copy(case)
 
     traffic = Traffic(case)
     traffic.open()
