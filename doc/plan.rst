@@ -337,6 +337,33 @@ time that it cannot make up, because every transmitter runs at exactly its line 
 keeps one response in progress for each output port, and a TX MAC starts a frame only when its FIFO is full or
 holds the frame's last word, so that a fan-out frame written to several FIFOs in lockstep never underruns.
 
+A forwarded frame that has started can no longer be dropped, so its backlog must fit between its receiver and
+its transmitter. We count in word times of 38.4 core cycles. A frame starts, with its first word written into the
+TX FIFO, holding at most 32 words in its head buffer (44 from the host port) and one in its RX FIFO, or it would
+have been dropped. Until the MAC takes that first word, the transmitter still sends the words ahead of it, at most
+``FIFO_DEPTH`` (D) with the one in its shift register, and then the FCS, the gap and the new preamble, 6 word
+times, plus about a third of a word time to start. The port delivers a word every word time meanwhile, so the
+backlog grows to 33 + D + 6.3 words, against room for 32 in the head buffer, D in the RX FIFO, two in the receive
+MAC and D in the TX FIFO, 2D + 34. By this count D - 5.3 words are left, 2.7 at depth 8 and 10.7 at depth 16. At
+depth 16 a minimum-size frame fits in the FIFO whole, so two frame ends can lie ahead, and 4.7 words are left. At
+depth 4 the count gives -1.3 words, so a frame that starts with a full head buffer could overflow its RX FIFO even
+behind a whole frame.
+
+This count holds only while every frame in a TX FIFO keeps its transmitter busy for no longer than its words plus
+those 6 word times, which is true of every frame of at least 60 bytes. A copy that ends with an error before
+byte 60 (a frame cut by its source port's soft reset, or a bad frame that was already being cut through) would be
+padded to 60 bytes by the MAC after only a few words. A frame that starts behind it then waits up to 14 more word
+times for the padding, and 6 more for the end of an older frame that can still lie ahead of the short copy, so its
+backlog exceeds the room by up to 18 words at depth 8 and 10 at depth 16. Sending the copy without padding would
+still leave the older frame end, 3.3 words too many at depth 8. The TX scheduler therefore writes the padding of
+such a copy into the TX FIFO as zero words, so that the copy fills the FIFO like a whole frame, and a waiting frame
+starts only after them. The first block of test=resets starts a frame behind such a copy with backlogs up to the
+drop limit, at depths 8 and 16. A transmit FIFO that runs empty in mid-frame is still padded by the MAC. At a
+depth of 8 or more that needs the core to write nothing to a started frame for D word times, which happens only
+while core_clk is stopped, and then every RX FIFO at line rate overflows anyway. Forwarded words arrive at the
+line rate, responses are written one a cycle, and a fan-out frame in lockstep waits at most the 6 word times of
+another destination's frame end.
+
 We set ``FIFO_DEPTH`` to 8. The first synthesis gave 76,614 cells, far above the estimate of about 32,000
 instances, so the rule of taking the depth nearest that estimate points to 4. The receive side would allow 4,
 since the workload run measures 23 cycles a frame. A trial of the bench at depth 4 failed test=workload, test=sd

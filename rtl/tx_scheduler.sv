@@ -42,6 +42,12 @@ module tx_scheduler
   // with a bad FCS and to send no byte of this word, so what leaves is a cut copy of the frame.
   localparam word_t ABORT_WORD = '{last: 1'b0, error: 1'b1, bytes: 2'd0, data: 32'h0};
 
+  // A copy that ends with an error inside its first 60 bytes is brought up to 60 bytes with zero words here, not by
+  // the MAC's padding. The copy then holds its transmitter only for the words it wrote, so a forwarded frame that
+  // starts behind it waits no longer than behind a whole frame, and its head buffer and RX FIFO cover that wait.
+  localparam logic [3:0] MIN_WORDS = 4'd15;
+  localparam word_t ZERO_WORD = '{last: 1'b0, error: 1'b0, bytes: 2'd3, data: 32'h0};
+
   mode_t      mode [4];
   logic [1:0] source [4];
   logic [1:0] last_source [4];
@@ -64,6 +70,9 @@ module tx_scheduler
   logic [1:0]      token_pick;
   logic [3:0]      response_take;
   logic [3:0]      frame_event;
+  logic [3:0]      frame_words [4];
+  logic [3:0]      short_copy;
+  logic [3:0]      short_end;
 
   // Ownership, by destination and source
   always_comb begin
@@ -136,6 +145,15 @@ module tx_scheduler
   assign resp_ready = resp_space;
   assign response_take = resp_valid & resp_space;
 
+  // Copies under 60 bytes. Only a frame's last word carries the error flag, and the unused bytes of a last word are
+  // zero, so a short copy's error end goes out as a whole data word and is closed after the zero words.
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      short_copy[d] = (frame_words[d] != MIN_WORDS);
+      short_end[d] = short_copy[d] && fwd_word[source[d]].error;
+    end
+  end
+
   // Writes into the TX FIFOs
   always_comb begin
     for (int d = 0; d < 4; d++) begin
@@ -143,6 +161,11 @@ module tx_scheduler
       tx_write[d] = 1'b0;
       case (mode[d])
         MODE_FORWARD: begin
+          if (short_end[d]) begin
+            tx_data[d].last = 1'b0;
+            tx_data[d].error = 1'b0;
+            tx_data[d].bytes = 2'd3;
+          end
           tx_write[d] = take[source[d]] && !port_reset[d];
         end
         MODE_RESPONSE: begin
@@ -150,7 +173,7 @@ module tx_scheduler
           tx_write[d] = response_take[d] && !port_reset[d];
         end
         MODE_CLOSE: begin
-          tx_data[d] = ABORT_WORD;
+          tx_data[d] = short_copy[d] ? ZERO_WORD : ABORT_WORD;
           tx_write[d] = !tx_full[d] && !port_reset[d];
         end
         default: begin
@@ -187,6 +210,8 @@ module tx_scheduler
               mode[d] <= MODE_IDLE;
             end else if (active[source[d]] && port_reset[source[d]]) begin
               mode[d] <= MODE_CLOSE;
+            end else if (take_last[source[d]] && short_end[d]) begin
+              mode[d] <= MODE_CLOSE;
             end else if (take_last[source[d]]) begin
               mode[d] <= MODE_IDLE;
             end else if (!active[source[d]] && !take[source[d]] && !(fwd_request[source[d]] && fwd_mask[source[d]][d])) begin
@@ -200,11 +225,28 @@ module tx_scheduler
             end
           end
           default: begin
-            if (port_reset[d] || !tx_full[d]) begin
+            if (port_reset[d] || (!tx_full[d] && !short_copy[d])) begin
               mode[d] <= MODE_IDLE;
             end
           end
         endcase
+      end
+    end
+  end
+
+  // Words of the current frame at each destination, up to MIN_WORDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 4; d++) begin
+        frame_words[d] <= 4'd0;
+      end
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (mode[d] == MODE_IDLE) begin
+          frame_words[d] <= 4'd0;
+        end else if (tx_write[d] && short_copy[d]) begin
+          frame_words[d] <= frame_words[d] + 4'd1;
+        end
       end
     end
   end
