@@ -358,7 +358,8 @@ backlog exceeds the room by up to 18 words at depth 8 and 10 at depth 16. Sendin
 still leave the older frame end, 3.3 words too many at depth 8. The TX scheduler therefore writes the padding of
 such a copy into the TX FIFO as zero words, so that the copy fills the FIFO like a whole frame, and a waiting frame
 starts only after them. The first block of test=resets starts a frame behind such a copy with backlogs up to the
-drop limit, at depths 8 and 16. A transmit FIFO that runs empty in mid-frame is still padded by the MAC. At a
+drop limit, at depths 8 and 16. At depth 8 the largest backlog that started there filled its RX FIFO to 5 of its
+8 words, in a scratch build with a probe on the FIFO levels. A transmit FIFO that runs empty in mid-frame is still padded by the MAC. At a
 depth of 8 or more that needs the core to write nothing to a started frame for D word times, which happens only
 while core_clk is stopped, and then every RX FIFO at line rate overflows anyway. Forwarded words arrive at the
 line rate, responses are written one a cycle, and a fan-out frame in lockstep waits at most the 6 word times of
