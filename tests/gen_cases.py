@@ -2334,7 +2334,7 @@ def case_overload():
 
 def case_bist():
     """BIST refused while traffic runs, then passing on every SRAM with every port held, and tables reloaded."""
-    case = Case("bist", watchdog_us=4000)
+    case = Case("bist", watchdog_us=6000)
 
     def configure():
         load_addresses(case)
@@ -2366,11 +2366,84 @@ def case_bist():
     case.write_reg("BIST_CONTROL", 1)
     case.poll(fr.REGISTERS["BIST_STATUS"], 0x3, 0x2, 400)
     case.read_reg("BIST_STATUS", (0x3FF << 4) | 0x2, mask=0x3FFF)
+    every_row_ticks(case)
 
     configure()
     requests(2).close()
     case.check_counters(("RESPONSES",))
     return case
+
+
+# Row 77 is read 3.05 to 3.85 us after the release plus the wait, and both waits are whole numbers of 5 us ticks. The
+# read then comes after the scan at the tick before has passed the row (1.3 us) and before the next tick.
+TICK_READ_ROW = 77
+TICK_READ_OFFSET_NS = 3450
+TICK_FIRST_READ_NS = 50000
+TICK_INTERVAL_NS = 400000
+TICK_FAN_SLOT = 6
+
+
+def every_row_ticks(case):
+    """Every subscription row counts down at the smallest TICK_DIVIDER, so every scan reads and writes all 256
+    rows. Row 77 is read twice, 400 us apart, and must have lost one for each tick in between. Meanwhile the scan
+    meets the most that can take the port before it: subscriptions back to back on every PHY port, host
+    notifications back to back, each with a fan-out lookup, and SPI reads of other rows. BIST left every row at 0,
+    so the even half of each row carries the whole row, and the fan-out slot has no live subscriber."""
+    for row in range(256):
+        case.write(fr.table_address("subscr", row), fr.subscr_row(0, row, row & 3, 0x2000) & 0xFFFFFFFF)
+    load_addresses(case)
+    load_templates(case, (TEMPLATE_SD_ACK,))
+    table = fr.FilterTable()
+    table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
+              SD_SLOT)
+    table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, TICK_FAN_SLOT)
+    case.load(table.writes())
+    case.write_reg("TICK_DIVIDER", 300)
+    case.read_reg("TICK_DIVIDER")
+    tick_ns = case.model.registers["TICK_DIVIDER"] * CORE_NS
+    first_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS) // tick_ns)
+    later_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS + TICK_INTERVAL_NS) // tick_ns) - first_ticks
+
+    # The release at 0, then the two reads of row 77, each with its value taken at its request point
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.write_at(0, fr.REGISTERS["CONTROL"], 0)
+    first_read = SPI_TRANSACTION_NS + TICK_FIRST_READ_NS
+    for at, ticks in ((first_read, first_ticks), (first_read + TICK_INTERVAL_NS, later_ticks)):
+        captured = {}
+
+        def capture(captured=captured):
+            captured["value"] = case.model.read(fr.table_address("subscr", TICK_READ_ROW))
+
+        def emit(captured=captured):
+            case.read(fr.table_address("subscr", TICK_READ_ROW), captured["value"])
+
+        traffic.control_at(at - 1000, lambda: None, lambda ticks=ticks: case.model.tick(ticks), effect_delay=0)
+        traffic.control_at(at, emit, capture, effect_delay=2600)
+
+    # Port use between the reads. The subscriptions write the rows of SD_SLOT, and the reads take the upper half of
+    # rows that nothing writes.
+    busy_start = first_read + SPI_TRANSACTION_NS
+    busy_end = first_read + TICK_INTERVAL_NS
+    for port in range(4):
+        session = 0
+        while True:
+            frame = notification(session) if port == 3 else sd_subscribe_frame(port, 0x1000, session)
+            start = busy_start if session == 0 else traffic.cursor[port]
+            if start + wire_ns(len(frame)) > busy_end:
+                break
+            traffic.send(port, frame, at=start)
+            session += 1
+    at = busy_start
+    row = 0
+    while at + SPI_TRANSACTION_NS <= busy_end:
+        while row // 4 in (SD_SLOT, TICK_FAN_SLOT) or row == TICK_READ_ROW:
+            row += 1
+        traffic.control_at(at, lambda row=row: case.read(fr.table_address("subscr", row) + 1, 0))
+        at += SPI_TRANSACTION_NS
+        row += 37
+        row %= 256
+    traffic.close()
 
 
 def reset_window_expect(windows, options_added=EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE):
