@@ -496,6 +496,14 @@ Every TICK_DIVIDER core cycles a tick starts a scan of all 256 rows, which decre
 0x3FFF once. A row that reaches 0 stops fan-out to its port from then on. Since a tick can come at any time after a
 subscription, a TTL of n keeps the row live for n-1 to n ticks.
 
+The scan reads every row and writes back each row that it decrements, one SRAM access a cycle, so with every row
+counting down it ends 514 core cycles after its tick. Subscription writes, fan-out lookups and SPI table accesses go
+first. A subscription takes 1,171 core cycles on the line, a host frame at least 806 and an SPI transaction 792, so
+at most one subscription from each PHY port, one fan-out lookup of three reads and one SPI table access can come
+during a scan. Each of these costs the scan its own cycles and at most three reads again, 22 cycles in all, so a scan
+ends at most 536 core cycles after its tick. TICK_DIVIDER is therefore at least 600, every scan ends before the next
+tick, and every row is decremented exactly once for each tick.
+
 TCP endpoint
 ------------
 
@@ -787,7 +795,7 @@ Address    Name              Access  Reset         Fields
 0x000D     SERVED_PORT1      RW      0             Same
 0x000E     SERVED_PORT2      RW      0             Same
 0x000F     SERVED_PORT3      RW      0             Same
-0x0010     TICK_DIVIDER      RW      120000000     Core cycles per TTL tick, values under 300 store 300. A
+0x0010     TICK_DIVIDER      RW      120000000     Core cycles per TTL tick, values under 600 store 600. A
                                                      new value applies from the next tick on
 0x0011     ISN_BASE          RW      0x1000_0000
 0x0012     TCP_TEMPLATES     RW      0             [4:0] SYNACK, [12:8] ACK, [20:16] FINACK, [28:24] RST
@@ -972,7 +980,7 @@ The table gives the outcome wherever two requests can reach one row or resource 
      - Dropped and counted in RESP_DROP
    * - BIST start against traffic
      - Refused unless CONTROL holds 0x1F, so traffic and BIST never meet
-   * - Expiry tick during a scan
-     - The tick is held and starts the next scan, so every row is decremented once for each tick
+   * - Expiry tick and the scan of the tick before
+     - They never meet, because every scan ends before the next tick (section `Subscriptions`_)
    * - Soft reset against a transfer in flight
      - The transfer is closed as in `Resets`_, and no stale word reaches any port

@@ -150,7 +150,7 @@ class SfeModel:
                     self._reset_core()
                 self.registers[name] = data & masks[name]
                 if name == "TICK_DIVIDER":
-                    self.registers[name] = max(data, 300)
+                    self.registers[name] = max(data, fr.TICK_DIVIDER_MIN)
                 if name == "CONN_IDLE":
                     self.idle_ticks = 0
             return

@@ -230,6 +230,18 @@ def test_registers_counters_and_bist():
     assert chip.read(fr.table_address("template", 1)) == 0
 
 
+def test_tick_divider_minimum_and_every_row_ticks():
+    chip = make_chip()
+    address = fr.REGISTERS["TICK_DIVIDER"]
+    for written, stored in ((5, 600), (300, 600), (599, 600), (600, 600), (601, 601), (120000000, 120000000)):
+        chip.write(address, written)
+        assert chip.read(address) == stored
+    for row in range(256):
+        chip.write(fr.table_address("subscr", row), 0x2000)
+    chip.tick(80)
+    assert {value & 0x3FFF for value in chip.subscr} == {0x2000 - 80}
+
+
 def test_host_rules_and_long_segments():
     chip = make_chip()
     mapped = fr.udp_frame(CLIENT_MAC, HOST_MAC, "192.168.10.2", CLIENT_IP, 1, 2, b"\x01" * 20, vid=101)

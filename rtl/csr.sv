@@ -468,7 +468,7 @@ module csr
     if (!rst_n) begin
       tick_divider <= 32'd120000000;
     end else begin
-      tick_divider <= (taken_data < 32'd300) ? 32'd300 : taken_data;
+      tick_divider <= (taken_data < 32'd600) ? 32'd600 : taken_data;
     end
   end
 

@@ -46,7 +46,7 @@ module sd_table
   localparam logic [13:0] TTL_FOREVER = 14'h3FFF;
 
   // Tick, counted down and registered to keep the 32-bit compare off the scan control
-  // The count is 0 only after a reset, because TICK_DIVIDER is at least 300. That first load gives no tick, so the
+  // The count is 0 only after a reset, because TICK_DIVIDER is at least 600. That first load gives no tick, so the
   // first tick comes TICK_DIVIDER cycles after the release and no release of rst_n or the core soft reset is a tick.
   logic [31:0] tick_count;
 
@@ -262,6 +262,8 @@ module sd_table
   end
 
   // Scan control
+  // A scan takes at most 536 cycles from its tick, with every row written back and the most port requests that line
+  // rate and SPI allow, and TICK_DIVIDER is at least 600, so each scan ends before the next tick.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;

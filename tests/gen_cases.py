@@ -678,7 +678,7 @@ def case_spi():
     case.read_reg("SD_PORT")
     case.read_reg("DOIP_PORT")
 
-    # TICK_DIVIDER stores 300 for anything smaller
+    # TICK_DIVIDER stores 600 for anything smaller
     case.write(fr.REGISTERS["TICK_DIVIDER"], 5)
     case.read_reg("TICK_DIVIDER")
 
@@ -990,7 +990,7 @@ def case_tcp():
 
 # Later TCP cases
 HOST_RST_MAC = station_mac(3, 4)
-IDLE_TICK_CYCLES = 300
+IDLE_TICK_CYCLES = fr.TICK_DIVIDER_MIN
 SHARED_ROW = 0x3C
 EARLY_ROWS = 220
 SYN_SPACING_NS = slot_ns(fr.MIN_FRAME)
@@ -1416,12 +1416,12 @@ def tcp_every_row(case):
 
 
 def two_age_steps(case):
-    """Exactly two age steps, then every CONN_VALID word. With CONN_IDLE 2 step k comes at the 2k-th tick after
-    the write, between W + 5k - 2.5 us and W + 5k us for a write taken at W, so a write of 0 taken 10.85 to 11.65 us
-    later falls between the second and the third step. A write is taken 5.6 to 6.0 us after its transaction starts,
-    and one transaction takes 6.65 us."""
+    """Exactly two age steps, then every CONN_VALID word. With CONN_IDLE 2 and ticks 5 us apart step k comes at the
+    2k-th tick after the write, between W + 10k - 5 us and W + 10k us for a write taken at W, so a write of 0 taken
+    22.1 to 22.9 us later falls between the second and the third step. A write is taken 5.6 to 6.0 us after its
+    transaction starts, and one transaction takes 6.65 us."""
     case.write_reg("CONN_IDLE", 2)
-    case.wait_ns(11250 - SPI_TRANSACTION_NS)
+    case.wait_ns(int(4.5 * IDLE_TICK_CYCLES * CORE_NS) - SPI_TRANSACTION_NS)
     case.model.tick(4)
     case.write_reg("CONN_IDLE", 0)
     for number in range(8):
@@ -1537,15 +1537,15 @@ def tcp_slots(case):
     case.read_counter(clients[32][0], "TRK_NOSLOT")
 
 
-# Age steps every 10 us: CONN_IDLE 4 at the minimum TICK_DIVIDER of 300 cycles, 2.5 us a tick
-AGE_IDLE = 4
+# Age steps every 10 us: CONN_IDLE 2 at the minimum TICK_DIVIDER of 600 cycles, 5 us a tick
+AGE_IDLE = 2
 AGE_STEP_NS = AGE_IDLE * IDLE_TICK_CYCLES * CORE_NS
 
 
 def tcp_age_steps(case):
     """Connections against age steps at their exact count. The write of CONN_IDLE is taken 5.6 to 6.0 us after
     its transaction starts at A, and the first tick after it comes within one tick, so step k falls between
-    A + 10k + 3.1 us and A + 10k + 6.0 us. Decisions and register reads are placed between steps. A busy
+    A + 10k + 0.6 us and A + 10k + 6.0 us. Decisions and register reads are placed between steps. A busy
     connection survives six steps and is freed at the fourth step after its last segment, a connection opened
     between steps is freed at the fourth step after its SYN, and the idle connections of the slot test go at the
     fourth step."""
@@ -2784,7 +2784,7 @@ SRAM_RESET_SYN_START = 3015
 SRAM_RESET_FRAME_NS = (9035, 8986)
 # From the request point of the release, whose transaction starts at a core_clk edge, to the middle of the 25 ns in
 # which the three write-backs of the scan at the first tick are in flight
-SRAM_RESET_SCAN_NS = 2805
+SRAM_RESET_SCAN_NS = 5305
 # From the request point of a table write, whose transaction starts at a core_clk edge, to the middle of the cycle
 # in which the write is on its way to the SRAM
 SRAM_RESET_TABLE_NS = {"filter": 55, "template": 46, "subscr": 55, "conn_key": 55, "conn_state": 55, "reasm": 55}
@@ -2830,8 +2830,8 @@ def reset_sweep_sram_writes(case):
                                effect_delay=0)
         traffic.close()
 
-    # The scan at the first tick, 300 cycles after the release
-    case.write_reg("TICK_DIVIDER", 300)
+    # The scan at the first tick, 600 cycles after the release
+    case.write_reg("TICK_DIVIDER", 600)
     case.write_reset(fr.REGISTERS["CONTROL"], 0, SRAM_RESET_SCAN_NS)
 
     # An SPI write to each SRAM. The core is held after each reset, which leaves the tables open to SPI.
