@@ -679,7 +679,7 @@ def case_spi():
     case.read_reg("SD_PORT")
     case.read_reg("DOIP_PORT")
 
-    # TICK_DIVIDER stores 300 for anything smaller
+    # TICK_DIVIDER stores 600 for anything smaller
     case.write(fr.REGISTERS["TICK_DIVIDER"], 5)
     case.read_reg("TICK_DIVIDER")
 
@@ -991,7 +991,7 @@ def case_tcp():
 
 # Later TCP cases
 HOST_RST_MAC = station_mac(3, 4)
-IDLE_TICK_CYCLES = 300
+IDLE_TICK_CYCLES = fr.TICK_DIVIDER_MIN
 SHARED_ROW = 0x3C
 EARLY_ROWS = 220
 SYN_SPACING_NS = slot_ns(fr.MIN_FRAME)
@@ -1417,12 +1417,12 @@ def tcp_every_row(case):
 
 
 def two_age_steps(case):
-    """Exactly two age steps, then every CONN_VALID word. With CONN_IDLE 2 step k comes at the 2k-th tick after
-    the write, between W + 5k - 2.5 us and W + 5k us for a write taken at W, so a write of 0 taken 10.85 to 11.65 us
-    later falls between the second and the third step. A write is taken 5.6 to 6.0 us after its transaction starts,
-    and one transaction takes 6.65 us."""
+    """Exactly two age steps, then every CONN_VALID word. With CONN_IDLE 2 and ticks 5 us apart step k comes at the
+    2k-th tick after the write, between W + 10k - 5 us and W + 10k us for a write taken at W, so a write of 0 taken
+    22.1 to 22.9 us later falls between the second and the third step. A write is taken 5.6 to 6.0 us after its
+    transaction starts, and one transaction takes 6.65 us."""
     case.write_reg("CONN_IDLE", 2)
-    case.wait_ns(11250 - SPI_TRANSACTION_NS)
+    case.wait_ns(int(4.5 * IDLE_TICK_CYCLES * CORE_NS) - SPI_TRANSACTION_NS)
     case.model.tick(4)
     case.write_reg("CONN_IDLE", 0)
     for number in range(8):
@@ -1538,15 +1538,15 @@ def tcp_slots(case):
     case.read_counter(clients[32][0], "TRK_NOSLOT")
 
 
-# Age steps every 10 us: CONN_IDLE 4 at the minimum TICK_DIVIDER of 300 cycles, 2.5 us a tick
-AGE_IDLE = 4
+# Age steps every 10 us: CONN_IDLE 2 at the minimum TICK_DIVIDER of 600 cycles, 5 us a tick
+AGE_IDLE = 2
 AGE_STEP_NS = AGE_IDLE * IDLE_TICK_CYCLES * CORE_NS
 
 
 def tcp_age_steps(case):
     """Connections against age steps at their exact count. The write of CONN_IDLE is taken 5.6 to 6.0 us after
     its transaction starts at A, and the first tick after it comes within one tick, so step k falls between
-    A + 10k + 3.1 us and A + 10k + 6.0 us. Decisions and register reads are placed between steps. A busy
+    A + 10k + 0.6 us and A + 10k + 6.0 us. Decisions and register reads are placed between steps. A busy
     connection survives six steps and is freed at the fourth step after its last segment, a connection opened
     between steps is freed at the fourth step after its SYN, and the idle connections of the slot test go at the
     fourth step."""
@@ -2372,7 +2372,7 @@ def case_overload():
 
 def case_bist():
     """BIST refused while traffic runs, then passing on every SRAM with every port held, and tables reloaded."""
-    case = Case("bist", watchdog_us=4000)
+    case = Case("bist", watchdog_us=6000)
 
     def configure():
         load_addresses(case)
@@ -2404,11 +2404,84 @@ def case_bist():
     case.write_reg("BIST_CONTROL", 1)
     case.poll(fr.REGISTERS["BIST_STATUS"], 0x3, 0x2, 400)
     case.read_reg("BIST_STATUS", (0x3FF << 4) | 0x2, mask=0x3FFF)
+    every_row_ticks(case)
 
     configure()
     requests(2).close()
     case.check_counters(("RESPONSES",))
     return case
+
+
+# Row 77 is read 3.05 to 3.85 us after the release plus the wait, and both waits are whole numbers of 5 us ticks. The
+# read then comes after the scan at the tick before has passed the row (1.3 us) and before the next tick.
+TICK_READ_ROW = 77
+TICK_READ_OFFSET_NS = 3450
+TICK_FIRST_READ_NS = 50000
+TICK_INTERVAL_NS = 400000
+TICK_FAN_SLOT = 6
+
+
+def every_row_ticks(case):
+    """Every subscription row counts down at the smallest TICK_DIVIDER, so every scan reads and writes all 256
+    rows. Row 77 is read twice, 400 us apart, and must have lost one for each tick in between. Meanwhile the scan
+    meets the most that can take the port before it: subscriptions back to back on every PHY port, host
+    notifications back to back, each with a fan-out lookup, and SPI reads of other rows. BIST left every row at 0,
+    so the even half of each row carries the whole row, and the fan-out slot has no live subscriber."""
+    for row in range(256):
+        case.write(fr.table_address("subscr", row), fr.subscr_row(0, row, row & 3, 0x2000) & 0xFFFFFFFF)
+    load_addresses(case)
+    load_templates(case, (TEMPLATE_SD_ACK,))
+    table = fr.FilterTable()
+    table.add(fr.KIND_EVENTGROUP, fr.eventgroup_key(EVENT_SERVICE, EVENTGROUP), fr.ACTION_RESPOND, TEMPLATE_SD_ACK,
+              SD_SLOT)
+    table.add(fr.KIND_METHOD, EVENT_ID, fr.ACTION_FANOUT, 0, TICK_FAN_SLOT)
+    case.load(table.writes())
+    case.write_reg("TICK_DIVIDER", 300)
+    case.read_reg("TICK_DIVIDER")
+    tick_ns = case.model.registers["TICK_DIVIDER"] * CORE_NS
+    first_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS) // tick_ns)
+    later_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS + TICK_INTERVAL_NS) // tick_ns) - first_ticks
+
+    # The release at 0, then the two reads of row 77, each with its value taken at its request point
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.write_at(0, fr.REGISTERS["CONTROL"], 0)
+    first_read = SPI_TRANSACTION_NS + TICK_FIRST_READ_NS
+    for at, ticks in ((first_read, first_ticks), (first_read + TICK_INTERVAL_NS, later_ticks)):
+        captured = {}
+
+        def capture(captured=captured):
+            captured["value"] = case.model.read(fr.table_address("subscr", TICK_READ_ROW))
+
+        def emit(captured=captured):
+            case.read(fr.table_address("subscr", TICK_READ_ROW), captured["value"])
+
+        traffic.control_at(at - 1000, lambda: None, lambda ticks=ticks: case.model.tick(ticks), effect_delay=0)
+        traffic.control_at(at, emit, capture, effect_delay=2600)
+
+    # Port use between the reads. The subscriptions write the rows of SD_SLOT, and the reads take the upper half of
+    # rows that nothing writes.
+    busy_start = first_read + SPI_TRANSACTION_NS
+    busy_end = first_read + TICK_INTERVAL_NS
+    for port in range(4):
+        session = 0
+        while True:
+            frame = notification(session) if port == 3 else sd_subscribe_frame(port, 0x1000, session)
+            start = busy_start if session == 0 else traffic.cursor[port]
+            if start + wire_ns(len(frame)) > busy_end:
+                break
+            traffic.send(port, frame, at=start)
+            session += 1
+    at = busy_start
+    row = 0
+    while at + SPI_TRANSACTION_NS <= busy_end:
+        while row // 4 in (SD_SLOT, TICK_FAN_SLOT) or row == TICK_READ_ROW:
+            row += 1
+        traffic.control_at(at, lambda row=row: case.read(fr.table_address("subscr", row) + 1, 0))
+        at += SPI_TRANSACTION_NS
+        row += 37
+        row %= 256
+    traffic.close()
 
 
 def reset_window_expect(windows, options_added=EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE):
@@ -2794,7 +2867,7 @@ SRAM_RESET_SYN_START = 3015
 SRAM_RESET_FRAME_NS = (9035, 8986)
 # From the request point of the release, whose transaction starts at a core_clk edge, to the middle of the 25 ns in
 # which the three write-backs of the scan at the first tick are in flight
-SRAM_RESET_SCAN_NS = 2805
+SRAM_RESET_SCAN_NS = 5305
 # From the request point of a table write, whose transaction starts at a core_clk edge, to the middle of the cycle
 # in which the write is on its way to the SRAM
 SRAM_RESET_TABLE_NS = {"filter": 55, "template": 46, "subscr": 55, "conn_key": 55, "conn_state": 55, "reasm": 55}
@@ -2840,8 +2913,8 @@ def reset_sweep_sram_writes(case):
                                effect_delay=0)
         traffic.close()
 
-    # The scan at the first tick, 300 cycles after the release
-    case.write_reg("TICK_DIVIDER", 300)
+    # The scan at the first tick, 600 cycles after the release
+    case.write_reg("TICK_DIVIDER", 600)
     case.write_reset(fr.REGISTERS["CONTROL"], 0, SRAM_RESET_SCAN_NS)
 
     # An SPI write to each SRAM. The core is held after each reset, which leaves the tables open to SPI.
