@@ -705,10 +705,10 @@ The error template must hold a SOME/IP header without payload (16 bytes of TCP p
 every RESPOND entry of a served port must equal its template's TCP payload length, because the chip advances its send
 sequence by these values and not by what the template holds. Slot s holds the message bytes from its byte 0 in REASM
 rows s*64 to s*64+63, 8 bytes a row, big-endian. Only the bytes of the message are written, and the rest of a row
-keeps its old contents. Payload is written as it arrives, so a segment that proves bad leaves its bytes past the
-bytes taken, or in the slot that it gave back. A SYN writes its CONN_KEY row with slot 0, phase NONE and unacked
-clear. With phase NONE the slot field keeps its last value and has no meaning. An entry freed by a segment is written with CONN_KEY = 0 and
-its CONN_STATE row unchanged, and its valid flag clears. Every free releases the entry's slot.
+keeps its old contents. Payload is written as it arrives, so a segment that proves bad leaves its bytes past the bytes
+taken, or in the slot that it gave back. A SYN writes its CONN_KEY row with slot 0, phase NONE and unacked clear. With
+phase NONE the slot field keeps its last value and has no meaning. An entry freed by a segment is written with
+CONN_KEY = 0 and its CONN_STATE row unchanged, and its valid flag clears. Every free releases the entry's slot.
 
 Responses sent again
 ~~~~~~~~~~~~~~~~~~~~

@@ -350,20 +350,20 @@ depth 4 the count gives -1.3 words, so a frame that starts with a full head buff
 behind a whole frame.
 
 This count holds only while every frame in a TX FIFO keeps its transmitter busy for no longer than its words plus
-those 6 word times, which is true of every frame of at least 60 bytes. A copy that ends with an error before
-byte 60 (a frame cut by its source port's soft reset, or a bad frame that was already being cut through) would be
-padded to 60 bytes by the MAC after only a few words. A frame that starts behind it then waits up to 14 more word
-times for the padding, and 6 more for the end of an older frame that can still lie ahead of the short copy, so its
-backlog exceeds the room by up to 18 words at depth 8 and 10 at depth 16. Sending the copy without padding would
-still leave the older frame end, 3.3 words too many at depth 8. The TX scheduler therefore writes the padding of
-such a copy into the TX FIFO as zero words, so that the copy fills the FIFO like a whole frame, and a waiting frame
-starts only after them. The first block of test=resets starts a frame behind such a copy with backlogs up to the
-drop limit, at depths 8 and 16. At depth 8 the largest backlog that started there filled its RX FIFO to 5 of its
-8 words, in a scratch build with a probe on the FIFO levels. A transmit FIFO that runs empty in mid-frame is still padded by the MAC. At a
-depth of 8 or more that needs the core to write nothing to a started frame for D word times, which happens only
-while core_clk is stopped, and then every RX FIFO at line rate overflows anyway. Forwarded words arrive at the
-line rate, responses are written one a cycle, and a fan-out frame in lockstep waits at most the 6 word times of
-another destination's frame end.
+those 6 word times, which is true of every frame of at least 60 bytes. A copy that ends with an error before byte 60
+(a frame cut by its source port's soft reset, or a bad frame that was already being cut through) would be padded to 60
+bytes by the MAC after only a few words. A frame that starts behind it then waits up to 14 more word times for the
+padding, and 6 more for the end of an older frame that can still lie ahead of the short copy, so its backlog exceeds
+the room by up to 18 words at depth 8 and 10 at depth 16. Sending the copy without padding would still leave the older
+frame end, 3.3 words too many at depth 8. The TX scheduler therefore writes the padding of such a copy into the TX
+FIFO as zero words, so that the copy fills the FIFO like a whole frame, and a waiting frame starts only after them.
+The first block of test=resets starts a frame behind such a copy with backlogs up to the drop limit, at depths 8 and
+16. At depth 8 the largest backlog that started there filled its RX FIFO to 5 of its 8 words, in a scratch build with
+a probe on the FIFO levels. A transmit FIFO that runs empty in mid-frame is still padded by the MAC. At a depth of 8
+or more that needs the core to write nothing to a started frame for D word times, which happens only while core_clk is
+stopped, and then every RX FIFO at line rate overflows anyway. Forwarded words arrive at the line rate, responses are
+written one a cycle, and a fan-out frame in lockstep waits at most the 6 word times of another destination's frame
+end.
 
 We set ``FIFO_DEPTH`` to 8. The first synthesis gave 76,614 cells, far above the estimate of about 32,000
 instances, so the rule of taking the depth nearest that estimate points to 4. The receive side would allow 4,
