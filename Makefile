@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CONFIG := signoff/sfe_chip.toml
 
-.PHONY: all ci bench bench-mutants early check-floorplan model model-test reset-sim signoff handoff clean \
+.PHONY: all ci bench bench-mutants early check-floorplan model model-test reset-sim sram-assert signoff handoff clean \
   checks scan-sim clock-tree utilization ir-clock power-sources ir-estimate
 
 all: place
@@ -45,6 +45,29 @@ check-floorplan: place
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py
 
+# SRAM input assertions under clocks driven from a C++ main, as an integrator's Verilator model drives them: the
+# wrapper alone with its inputs registered (must pass) and with one input changed between edges (must be caught),
+# then sfe_core with table writes, rst_n across them and a BIST run
+SRAM_ASSERT_BUILD := build/sram_assert
+SRAM_ASSERT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_ASSERT_MODELS := $(SRAM_ASSERT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,256x64 512x64 256x48,$(SRAM_ASSERT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)
+SRAM_ASSERT_CORE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] \
+  if not name.startswith(("rtl/pad_", "rtl/sfe_chip"))))')
+SRAM_ASSERT_VERILATOR := verilator --cc --exe --build -j 3 -Wno-fatal --assert --timescale 1ns/1ps -DFUNCTIONAL
+
+sram-assert:
+	mkdir -p $(SRAM_ASSERT_BUILD)
+	$(SRAM_ASSERT_VERILATOR) --top-module wrapper_top -Mdir $(SRAM_ASSERT_BUILD)/wrapper rtl/sram_1p.sv \
+	  tests/sram_assert/wrapper_top.sv tests/sram_assert/wrapper_main.cpp $(SRAM_ASSERT_MODELS) \
+	  > $(SRAM_ASSERT_BUILD).log 2>&1 || { tail -20 $(SRAM_ASSERT_BUILD).log; exit 1; }
+	$(SRAM_ASSERT_BUILD)/wrapper/Vwrapper_top good
+	$(SRAM_ASSERT_BUILD)/wrapper/Vwrapper_top bad
+	$(SRAM_ASSERT_VERILATOR) --top-module sfe_core -Mdir $(SRAM_ASSERT_BUILD)/core $(SRAM_ASSERT_CORE_RTL) \
+	  $(SRAM_ASSERT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_ASSERT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(SRAM_ASSERT_MODELS) tests/sram_assert/core_main.cpp >> $(SRAM_ASSERT_BUILD).log 2>&1 || { tail -20 $(SRAM_ASSERT_BUILD).log; exit 1; }
+	$(SRAM_ASSERT_BUILD)/core/Vsfe_core
+
 # Project checks on the final database and netlist
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py --threads 3
@@ -72,7 +95,7 @@ ir-estimate: place
 checks: scan-sim clock-tree utilization ir-clock
 
 # What CI runs on every landing, one step after another (.ci/run runs the mutants beside the flow)
-ci: model-test reset-sim bench-mutants place early check-floorplan
+ci: model-test reset-sim sram-assert bench-mutants place early check-floorplan
 
 # Whole sign-off from a clean checkout, then the project checks, which read its IR run
 signoff: gds

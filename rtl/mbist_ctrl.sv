@@ -144,13 +144,33 @@ module mbist_ctrl
   // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
   // turns the ports off at the next edge, and address and data keep their last values.
   logic [3:0] issue_sram;
+  logic       valid_next;
+  logic       write_next;
+
+  assign valid_next = rst_n && busy;
+  assign write_next = rst_n && busy && !op_read;
 
   always_ff @(posedge clk) begin
-    issue_valid <= rst_n && busy;
-    issue_write <= rst_n && busy && !op_read;
+    issue_valid <= valid_next;
+    issue_write <= write_next;
     issue_value <= op_value;
     issue_address <= address;
     issue_sram <= sram;
+  end
+
+  // Register inputs change only at a clock edge
+  // A reset that cleared the sequencer between edges could let the valid register take an access while the address
+  // or data register took a value from the cleared state. As in the SRAM wrapper, a change is accepted only in the
+  // time step of a rising edge of clk.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
+  always @(valid_next, write_next, op_value, address, sram) begin
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
+      else $error("SRAM register inputs changed between rising edges of clk");
   end
 
   always_comb begin

@@ -202,13 +202,39 @@ module msg_filter
   logic [63:0] memory_wmask;
   logic [63:0] memory_rdata;
   logic [63:0] row;
+  logic        enable_next;
+  logic        write_next;
+  logic [8:0]  address_next;
+  logic [63:0] wdata_next;
+  logic [63:0] wmask_next;
+
+  assign enable_next = table_rst_n && (issue_parser || issue_tracker || issue_table);
+  assign write_next = table_rst_n && issue_table && tbl_req.write;
+  assign address_next = issue_table ? tbl_req.address[9:1] : hash;
+  assign wdata_next = {tbl_req.data, tbl_req.data};
+  assign wmask_next = tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
 
   always_ff @(posedge clk) begin
-    memory_enable <= table_rst_n && (issue_parser || issue_tracker || issue_table);
-    memory_write <= table_rst_n && issue_table && tbl_req.write;
-    memory_address <= issue_table ? tbl_req.address[9:1] : hash;
-    memory_wdata <= {tbl_req.data, tbl_req.data};
-    memory_wmask <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+    memory_enable <= enable_next;
+    memory_write <= write_next;
+    memory_address <= address_next;
+    memory_wdata <= wdata_next;
+    memory_wmask <= wmask_next;
+  end
+
+  // Register inputs change only at a clock edge
+  // A reset that cleared the issue state between edges could let the enable register take a write while the address
+  // or data register took a value from the cleared state. As in the SRAM wrapper, a change is accepted only in the
+  // time step of a rising edge of clk.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
+  always @(enable_next, write_next, address_next, wdata_next, wmask_next) begin
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
+      else $error("SRAM register inputs changed between rising edges of clk");
   end
 
   sram_1p #(

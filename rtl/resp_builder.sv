@@ -425,20 +425,49 @@ module resp_builder
   // Template SRAM inputs
   // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
   // turns the enables and writes off at the next edge, and addresses, data and masks keep their last values.
-  always_ff @(posedge clk) begin
+  logic [1:0]       enable_next;
+  logic [1:0]       write_next;
+  logic [1:0][8:0]  address_next;
+  logic [1:0][63:0] wdata_next;
+  logic [1:0][63:0] wmask_next;
+
+  always_comb begin
     for (int memory = 0; memory < 2; memory++) begin
-      memory_enable[memory] <= table_rst_n && (issue_map[memory] || issue_row[memory] || issue_table[memory]);
-      memory_write[memory] <= table_rst_n && issue_table[memory] && tbl_req.write;
-      memory_wdata[memory] <= {tbl_req.data, tbl_req.data};
-      memory_wmask[memory] <= tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+      enable_next[memory] = table_rst_n && (issue_map[memory] || issue_row[memory] || issue_table[memory]);
+      write_next[memory] = table_rst_n && issue_table[memory] && tbl_req.write;
+      wdata_next[memory] = {tbl_req.data, tbl_req.data};
+      wmask_next[memory] = tbl_req.address[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
       if (issue_map[memory]) begin
-        memory_address[memory] <= {desc.template_number[3:0], 5'd0};
+        address_next[memory] = {desc.template_number[3:0], 5'd0};
       end else if (!issue_table[memory]) begin
-        memory_address[memory] <= {active_template[row_port[memory]][3:0], row_next[row_port[memory]]};
+        address_next[memory] = {active_template[row_port[memory]][3:0], row_next[row_port[memory]]};
       end else begin
-        memory_address[memory] <= tbl_req.address[9:1];
+        address_next[memory] = tbl_req.address[9:1];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    memory_enable <= enable_next;
+    memory_write <= write_next;
+    memory_address <= address_next;
+    memory_wdata <= wdata_next;
+    memory_wmask <= wmask_next;
+  end
+
+  // Register inputs change only at a clock edge
+  // A reset that cleared the issue state between edges could let an enable register take a write while an address
+  // or data register took a value from the cleared state. As in the SRAM wrapper, a change is accepted only in the
+  // time step of a rising edge of clk.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
+  always @(enable_next, write_next, address_next, wdata_next, wmask_next) begin
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
+      else $error("SRAM register inputs changed between rising edges of clk");
   end
 
   // Read tags

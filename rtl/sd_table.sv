@@ -184,27 +184,56 @@ module sd_table
   logic [7:0]  memory_address;
   logic [47:0] memory_wdata;
   logic [47:0] memory_wmask;
+  logic        enable_next;
+  logic        write_next;
+  logic [7:0]  address_next;
+  logic [47:0] wdata_next;
+  logic [47:0] wmask_next;
+
+  always_comb begin
+    enable_next = table_rst_n && (issue_early || issue_update || issue_scan);
+    write_next = table_rst_n && (issue_write || issue_update || (issue_table && tbl_req.write));
+    address_next = scan_next[7:0];
+    wdata_next = memory_wdata;
+    wmask_next = memory_wmask;
+    if (issue_write) begin
+      address_next = write_address;
+      wdata_next = write_data;
+      wmask_next = {48{1'b1}};
+    end else if (issue_fan) begin
+      address_next = {fan_query_slot, fan_issued};
+    end else if (issue_table) begin
+      address_next = tbl_req.address[8:1];
+      wdata_next = {tbl_req.data[15:0], tbl_req.data};
+      wmask_next = tbl_req.address[0] ? {16'hFFFF, 32'h0} : {16'h0, 32'hFFFF_FFFF};
+    end else if (scan_update) begin
+      address_next = tag_row[3];
+      wdata_next = {34'h0, scan_ttl - 14'd1};
+      wmask_next = {34'h0, 14'h3FFF};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    memory_enable <= table_rst_n && (issue_early || issue_update || issue_scan);
-    memory_write <= table_rst_n && (issue_write || issue_update || (issue_table && tbl_req.write));
-    if (issue_write) begin
-      memory_address <= write_address;
-      memory_wdata <= write_data;
-      memory_wmask <= {48{1'b1}};
-    end else if (issue_fan) begin
-      memory_address <= {fan_query_slot, fan_issued};
-    end else if (issue_table) begin
-      memory_address <= tbl_req.address[8:1];
-      memory_wdata <= {tbl_req.data[15:0], tbl_req.data};
-      memory_wmask <= tbl_req.address[0] ? {16'hFFFF, 32'h0} : {16'h0, 32'hFFFF_FFFF};
-    end else if (scan_update) begin
-      memory_address <= tag_row[3];
-      memory_wdata <= {34'h0, scan_ttl - 14'd1};
-      memory_wmask <= {34'h0, 14'h3FFF};
-    end else begin
-      memory_address <= scan_next[7:0];
-    end
+    memory_enable <= enable_next;
+    memory_write <= write_next;
+    memory_address <= address_next;
+    memory_wdata <= wdata_next;
+    memory_wmask <= wmask_next;
+  end
+
+  // Register inputs change only at a clock edge
+  // A reset that cleared the issue state between edges could let the enable register take a write while the address
+  // or data register took a value from the cleared state. As in the SRAM wrapper, a change is accepted only in the
+  // time step of a rising edge of clk.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
+  always @(enable_next, write_next, address_next, wdata_next, wmask_next) begin
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
+      else $error("SRAM register inputs changed between rising edges of clk");
   end
 
   sram_1p #(

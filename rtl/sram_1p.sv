@@ -29,11 +29,19 @@ module sram_1p #(
   // The macro samples every input at the rising edge of clk, so an input that moves between edges, as an
   // asynchronous clear would move it, can fall inside its setup and hold window and land a write on another row
   // or in part. In a zero-delay simulation an input changed by a clock edge changes in the time step in which clk
-  // rose, and any other change is caught here.
+  // rose, and any other change is caught here. That time step is found by its time, not by the sampled value of
+  // clk, which is already high there when clk is a top-level input set before the model is evaluated (a Verilator
+  // model under a C++ main). The time is taken in an assertion's pass action, which synthesis leaves out with the
+  // assertions. It is kept in thousandths of the time unit, because core_clk edges fall between whole nanoseconds
+  // and synthesis reads no real variable. Values settling at time 0 are not changes.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
   always @(enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask) begin
-    assert ({enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask}
-            == $sampled({enable, write, addr, wdata, wmask, bist_en, bist_enable, bist_write, bist_addr, bist_wdata, bist_mask})
-            || (clk && !$sampled(clk)))
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
       else $error("SRAM inputs changed between rising edges of clk");
   end
 

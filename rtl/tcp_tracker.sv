@@ -688,24 +688,35 @@ module tcp_tracker
   // Connection table enables
   // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
   // turns them off at the next edge.
-  always_ff @(posedge clk) begin
-    conn_key_enable <= 1'b0;
-    conn_state_enable <= 1'b0;
-    conn_write <= 1'b0;
+  logic       conn_key_enable_next;
+  logic       conn_state_enable_next;
+  logic       conn_write_next;
+  logic [7:0] conn_address_next;
+
+  always_comb begin
+    conn_key_enable_next = 1'b0;
+    conn_state_enable_next = 1'b0;
+    conn_write_next = 1'b0;
     if (table_rst_n) begin
       if (engine_read) begin
-        conn_key_enable <= 1'b1;
-        conn_state_enable <= 1'b1;
+        conn_key_enable_next = 1'b1;
+        conn_state_enable_next = 1'b1;
       end else if (finish_write_grant) begin
-        conn_key_enable <= 1'b1;
-        conn_state_enable <= 1'b1;
-        conn_write <= 1'b1;
+        conn_key_enable_next = 1'b1;
+        conn_state_enable_next = 1'b1;
+        conn_write_next = 1'b1;
       end else if (table_conn_issue) begin
-        conn_key_enable <= table_key;
-        conn_state_enable <= !table_key;
-        conn_write <= tbl_req.write;
+        conn_key_enable_next = table_key;
+        conn_state_enable_next = !table_key;
+        conn_write_next = tbl_req.write;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    conn_key_enable <= conn_key_enable_next;
+    conn_state_enable <= conn_state_enable_next;
+    conn_write <= conn_write_next;
   end
 
   always_ff @(posedge clk or negedge table_rst_n) begin
@@ -724,34 +735,46 @@ module tcp_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    conn_address_next = conn_address;
     if (engine_read) begin
-      conn_address <= engine_row;
+      conn_address_next = engine_row;
+    end else if (finish_write_grant) begin
+      conn_address_next = finish_port_row;
+    end else if (table_conn_issue) begin
+      conn_address_next = table_row[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    conn_address <= conn_address_next;
+    if (engine_read) begin
       conn_read_port <= lookup_port;
       conn_read_row <= engine_row;
       conn_read_last <= engine_last;
-    end else if (finish_write_grant) begin
-      conn_address <= finish_port_row;
-    end else if (table_conn_issue) begin
-      conn_address <= table_row[7:0];
     end
   end
 
   // Write data, on clocks gated by their loads. The state row is loaded with its old values, then advanced a cycle
   // later.
+  logic key_data_load;
+  logic state_data_load;
   logic key_data_clock;
   logic state_data_clock;
 
+  assign key_data_load = finish_at_decide || table_conn_issue;
+  assign state_data_load = finish_at_decide || finish_at_add || table_conn_issue;
+
   clk_gate u_key_data_gate (
     .clk         (clk),
-    .enable      (finish_at_decide || table_conn_issue),
+    .enable      (key_data_load),
     .test_enable (test_enable),
     .gated_clk   (key_data_clock)
   );
 
   clk_gate u_state_data_gate (
     .clk         (clk),
-    .enable      (finish_at_decide || finish_at_add || table_conn_issue),
+    .enable      (state_data_load),
     .test_enable (test_enable),
     .gated_clk   (state_data_clock)
   );
@@ -1112,22 +1135,34 @@ module tcp_tracker
   // Bank enables
   // These registers take no asynchronous reset, because the macros' inputs may move only at a clock edge. The reset
   // turns them off at the next edge.
-  always_ff @(posedge clk) begin
+  logic [3:0]      bank_enable_next;
+  logic [3:0]      bank_write_next;
+  logic [3:0][8:0] bank_address_next;
+  logic [3:0][7:0] bank_bytes_next;
+  logic            bank_word_load;
+  logic [31:0]     bank_word_next;
+
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_enable[bank] <= 1'b0;
-      bank_write[bank] <= 1'b0;
+      bank_enable_next[bank] = 1'b0;
+      bank_write_next[bank] = 1'b0;
       if (table_rst_n) begin
         if (append_bank_write[bank]) begin
-          bank_enable[bank] <= 1'b1;
-          bank_write[bank] <= 1'b1;
+          bank_enable_next[bank] = 1'b1;
+          bank_write_next[bank] = 1'b1;
         end else if (header_granted && bank < 2) begin
-          bank_enable[bank] <= 1'b1;
+          bank_enable_next[bank] = 1'b1;
         end else if (table_reasm_issue && table_bank == bank[1:0]) begin
-          bank_enable[bank] <= 1'b1;
-          bank_write[bank] <= tbl_req.write;
+          bank_enable_next[bank] = 1'b1;
+          bank_write_next[bank] = tbl_req.write;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_enable <= bank_enable_next;
+    bank_write <= bank_write_next;
   end
 
   always_ff @(posedge clk or negedge table_rst_n) begin
@@ -1151,29 +1186,58 @@ module tcp_tracker
 
   logic bank_word_clock;
 
+  assign bank_word_load = append_bank_any || table_reasm_issue;
+  assign bank_word_next = append_bank_any ? append_word : tbl_req.data;
+
   clk_gate u_bank_word_gate (
     .clk         (clk),
-    .enable      (append_bank_any || table_reasm_issue),
+    .enable      (bank_word_load),
     .test_enable (test_enable),
     .gated_clk   (bank_word_clock)
   );
 
   always_ff @(posedge bank_word_clock) begin
-    bank_word <= append_bank_any ? append_word : tbl_req.data;
+    bank_word <= bank_word_next;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_address_next[bank] = bank_address[bank];
+      bank_bytes_next[bank] = bank_bytes[bank];
+      if (append_bank_write[bank]) begin
+        bank_address_next[bank] = append_bank_address[bank];
+        bank_bytes_next[bank] = append_bank_bytes[bank] & message_keep[bank];
+      end else if (header_granted && bank < 2) begin
+        bank_address_next[bank] = {finish_port_slot, 4'd0};
+      end else if (table_reasm_issue && table_bank == bank[1:0]) begin
+        bank_address_next[bank] = table_row;
+        bank_bytes_next[bank] = table_high ? 8'hF0 : 8'h0F;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (append_bank_write[bank]) begin
-        bank_address[bank] <= append_bank_address[bank];
-        bank_bytes[bank] <= append_bank_bytes[bank] & message_keep[bank];
-      end else if (header_granted && bank < 2) begin
-        bank_address[bank] <= {finish_port_slot, 4'd0};
-      end else if (table_reasm_issue && table_bank == bank[1:0]) begin
-        bank_address[bank] <= table_row;
-        bank_bytes[bank] <= table_high ? 8'hF0 : 8'h0F;
-      end
-    end
+    bank_address <= bank_address_next;
+    bank_bytes <= bank_bytes_next;
+  end
+
+  // Register inputs change only at a clock edge
+  // A reset that cleared the issue state between edges could let an enable register take a write while an address
+  // or data register took a value from the cleared state. As in the SRAM wrapper, a change is accepted only in the
+  // time step of a rising edge of clk. The connection rows' data registers are on gated clocks, so their loads and
+  // the values they choose from are watched.
+  time rise;
+
+  always @(posedge clk) begin
+    assert (clk) rise = time'($realtime * 1000);
+  end
+
+  always @(conn_key_enable_next, conn_state_enable_next, conn_write_next, conn_address_next, key_data_load,
+           state_data_load, finish_at_decide, finish_at_add, decide_key_high, decide_key_low, table_high, tbl_req,
+           current_next, decide_chip_base, conn_state_wdata, finish_step, finish_advance, bank_enable_next,
+           bank_write_next, bank_address_next, bank_bytes_next, bank_word_load, bank_word_next) begin
+    assert ($realtime == 0 || (clk && time'($realtime * 1000) == rise))
+      else $error("SRAM register inputs changed between rising edges of clk");
   end
 
   always_ff @(posedge clk or negedge table_rst_n) begin
