@@ -889,8 +889,11 @@ and keep their contents.
 Resets
 ------
 
-``rst_n`` starts every reset at once. The soft resets are levels held in CONTROL, so each lasts at least one SPI
-transaction (6.4 us at 10 MHz) and releases at the end of the transaction that clears it.
+``rst_n`` starts every reset. The RMII MACs and the SPI path are cleared as it falls, and the core logic at the
+second or third rising edge of ``core_clk`` after it falls, so that no SRAM input changes between clock edges. A
+table write on its way meanwhile meets the reset as `Requests that meet`_ gives. The soft resets are levels held in
+CONTROL, so each lasts at least one SPI transaction (6.4 us at 10 MHz) and releases at the end of the transaction
+that clears it.
 
 .. list-table::
    :header-rows: 1
@@ -976,3 +979,5 @@ The table gives the outcome wherever two requests can reach one row or resource 
      - The tick is held and starts the next scan, so every row is decremented once for each tick
    * - Soft reset against a transfer in flight
      - The transfer is closed as in `Resets`_, and no stale word reaches any port
+   * - ``rst_n`` against a table write on its way to an SRAM
+     - The write is carried out whole or not at all, and no other row changes

@@ -67,7 +67,9 @@ module sfe_core
   assign scan_out = 4'b0000;
 
   // Resets
-  // Soft resets are held off in test_mode so that no scan flop can reset another during shift.
+  // Soft resets are held off in test_mode so that no scan flop can reset another during shift. Every core_clk reset
+  // asserts at a clock edge, because core_clk flops feed the SRAM input registers, whose inputs may change only at
+  // an edge. The ref_clk side of each port is cleared at once, so its RMII outputs go idle as rst_n falls.
   logic       core_rst_n;
   logic       core_soft_reset;
   logic [3:0] port_soft_reset;
@@ -78,7 +80,9 @@ module sfe_core
   logic [3:0] port_ref_rst_n;
   logic [3:0] port_reset;
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -88,7 +92,9 @@ module sfe_core
   assign pipe_soft_reset = core_soft_reset & ~test_mode;
   assign port_held = (port_soft_reset | {4{core_soft_reset}}) & ~{4{test_mode}};
 
-  reset_sync u_pipe_reset (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_pipe_reset (
     .clk       (clk),
     .rst_n_in  (rst_n & ~pipe_soft_reset),
     .test_mode (test_mode),
@@ -96,7 +102,9 @@ module sfe_core
   );
 
   for (genvar port = 0; port < 4; port++) begin : g_port_reset
-    reset_sync u_core_side (
+    reset_sync #(
+      .SYNC_ASSERT (1'b1)
+    ) u_core_side (
       .clk       (clk),
       .rst_n_in  (rst_n & ~port_held[port]),
       .test_mode (test_mode),

@@ -1,8 +1,9 @@
 // SPI slave, mode 0, 64-bit transactions
 //
-// The shift logic runs on spi_sck and is cleared while spi_cs_n is high, so every transaction starts from a known state without
-// a synchronizer on spi_sck. A read raises the request after the address and a write after its data. The request, address and
-// data are held until spi_cs_n rises, and the core_clk side takes them once its synchronized copy of the request is high.
+// The bit counter and the request run on spi_sck and are cleared while spi_cs_n is high, so every transaction starts from a known
+// state without a synchronizer on spi_sck. A read raises the request after the address and a write after its data. The request
+// is held until spi_cs_n rises and the address and data until the next transaction loads them, and the core_clk side takes
+// them once its synchronized copy of the request is high.
 module spi_slave (
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -37,14 +38,12 @@ module spi_slave (
   // In test_mode only rst_n clears these flops, so that spi_cs_n can't reset scan flops during shift.
   assign clear_n = rst_n & (test_mode | ~spi_cs_n);
 
-  // Bit counter and input shift
+  // Bit counter
   always_ff @(posedge spi_sck or negedge clear_n) begin
     if (!clear_n) begin
       bit_count <= '0;
       bit_count_done <= 1'b0;
-      shift_in <= '0;
     end else begin
-      shift_in <= {shift_in[30:0], spi_mosi};
       if (!bit_count_done) begin
         bit_count <= bit_count + 6'd1;
       end
@@ -54,29 +53,36 @@ module spi_slave (
     end
   end
 
-  // Command, address and write data
+  // Command and request
   always_ff @(posedge spi_sck or negedge clear_n) begin
     if (!clear_n) begin
       command <= '0;
-      request_address <= '0;
-      request_data <= '0;
-      request_write <= 1'b0;
       request <= 1'b0;
     end else begin
       if (bit_count == 6'd7 && !bit_count_done) begin
         command <= {shift_in[6:0], spi_mosi};
       end
-      if (bit_count == 6'd23 && !bit_count_done) begin
-        request_address <= {shift_in[14:0], spi_mosi};
-        if (command == COMMAND_READ) begin
-          request <= 1'b1;
-        end
-      end
-      if (bit_count == 6'd55 && !bit_count_done && command == COMMAND_WRITE) begin
-        request_data <= {shift_in[30:0], spi_mosi};
-        request_write <= 1'b1;
+      if (bit_count == 6'd23 && !bit_count_done && command == COMMAND_READ) begin
         request <= 1'b1;
       end
+      if (bit_count == 6'd55 && !bit_count_done && command == COMMAND_WRITE) begin
+        request <= 1'b1;
+      end
+    end
+  end
+
+  // Input shift and held address, direction and data
+  // These take no reset. The core_clk side's reset asserts a few core cycles after rst_n falls, and the core may
+  // take a request in those cycles, so rst_n must not change what it takes. Every bit that a request carries is
+  // shifted in during its own transaction, and the direction is loaded with the address, ahead of the request.
+  always_ff @(posedge spi_sck) begin
+    shift_in <= {shift_in[30:0], spi_mosi};
+    if (bit_count == 6'd23 && !bit_count_done) begin
+      request_address <= {shift_in[14:0], spi_mosi};
+      request_write <= command == COMMAND_WRITE;
+    end
+    if (bit_count == 6'd55 && !bit_count_done && command == COMMAND_WRITE) begin
+      request_data <= {shift_in[30:0], spi_mosi};
     end
   end
 

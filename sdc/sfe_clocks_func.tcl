@@ -39,7 +39,9 @@ foreach launch {core_clk ref_clk spi_sck} {
 }
 
 # Asynchronous reset input
-# rst_n is asserted asynchronously and released through a synchronizer in each clock domain, and it clears the SPI flops
-# directly while spi_cs_n is high, so it keeps a bound of one core_clk period and no hold check.
+# rst_n clears the ref_clk side of each port at once and releases it through a reset synchronizer. The core_clk domain
+# takes it through the two flops of its reset synchronizers in both directions, so the core_clk resets assert and
+# release at a core_clk edge and no flop in front of an SRAM input register changes between edges. rst_n also clears
+# the SPI flops directly while spi_cs_n is high. It keeps a bound of one core_clk period and no hold check.
 set_max_delay 8.333 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -74,7 +74,7 @@ reason = "the spi_sck flops are cleared while rst_n is low or spi_cs_n is high, 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "outside reset pin, released through a reset synchronizer in each clock domain. Its assertion clears flops between clock edges, but no register that drives an SRAM input takes it as an asynchronous clear, because the enables and writes are cleared from the synchronizer's output at the next core_clk edge and the address, data and mask registers have no reset, so an SRAM's inputs change only at a clock edge"
+reason = "outside reset pin. It clears the ref_clk side of each port as it falls and is released there through a reset synchronizer. The core_clk domain takes it only as the data input of its reset synchronizers (reset_sync with SYNC_ASSERT: rst_n, first and second synchronizer flop, test-mode bypass mux, reset tree to the clears of the core_clk flops), so every core_clk reset asserts and releases at a core_clk edge and no flop in front of an SRAM input register changes between edges. The SRAM input registers take no clear: enables and writes are cleared from the synchronized reset at an edge, and address, data and mask have no reset, so an SRAM's inputs change only at a clock edge. The SPI held address, data and direction have no reset, so rst_n does not change a request that the core_clk side may still take before its reset asserts"
 
 [[crossing]]
 scheme = "reset"

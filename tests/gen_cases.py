@@ -2698,23 +2698,24 @@ def case_reset_sweep():
     return case
 
 
-# rst_n against SRAM writes in flight. The times come from a scratch build with the SRAM enables printed, and a
-# change of latency in the units on the way moves them. Each phase starts on a ref_clk edge 0.6 to 2.7 ns after a
-# core_clk edge.
+# rst_n against SRAM writes in flight. The core_clk resets assert at the second core_clk edge after rst_n falls, so
+# each rst_n falls two cycles before the edge at which its SRAM's input registers take the write, and the reset
+# asserts at that edge. The times come from a scratch build with the SRAM enables printed, and a change of latency in
+# the units on the way moves them. Each phase starts on a ref_clk edge 0.6 to 2.7 ns after a core_clk edge.
 SRAM_RESET_PHASE_NS = 0.6
 SRAM_RESET_CLIENT = station_ip(1, 7)
 SRAM_RESET_CLIENT_PORT = 50100
 SRAM_RESET_TTL = 0x3000
-# A StopSubscribe at 0 and a SYN at 3015 ns have their writes in flight from 9032 to 9038 ns and from 8982 to
-# 8988 ns
+# A StopSubscribe at 0 and a SYN at 3015 ns have their writes taken by the input registers at about 9030.5 and
+# 8981.5 ns
 SRAM_RESET_SYN_START = 3015
-SRAM_RESET_FRAME_NS = (9035, 8986)
-# From the request point of the release, whose transaction starts at a core_clk edge, to the middle of the 25 ns in
-# which the three write-backs of the scan at the first tick are in flight
-SRAM_RESET_SCAN_NS = 2805
-# From the request point of a table write, whose transaction starts at a core_clk edge, to the middle of the cycle
-# in which the write is on its way to the SRAM
-SRAM_RESET_TABLE_NS = {"filter": 55, "template": 46, "subscr": 55, "conn_key": 55, "conn_state": 55, "reasm": 55}
+SRAM_RESET_FRAME_NS = (9018, 8969)
+# From the request point of the release, whose transaction starts at a core_clk edge, to two cycles before the second
+# of the three write-backs of the scan at the first tick
+SRAM_RESET_SCAN_NS = 2788
+# From the request point of a table write, whose transaction starts at a core_clk edge, to two cycles before the
+# write is taken by the SRAM's input registers
+SRAM_RESET_TABLE_NS = {"filter": 38, "template": 29, "subscr": 38, "conn_key": 38, "conn_state": 38, "reasm": 38}
 
 
 def reset_sweep_sram_writes(case):
