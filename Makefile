@@ -95,7 +95,7 @@ ir-estimate: place
 checks: scan-sim clock-tree utilization ir-clock
 
 # What CI runs on every landing, one step after another (.ci/run runs the mutants beside the flow)
-ci: model-test reset-sim bench-mutants place early check-floorplan
+ci: model-test reset-sim sram-assert bench-mutants place early check-floorplan
 
 # Whole sign-off from a clean checkout, then the project checks, which read its IR run
 signoff: gds
