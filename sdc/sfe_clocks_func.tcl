@@ -43,5 +43,8 @@ foreach launch {core_clk ref_clk spi_sck} {
 # takes it through the two flops of its reset synchronizers in both directions, so the core_clk resets assert and
 # release at a core_clk edge and no flop in front of an SRAM input register changes between edges. rst_n also clears
 # the SPI flops directly while spi_cs_n is high. It keeps a bound of one core_clk period and no hold check.
+# rst_n has no clock of its own. The input delay of 0 against core_clk gives that bound a clocked start, because the
+# first flop of the core_clk reset synchronizer takes rst_n on its data pin and would otherwise be unconstrained.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_max_delay 8.333 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
