@@ -291,7 +291,7 @@ module sd_table
   end
 
   // Scan control
-  // A scan takes at most 536 cycles from its tick, with every row written back and the most port requests that line
+  // A scan takes at most 540 cycles from its tick, with every row written back and the most port requests that line
   // rate and SPI allow, and TICK_DIVIDER is at least 600, so each scan ends before the next tick.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
