@@ -257,3 +257,47 @@ are the clock-tree trials recorded in runs/cts-5.rst.
      - low
      - None: the stitching puts falling-edge flops at the head of a chain's domain segment.
      - scripts/scan_sim.py on the final netlists of route-12 and rebuild-1 (pass)
+
+Review of the second mends
+--------------------------
+
+The mends of run mend-2 changed three parts of the design: every core_clk reset now asserts at a core_clk edge
+(Chaves-SFE plan, section "Resets"), the FIFO depth budget counts a started frame's backlog behind a short cut copy
+(section "FIFO depth"), and the smallest TICK_DIVIDER rose to 600 above a bound on the expiry scan (interface
+specification, section "Subscriptions"). Before their layout these parts were read by a reviewer who had no part
+in them and got only the requirements, the plan and the interface specification. The reviewer worked cases on
+paper and reported three faults. The FIFO depth budget was recomputed and held: 2.67 words to spare at depth 8 and
+10.67 at depth 16 behind a whole frame, a response or a padded short copy, and 4.67 at depth 16 with two frame ends
+ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - An SPI write to a subscription row between the expiry scan's read of it and its write-back: the
+       specification gave the pipeline priority over SPI and said the scan reads a row again only for a refresh,
+       so the write could be lost under an older TTL, or an SPI read could wait a whole scan.
+     - medium
+     - The specification now says that the scan takes only idle cycles, so SPI goes ahead of it, and that any
+       write to a row the scan holds sends the scan back to that row. The RTL already did both.
+     - test=bist reads and writes subscription rows over SPI while every row counts down
+   * - M2
+     - A table write taken at bit 56 of one SPI transaction and a read taken at bit 24 of the next come 408 core
+       cycles apart, so two SPI accesses can meet one scan. The scan bound is 540 core cycles, not 536.
+     - low
+     - Bound corrected in the specification; the smallest TICK_DIVIDER of 600 still holds with 60 cycles to spare.
+     - test=bist (longest scan seen 526 cycles, in a scratch build)
+   * - M3
+     - The plan gave the core_clk reset at the second edge after rst_n falls and the ref_clk release at two edges
+       (40 ns); a metastable first synchronizer flop makes either one edge later. The reset scope named only the
+       SRAM input registers as kept, not the SPI held request or the synchronizers.
+     - low
+     - Plan and specification say "second or third edge" and "up to 60 ns", and list every register that
+       ``rst_n`` does not clear. The 200 ns minimum is still more than three times the longest.
+     - Documents only; ``make reset-sim`` and test=reset_sweep cover the reset behaviour

@@ -145,8 +145,9 @@ rc-3, with these trees.
 Reset and bring-up
 ------------------
 
-``rst_n`` is asynchronous when it falls and is released into each clock domain through a synchronizer. A normal
-start is:
+``rst_n`` clears the RMII MACs and the SPI path as it falls. The core logic enters reset at the second or third
+rising edge of ``core_clk`` after it falls, so that no SRAM input changes between clock edges, and every domain is
+released through a synchronizer. A normal start is:
 
 #. Hold ``rst_n`` low for at least 200 ns with ``core_clk`` and ``ref_clk`` running, ``spi_cs_n`` high, and
    ``test_mode`` and ``scan_en`` low. The RMII outputs and ``spi_miso`` are low while it is held.
@@ -165,7 +166,7 @@ start is:
      - Clears
    * - ``rst_n`` pin
      - 200 ns with both clocks running
-     - Every flip-flop. SRAM contents are kept, and are unknown after power-up
+     - Every control flip-flop. SRAM contents are kept, and are unknown after power-up
    * - Port soft reset (``CONTROL`` bit n+1)
      - One SPI transaction, 6.4 us at 10 MHz
      - MAC n and both of its FIFOs
@@ -174,7 +175,7 @@ start is:
      - The core pipeline and all four ports. Registers, counters and tables are kept
    * - ``spi_cs_n`` high
      - 200 ns between transactions
-     - The SPI shift logic
+     - The SPI bit counter, command and request
 
 SPI access
 ----------

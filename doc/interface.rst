@@ -499,10 +499,11 @@ subscription, a TTL of n keeps the row live for n-1 to n ticks.
 
 The scan reads every row and writes back each row that it decrements, one SRAM access a cycle, so with every row
 counting down it ends 514 core cycles after its tick. Subscription writes, fan-out lookups and SPI table accesses go
-first. A subscription takes 1,171 core cycles on the line, a host frame at least 806 and an SPI transaction 792, so
-at most one subscription from each PHY port, one fan-out lookup of three reads and one SPI table access can come
-during a scan. Each of these costs the scan its own cycles and at most three reads again, 22 cycles in all, so a scan
-ends at most 536 core cycles after its tick. TICK_DIVIDER is therefore at least 600, every scan ends before the next
+first. A subscription takes 1,171 core cycles on the line and a host frame at least 806, so at most one
+subscription from each PHY port and one fan-out lookup of three reads can come during a scan. An SPI table write is
+taken at bit 56 of its transaction and a read at bit 24, so a write and the read of the next transaction can come
+408 core cycles apart, and no third access fits. Each of these costs the scan its own cycles and at most three
+reads again, 26 cycles in all, so a scan ends at most 540 core cycles after its tick. TICK_DIVIDER is therefore at least 600, every scan ends before the next
 tick, and every row is decremented exactly once for each tick.
 
 TCP endpoint
@@ -913,7 +914,8 @@ that clears it.
      - What it clears
      - While held, and the first access after it
    * - ``rst_n``
-     - Every flip-flop. Registers take their reset values, so CONTROL = 0x1F holds the core and every port in soft
+     - Every flip-flop but the SRAM address, data and mask registers, the SPI held address, data and direction,
+       and the core_clk reset synchronizers, which take ``rst_n`` as data. Registers take their reset values, so CONTROL = 0x1F holds the core and every port in soft
        reset. Counters and overflow entries read 0. SRAM contents are not changed, and are unknown after power-up
      - Low for at least 200 ns with both clocks running. From the end of that time until ``rst_n`` rises the
        RMII outputs and ``spi_miso`` are low and no input is taken. ``spi_cs_n`` may fall 50 ns after ``rst_n`` rises, and that first transaction is carried out
@@ -948,7 +950,8 @@ The table gives the outcome wherever two requests can reach one row or resource 
    * - Meeting
      - Outcome
    * - SPI table access and a pipeline access to one SRAM
-     - The pipeline goes first and the SPI access takes the next idle cycle. A lookup in that cycle sees the old row
+     - The pipeline goes first and the SPI access takes the next idle cycle. A lookup in that cycle sees the old row.
+       The expiry scan takes only cycles that no other access uses, so an SPI access goes ahead of it
    * - Two segments with one connection tag, on two ports or back to back on one port
      - One whose class event comes while the other holds the tag (from its class event until its decision is out)
        counts TRK_BUSY and goes to the host unprocessed. The other is handled as if alone. When the class events
@@ -965,8 +968,8 @@ The table gives the outcome wherever two requests can reach one row or resource 
    * - A duplicate of an answered request and the next request
      - While the response is unacknowledged, both get the response again and neither is appended. The next request
        is taken once a segment acknowledges the response, which may be that request itself
-   * - Subscription refresh and the expiry scan on one row
-     - The refresh's write wins. The scan reads a row again when a write to it is pending, so no decrement is lost
+   * - Subscription write (refresh or StopSubscribe) or SPI write, and the expiry scan on one row
+     - The write wins. The scan reads a row again when a write to it is pending, so no decrement is lost
        or applied to a stale value
    * - Subscription write and a fan-out read of one row
      - The order is free. The notification goes out with either the old or the new row

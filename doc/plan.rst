@@ -464,9 +464,12 @@ Resets
      - Minimum length
      - Release
    * - rst_n (pad)
-     - Every flop but the SRAM input registers (below), the soft reset bits set (CONTROL = 0x1F)
+     - Every flop but the SRAM address, data and mask registers, the SPI held address, data and direction and the
+       core_clk reset synchronizers (below), the soft reset bits set (CONTROL = 0x1F)
      - 200 ns with both clocks running
-     - core_clk and ref_clk domains two edges of their clock after rst_n rises, spi_sck domain at spi_cs_n falling
+     - core_clk domain asserted and released at the second or third core_clk edge after rst_n falls or rises,
+       ref_clk domain cleared at once and released two or three ref_clk edges after rst_n rises, spi_sck domain at
+       spi_cs_n falling
    * - Port soft reset n
      - MAC n and both sides of its two FIFOs, and port n's state in every shared unit
      - One SPI transaction, 6.4 us
@@ -480,17 +483,23 @@ Resets
      - 200 ns between transactions
      - At spi_cs_n falling, timed as recovery against spi_sck
 
-The rst_n length covers the slowest thing it must clear. The ref_clk reset synchronizer needs two ref_clk
-edges (40 ns) and the core_clk one two core_clk edges (16.7 ns). The FIFO pointers and their synchronized copies
-are cleared asynchronously, so both sides start from equal pointers whichever domain is released first. 200 ns
-is ten ref_clk periods, five times the longest of these. rst_n may rise only while spi_cs_n is high.
+The rst_n length covers the slowest thing it must clear. The ref_clk reset synchronizer needs two or three ref_clk
+edges (up to 60 ns) to release, and the core_clk domain enters reset within three core_clk edges (25 ns) of rst_n falling
+and needs two more to release. The ref_clk side of each FIFO is cleared at once and the core_clk side within those
+three edges, both long before either side is released, so both sides start from equal pointers whichever domain is
+released first. 200 ns is ten ref_clk periods, more than three times the longest of these. rst_n may rise only while spi_cs_n
+is high.
 
 rst_n may fall at any time, in traffic, and must leave every SRAM row as it was. A write is registered at one
-core_clk edge and sampled by the macro at the next, so an asynchronous clear of its registers could move an SRAM
-input inside the macro's setup and hold window and land the write on another row or in part. The registers that
-drive the SRAMs' enables and writes are therefore cleared from the reset synchronizer's output at the next
-core_clk edge, and the address, data and mask registers have no reset. An assertion in ``sram_1p`` checks that the
-macro's inputs change only at a clock edge, and test=reset_sweep asserts rst_n against a write to every SRAM.
+core_clk edge and sampled by the macro at the next, so a clear between edges, of the input registers or of the
+state in front of them, could move an SRAM input inside a setup and hold window and land the write on another row
+or in part. Every core_clk reset therefore takes rst_n through both flops of its synchronizer, so it asserts at a
+core_clk edge and no flop in front of an SRAM input register changes between edges. The SRAM input registers take
+no clear: enables and writes take the synchronized reset as data, and address, data and mask have no reset. The SPI
+held address, data and direction have no reset either, so a request taken in the cycles before the core reset
+asserts is the one the master sent. Assertions in ``sram_1p`` and in each SRAM-facing unit check that these inputs
+change only in the time step of a rising edge, and test=reset_sweep asserts the core reset at the edge where each
+kind of write is registered.
 
 Soft resets are levels held in CONTROL, so they last at least until the next write, one 64-bit transaction of
 6.4 us. That is far longer than the two ref_clk edges of the port reset synchronizer, one word time (320 ns) of
@@ -500,7 +509,7 @@ A reset of one clock domain alone happens in two cases. A port soft reset clears
 once, and when it asserts, the RX arbiter closes the port's open frame with an error end word, the TX scheduler
 abandons the port's frame in progress and starts none for it, and a frame cut through from that port to the host
 ends with a corrupted FCS. The core soft reset never resets the core side of a FIFO alone, because it asserts
-all four port soft resets with it. spi_cs_n high clears only the SPI shift logic, and a transaction cut short
+all four port soft resets with it. spi_cs_n high clears only the SPI bit counter, command and request, and a transaction cut short
 before its request is raised changes nothing in the core.
 
 No port accepts a transfer while the logic behind it is in reset. A port in soft reset ignores its receive lines
@@ -850,9 +859,9 @@ their slots on the same ref_clk cycle, and the pattern repeats every four slots.
 Requests are UDP SOME/IP requests to RESPOND methods with 60-byte response templates, and the subscription
 acknowledgement is 98 bytes. Each PHY transmitter then carries two 84-byte responses, one 122-byte acknowledgement
 and one 84-byte event copy in every 374 byte times, exactly its line rate, and the host transmitter three
-forwarded frames and one response, 336 of its 374 byte times. Payload bytes toggle every word. The run sets TICK_DIVIDER to its minimum of 300, so that the
-expiry scan runs almost all the time, and subscribes with a TTL that does not expire during the run. No drop
-counter other than RX_UNMAPPED_VLAN may move.
+forwarded frames and one response, 336 of its 374 byte times. Payload bytes toggle every word. The run leaves
+TICK_DIVIDER at its reset value of one second, so no expiry scan runs in it, and subscribes with a TTL that does
+not expire during the run. No drop counter other than RX_UNMAPPED_VLAN may move.
 
 Clock trees and routing
 -----------------------

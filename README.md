@@ -86,9 +86,17 @@ Weaknesses that are known and not settled:
   limits (5.30 mV at 85.67 mW in rebuild-1), but the IR maps carry the Liberty figure.
 - The specification lets a SYN cut by a port reset hold its tag "a few core cycles", with no bound, so the bench
   accepts either outcome of a segment from another port in those cycles (tb/README.rst).
-- rst_n still clears the units' other state asynchronously. When it falls within the setup and hold window of the
-  registers that drive an SRAM, an enable can take its old value while an address or data register takes a new one.
-  That window is the registers' own, far narrower than the macro's, and timing analysis does not check it.
+- The core_clk resets assert at a core_clk edge, two or three cycles after rst_n falls, so nothing in front of an
+  SRAM changes between edges. The clears then act through the flops' clear-to-output arcs, which timing analysis
+  leaves untimed, so that the cleared state reaches the SRAM input registers only after their hold time at the
+  asserting edge rests on the delay of the reset tree, not on a check. The enables and writes take the synchronized
+  reset as data, on timed paths.
+- A runt SPI request can still arise if rst_n falls within a few hundred picoseconds of the spi_sck edge of a
+  request point; a table write would then also need the core to take it before its reset asserts.
+- The tracker keeps at most 15 pending connection age steps and takes them only while no segment is in flight, so
+  sustained served traffic could drop steps. Seen in the RTL, not tested.
+- At FIFO_DEPTH 4, which the plan allows, a forwarded frame that starts with a full head buffer could overflow its
+  receive FIFO even behind a whole frame (plan, FIFO depth budget). The chip uses 8.
 - The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
   flop without reset that reaches an output only through a response cannot fail it.
 - The twelve bench runs take about 360 s together, against the sign-off command's guideline of 40 s, so gatesim and
@@ -104,6 +112,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 |---|---|
 | `make ci` | The test command: model self-tests, four-state reset simulation, bench with coverage and mutants, flow through placement, early sign-off and the floorplan check |
 | `make bench` | `signoff run signoff/sfe_chip.toml --only lock,design,bench` |
+| `make sram-assert` | The SRAM input assertions under a C++-driven clock: the SRAM wrapper with good and bad inputs, and sfe_core with every SRAM written and rst_n dropped against each write |
 | `make place` | Synthesis, floorplan, pads, macros, scan, power grid, placement under `build/flow/` |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make model` | Murphi models of the TCP tracker (outside CI) |
