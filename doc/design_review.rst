@@ -286,7 +286,8 @@ ahead.
      - medium
      - The specification now says that the scan takes only idle cycles, so SPI goes ahead of it, and that any
        write to a row the scan holds sends the scan back to that row. The RTL already did both.
-     - test=bist reads and writes subscription rows over SPI while every row counts down
+     - No run aims an SPI write at a row that the scan holds; test=bist makes SPI reads of other rows during
+       scans. Open
    * - M2
      - A table write taken at bit 56 of one SPI transaction and a read taken at bit 24 of the next come 408 core
        cycles apart, so two SPI accesses can meet one scan. The scan bound is 540 core cycles, not 536.
