@@ -2416,7 +2416,7 @@ def case_bist():
 # read then comes after the scan at the tick before has passed the row (1.3 us) and before the next tick.
 TICK_READ_ROW = 77
 TICK_READ_OFFSET_NS = 3450
-TICK_FIRST_READ_NS = 50000
+TICK_FIRST_READ_NS = 120000
 TICK_INTERVAL_NS = 400000
 TICK_FAN_SLOT = 6
 
@@ -2425,8 +2425,9 @@ def every_row_ticks(case):
     """Every subscription row counts down at the smallest TICK_DIVIDER, so every scan reads and writes all 256
     rows. Row 77 is read twice, 400 us apart, and must have lost one for each tick in between. Meanwhile the scan
     meets the most that can take the port before it: subscriptions back to back on every PHY port, host
-    notifications back to back, each with a fan-out lookup, and SPI reads of other rows. BIST left every row at 0,
-    so the even half of each row carries the whole row, and the fan-out slot has no live subscriber."""
+    notifications back to back, each with a fan-out lookup, and SPI reads of other rows. Before that, SPI writes
+    meet the scan on the rows they write. BIST left every row at 0, so the even half of each row carries the whole
+    row, and the fan-out slot has no live subscriber."""
     for row in range(256):
         case.write(fr.table_address("subscr", row), fr.subscr_row(0, row, row & 3, 0x2000) & 0xFFFFFFFF)
     load_addresses(case)
@@ -2442,10 +2443,12 @@ def every_row_ticks(case):
     first_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS) // tick_ns)
     later_ticks = int((TICK_FIRST_READ_NS + TICK_READ_OFFSET_NS + TICK_INTERVAL_NS) // tick_ns) - first_ticks
 
-    # The release at 0, then the two reads of row 77, each with its value taken at its request point
-    traffic = Traffic(case)
+    # The release at 0, SPI writes that meet the scan, then the two reads of row 77, each with its value taken at its
+    # request point
+    traffic = Traffic(case, phase_ns=SCAN_WRITE_PHASE_NS)
     traffic.open()
     traffic.write_at(0, fr.REGISTERS["CONTROL"], 0)
+    first_ticks -= scan_writes(case, traffic)
     first_read = SPI_TRANSACTION_NS + TICK_FIRST_READ_NS
     for at, ticks in ((first_read, first_ticks), (first_read + TICK_INTERVAL_NS, later_ticks)):
         captured = {}
@@ -2482,6 +2485,139 @@ def every_row_ticks(case):
         row += 37
         row %= 256
     traffic.close()
+
+
+# SPI writes that meet the expiry scan on the row they write. The bench's core_clk has a half period of 4.167 ns at its
+# 1 ps resolution, so a tick comes every 600 cycles of 8.334 ns. Times are from the request point of the release, whose
+# transaction starts 0.6 to 2.7 ns after a core_clk edge, to the edge at which the scan at the first tick issues its
+# read of row 0, and from the request point of a table write to the edge at which sd_table issues the write. In a
+# scratch build with both printed, the first less the second was 5015 to 5023 ns, and a change of latency on either
+# path moves them.
+SCAN_WRITE_PHASE_NS = 0.6
+SCAN_CORE_NS = 8.334
+SCAN_FIRST_READ_NS = 5072
+SCAN_TABLE_ISSUE_NS = 53
+# Cycles from the scan's read of a row to the write's issue, and the TTL14 that each write sets. A write issued 1 or 2
+# cycles after the read meets the row in the scan's read pipeline with no write-back in the way, and one issued up to 3
+# cycles after it still comes before the row's write-back, so every write takes the tick's decrement.
+SCAN_WRITE_OFFSETS = (-1.0, 1.0, 0.0, 2.0, -0.5, 1.5, 0.5, 2.5)
+SCAN_WRITE_TTLS = (0x1357, 0x0000, 0x2468, 0x0001, 0x3FFF, 0x0ACE, 0x0000, 0x1001)
+SCAN_WRITE_EVENTGROUP = 0x5C00
+# The model takes each tick after its scan has ended, and a row is read back after a scan has ended and at least
+# 200 ns before the next scan reads it
+SCAN_MODEL_TICK_NS = 4400
+SCAN_READ_BACK_NS = 4500
+SCAN_READ_MARGIN_NS = 200
+SPI_WRITE_REQUEST_NS = 5550
+SPI_READ_REQUEST_NS = 2350
+
+
+def scan_read_cycles(counting):
+    """Cycle of each row's read after the read of row 0, and the cycles after its read in which the row is in the
+    read pipeline with no write-back due, in a scan that no other access meets"""
+    reads = []
+    windows = [[] for _ in range(256)]
+    stages = [None, None, None]
+    cycle = 0
+    while len(reads) < 256 or any(stage is not None for stage in stages):
+        update = stages[2] is not None and counting[stages[2]]
+        for row in stages[:2]:
+            if row is not None and not update:
+                windows[row].append(cycle - reads[row])
+        if update or len(reads) == 256:
+            stages = [None] + stages[:2]
+        else:
+            stages = [len(reads)] + stages[:2]
+            reads.append(cycle)
+        cycle += 1
+    return reads, windows
+
+
+def scan_writes(case, traffic):
+    """SPI writes to subscription rows, each timed to land within a few cycles of the scan's read of its row, and each
+    row read back after a later scan. Returns the number of ticks that the model has taken."""
+    skip = {TICK_READ_ROW} | {4 * slot + port for slot in (SD_SLOT, TICK_FAN_SLOT) for port in range(4)}
+    tick_ns = case.model.registers["TICK_DIVIDER"] * SCAN_CORE_NS
+    written = {}
+
+    def scan_start_ns(tick):
+        return SPI_WRITE_REQUEST_NS + SCAN_FIRST_READ_NS + (tick - 1) * tick_ns
+
+    def counting(tick):
+        """Rows that the scan at this tick writes back: all but the rows written to 0 or 0x3FFF, or run down to 0"""
+        rows = [True] * 256
+        for row, (ttl, written_tick) in written.items():
+            rows[row] = ttl != fr.TTL_FOREVER and ttl > tick - written_tick
+        return rows
+
+    def write_start(after, offset):
+        """Earliest start from after, with its tick and row, of a write to a row that is in the read pipeline 1 and 2
+        cycles after its read"""
+        tick = 1
+        while True:
+            reads, windows = scan_read_cycles(counting(tick))
+            starts = [(scan_start_ns(tick) + (reads[row] + offset) * SCAN_CORE_NS - SCAN_TABLE_ISSUE_NS
+                       - SPI_WRITE_REQUEST_NS, tick, row)
+                      for row in range(256) if row not in skip and row not in written and windows[row][:2] == [1, 2]]
+            starts = [start for start in starts if start[0] >= after]
+            if starts:
+                return min(starts)
+            tick += 1
+
+    def read_start(after, written_tick, row):
+        """Earliest start from after of a read taken once a later scan has ended and before the next one reaches the
+        row"""
+        tick = written_tick + 1
+        while scan_start_ns(tick + 1) + 2 * row * SCAN_CORE_NS - SCAN_READ_MARGIN_NS - SPI_READ_REQUEST_NS < after:
+            tick += 1
+        return max(after, scan_start_ns(tick) + SCAN_READ_BACK_NS - SPI_READ_REQUEST_NS), tick
+
+    def read_back(at, row):
+        captured = {}
+
+        def capture():
+            captured["value"] = case.model.read(fr.table_address("subscr", row))
+
+        def emit():
+            case.read(fr.table_address("subscr", row), captured["value"])
+
+        traffic.control_at(at, emit, capture, effect_delay=SPI_READ_REQUEST_NS + 50)
+
+    # Writes and read-backs, whichever can start first
+    pending = []
+    free = SPI_TRANSACTION_NS
+    last_tick = 0
+    writes = list(zip(SCAN_WRITE_OFFSETS, SCAN_WRITE_TTLS))
+    while writes or pending:
+        choices = []
+        if writes:
+            choices.append(write_start(free, writes[0][0]) + ("write",))
+        if pending:
+            choices.append(read_start(free, written[pending[0]][1], pending[0]) + (pending[0], "read"))
+        at, tick, row, kind = min(choices)
+        at = round(at)
+        if kind == "write":
+            offset, ttl = writes.pop(0)
+            address = fr.table_address("subscr", row)
+            data = fr.subscr_row(0, SCAN_WRITE_EVENTGROUP + len(written), row & 3, ttl) & 0xFFFFFFFF
+            traffic.control_at(at, lambda address=address, data=data: case.write(address, data, model=False),
+                               lambda address=address, data=data: case.model.write(address, data),
+                               effect_delay=SPI_WRITE_REQUEST_NS)
+            written[row] = (ttl, tick)
+            pending.append(row)
+        else:
+            read_back(at, row)
+            pending.pop(0)
+        last_tick = max(last_tick, tick)
+        free = at + SPI_TRANSACTION_NS
+
+    # The model's ticks up to the last read
+    for number in range(1, last_tick + 1):
+        traffic.control_at(round(scan_start_ns(number) + SCAN_MODEL_TICK_NS), lambda: None, case.model.tick,
+                           effect_delay=0)
+    if free > SPI_TRANSACTION_NS + TICK_FIRST_READ_NS:
+        raise ValueError(f"SPI writes against the scan end at {free} ns, after the first read of row {TICK_READ_ROW}")
+    return last_tick
 
 
 def reset_window_expect(windows, options_added=EXPECT_OPTIONAL | EXPECT_CORRUPTIBLE):
