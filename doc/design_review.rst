@@ -286,8 +286,9 @@ ahead.
      - medium
      - The specification now says that the scan takes only idle cycles, so SPI goes ahead of it, and that any
        write to a row the scan holds sends the scan back to that row. The RTL already did both.
-     - No run aims an SPI write at a row that the scan holds; test=bist makes SPI reads of other rows during
-       scans. Open
+     - test=bist (eight SPI writes swept from 2 cycles before to 3 after the scan's read of their row, four of
+       them while the scan held it, each row read back after a later scan). It failed with the rewind on a table
+       write taken out of sd_table, and passes on the RTL
    * - M2
      - A table write taken at bit 56 of one SPI transaction and a read taken at bit 24 of the next come 408 core
        cycles apart, so two SPI accesses can meet one scan. The scan bound is 540 core cycles, not 536.
