@@ -68,6 +68,20 @@ at which the SRAM's input registers take the write. The scan's reset also moved 
 TICK_DIVIDER, since the first scan now starts 600 cycles after the release. On the merged RTL the scan's reset
 stands at 5,288 ns, the sum of both moves, and was not printed again.
 
+The review of these mends (design review, rows M1 to M3) found that no run aimed an SPI write at a subscription
+row that the expiry scan had read and not yet written back. test=bist now makes eight such writes, each swept from
+one cycle before to 2.5 cycles after the scan's read of its row, and reads every row back after a later scan. A
+scratch build that printed the scan's reads and the table writes showed four of the eight writes issued while the
+scan held the row, three of them where only the rewind on a table write sends the scan back. With that term taken
+out of ``scan_rewind`` on a scratch copy of the RTL the run failed::
+
+    BENCH FAIL 2467421100 SPI read of register 0x198c: got 0x5c019ffa, expected 0x5c018000 under mask 0xffffffff
+    BENCH FAIL 2511811100 SPI read of register 0x18cc: got 0x5c039ff1, expected 0x5c038000 under mask 0xffffffff
+    BENCH FAIL 2530163100 SPI read of register 0x1806: got 0x5c05dfed, expected 0x5c05cac5 under mask 0xffffffff
+
+The write times rest on a measurement in that scratch build, and nothing in the bench checks that a write still
+meets its row after a change of latency.
+
 Figures
 -------
 
