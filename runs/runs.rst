@@ -390,6 +390,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - 2,970,002
+   * - rc-4
+     - clean make signoff of the RTL with the mends of mend-2 (b1e1b56 onward), the flow of rc-3; first start stopped at placement on the reset synchronizer's data pin, constrained in b1e1b56; global route 0 overflow (26.34%); routed -2.546 ns, hold +0.004 ns; ECO stages not yet run; record in rc-4.rst
+     - -1.088 / +4.344 / +0.720 placed; -2.705 after repair at global route; -2.546 routed (flow's extraction)
+     - -30.8 placed; -144.0 routed
+     - 118,200 placed
+     - +0.004
+     - 0
+     - 0 router violations
+     - 2,561,007 placed
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -403,5 +412,6 @@ tree and global route of the merged unit work, ``cts-2.rst`` the clock trees red
 units' third round (place-12 and place-13), ``place-14.rst`` the soft blockages over the SRAM channels, ``cts-3.rst`` why the core_clk tree of main's placement
 is unbalanced between gated and ungated registers, ``route-4.rst`` the first detailed route of the whole chip, its ECO and GDS, ``route-5.rst`` the first layout of the frozen RTL, its ECO tries and its sign-off, ``route-6.rst`` the sign-off's corner scaling in the flow and the ECO that routes again, and ``route-8.rst`` the balanced core_clk tree, the SRAM read registers at their pins and the timing-driven placement that was tried and left off, ``route-9.rst`` the local ECO of routes 9 to 11, which keeps the routed wires, ``route-12.rst`` the final ECO, which closes setup, slew and clock slew, ``clock-eco-1.rst`` the clock-balancing
 ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, ``cts-4.rst`` core_clk balanced on global-route parasitics at the
-clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, and ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
-overflow-entry gate enables and the ECO rounds to its final database.
+clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
+overflow-entry gate enables, the ECO rounds to its final database and its whole sign-off run, ``mend-2.rst`` the four
+RTL defects mended after rc-3, and ``rc-4.rst`` the layout of that RTL.

@@ -1,0 +1,56 @@
+RC-4: the layout of the RTL with the mends of mend-2
+====================================================
+
+Run rc-4 is the clean ``make signoff`` of the RTL with the mends of runs mend-1 and mend-2, at 8 threads, from an
+empty build folder. Its flow scripts are those of rc-3, so every ECO stage that closed rc-3 will run on it too. Its
+first start stopped in the placement stage on an unconstrained endpoint, the data pin of the first flop of the
+core_clk reset synchronizer, which now takes rst_n as data::
+
+    Warning: There is 1 unconstrained endpoint.
+      u_core.u_core_reset.u_sync.meta_reg/D
+    Error: place.tcl, 65 check_setup: Warning: There is 1 unconstrained endpoint.
+
+The one-period bound from rst_n had no clocked start. rst_n now has an input delay of 0 against core_clk in the func
+constraints (commit b1e1b56), and the run was started again. The early sign-off and the floorplan check then passed
+on its placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - 96,554 cells other than buffers in the synthesis report (96,675 by the same count for rc-3)
+     - 126 s
+   * - Placement
+     - core_clk -1.088 ns (TNS -30.8 ns, the builder's queue: compose_flags to entry_word, through two strings of
+       rebuffer cells), ref_clk +4.344 ns, spi_sck +0.720 ns, ideal clocks; 118,200 cells, 59.6% of the core;
+       floorplan check: all targets held; early sign-off: sdc 40 of 40, constrained 33 of 33
+     - 1,051 s
+   * - Clock trees, capture hold
+     - setup repair after the trees ended at -1.467 ns (TNS -59.2 ns, rc-3: -1.145 ns), and hold repair left it at
+       -1.943 ns with hold +0.050 ns
+     - 471 s, 80 s
+   * - Route
+     - global route 0 overflow (26.34% of resources); setup -3.671 ns before and -2.705 ns after repair at global
+       route (rc-3: -2.831 and -1.027 ns, the worst endpoint now the tracker's slot_free); 0 router violations;
+       routed setup -2.546 ns, TNS -144.0 ns, hold +0.004 ns in the flow's report (rc-3: -2.575 ns, TNS
+       -223.2 ns)
+     - 4,566 s
+
+The placement's worst path is of the same kind as rc-3's, in the response builder's queue, made longer by the
+rebuffer strings that the placement's setup repair leaves (42 rebuffer cells on the worst path of its
+report). The final ECO's first round removes such strings on failing paths. The routed database is close to rc-3's
+after its route stage, so the same ECO stages are expected to close it. Nothing of that is shown yet.
+
+.. image:: rc-4_route_2026-12-27.png
+   :width: 400
+
+What was not run
+----------------
+
+The ECO stage, the local and final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks
+of the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
+from the last stage saved.

@@ -7,42 +7,41 @@ copies host events to their subscribers and passes everything else to the host. 
 32-bit word a cycle, with ten SRAMs and a pad ring. The RTL is SystemVerilog; the flow is OpenROAD-flow-scripts
 through synthesis, then the project's own OpenROAD stages.
 
-![Routed chip (run rc-3, the RTL of this commit)](runs/rc-3_final_2026-12-27.png)
+![Routed chip (run rc-3, the RTL before the mends of mend-2)](runs/rc-3_final_2026-12-27.png)
 
-The RTL at this commit is the frozen RTL (e5c0c65) with the mends of run mend-1 (runs/mend-1.rst): seven functional
-defects, a reset hazard at the SRAM inputs and a port that a short template could stop are mended, each with a bench
-check that failed before its mend. The SPI inputs are now timed against the falling edge of spi_sck, and scan_en in
-the capture mode. Its layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of this RTL, built over three
-sessions from one build folder with the ECO scripts of commits 58b5cca and aadf0c4. The chip is **not signed off**:
-no whole sign-off run of rc-3 exists yet. Its final database went through the sign-off command in two parts,
-without DRC, the bench, gate-level simulation, coverage and mutants. Every timing, layout and logic check of those
-parts and LVS pass (setup +0.020 ns, hold +0.069 ns, IR drop 3.71 mV), except the routing item that stands in
-`signoff/pending` as a fault of the check, and its clock trees, scan chains and utilization pass the project's
-checks. Rows below name rc-3 where it has a figure. The other layout figures come from route-12, the last layout
-that went through a whole sign-off run, and its clean rebuild rebuild-1. Both are of the RTL before the mends, so
-those figures show what the flow reached and are not figures of this RTL. Their flow, whose clock-tree stage used
-the tree builder with patches and delay stages, is the one of commit 6fd4769: `make signoff` at that commit rebuilds
-run rebuild-1, the clean build of route-12's flow, RTL and constraints (route-12 itself ran some stages on 4
-threads, so it is not repeated exactly).
+The RTL at this commit is the frozen RTL (e5c0c65) with the mends of runs mend-1 and mend-2 (runs/mend-1.rst,
+runs/mend-2.rst). Nine functional defects, the reset hazard at the SRAM inputs (mended in two steps), an SRAM
+assertion that failed under a C++-driven clock and a port that a short template could stop are mended, each with a
+check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not signed off**: this RTL
+has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make signoff` of this commit and has
+been routed with 0 router violations (setup -2.546 ns before its ECO stages); the rest of the run is open.
+
+The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
+(commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
+aadf0c4). Its whole sign-off run (signoff 1.6d, SIGNOFF_RESULT) passed every item except the routing item that
+stands in `signoff/pending` as a fault of the check, and its clock trees, scan chains, utilization and IR drop at
+the clock buffers pass the project's checks. Rows below name the run of each figure: the RTL figures are of this
+commit, and the layout figures of rc-3, so they show what the flow reached on the RTL before mend-2 and are not
+figures of this RTL. rc-4 runs the same flow scripts as rc-3, so no ECO script of rc-3 is left out of the build.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench`, 5caa308 |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | synthesized netlist of the mended RTL at 9f74c53: all twelve runs pass from three random starts and from all ones (12 of 12 synth items); not yet run on rc-3's final netlist. Route-12 (earlier RTL): 24 of 24 items | rc-2 synthesis (9f74c53) with `signoff --only gatesim`; route-12 (earlier RTL), sign-off gatesim |
-| Final netlist against the RTL | proved, or matched over random cycles | pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | rc-3, sign-off rtl and equiv |
-| Line and branch coverage | 90% each | lines 98.4%, branches 97.3% | `make bench-mutants`, 5caa308 |
-| Cycles per minimum-size frame | at most 40 | 23 | `make bench`, 5caa308, test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench`, 5caa308, test=workload |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the same six survivors, tb/README.rst) | `make bench-mutants`, 5caa308 |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,666 logic cells at synthesis; 138,555 placed cells on the final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-3 synthesis and sign-off placement |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench-mutants`, ca027df |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | rc-3 (RTL of mend-1): all twelve runs on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items); not yet run on this RTL's netlists | rc-3, sign-off gatesim |
+| Final netlist against the RTL | proved, or matched over random cycles | rc-3 (RTL of mend-1): pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | rc-3, sign-off rtl and equiv |
+| Line and branch coverage | 90% each | lines 98.5%, branches 97.4% | `make bench-mutants`, ca027df |
+| Cycles per minimum-size frame | at most 40 | 23 | `make bench-mutants`, ca027df, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, ca027df, test=workload |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (five survivors of the kinds in tb/README.rst) | `make bench-mutants`, ca027df |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
 | Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | core_clk -0.577 ns (TNS -6.9 ns, a builder queue path), missed; ref_clk +3.488 ns, spi_sck +0.666 ns (inputs against the falling edge) | rc-3 placement |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-4: core_clk -1.088 ns (TNS -30.8 ns, a builder queue path), missed; ref_clk +4.344 ns, spi_sck +0.720 ns. rc-3 (RTL of mend-1): -0.577 ns | rc-4 and rc-3 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | 0 overflows (26.65% of resources used) | rc-3 route stage |
+| Global routing on Metal2 to Metal5 | no overflow | rc-4: 0 overflows (26.34% of resources used); rc-3: 0 (26.65%) | rc-4 and rc-3 route stage |
 | Detailed routing | no violation | 0 after the route, the ECO and every ECO round; 0 opens and 0 shorts of 134,142 nets, 12.74 m of wire, none on TopMetal1 or TopMetal2; the sign-off's top_layer item counts the bond pads (open) | rc-3, sign-off routing |
 | Routed setup and hold, every mode and corner | not negative | setup +0.043 ns in the core and +0.020 ns at scan_out[3] (func and mbist, slow), hold +0.069 ns (fast); recovery, removal and pulse width pass | rc-3, sign-off slack |
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
@@ -53,23 +52,23 @@ threads, so it is not repeated exactly).
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 3.71 mV on VDD (0.31%), 2.57 mV on VSS, at 78.54 mW | rc-3, sign-off ir and power |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 3.14 mV VDD, 2.57 mV VSS; 61.36 mA through the pads of each rail, equal to the power | rc-3, `scripts/ir_clock.py` on the sign-off IR run |
 | Scan shift through every chain | every bit | four chains of 6,803 to 6,804 flops, no mismatch | rc-3 final netlist, `scripts/scan_sim.py` |
-| Early sign-off of constraints on the placed database | pass | pass | `make early` |
-| Floorplan and scan targets | `make check-floorplan` | all held | `make check-floorplan` |
+| Early sign-off of constraints on the placed database | pass | pass (sdc 40 of 40, constrained 33 of 33) | rc-4 placement, `signoff run --early` |
+| Floorplan and scan targets | `make check-floorplan` | all held | rc-4 placement, `scripts/check_floorplan.py` |
 | Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim` |
 
 ## What is open
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- A whole sign-off run of rc-3. Its final database has been through the sign-off's logic, layout and timing checks
-  and LVS (all pass but the routing item below) and the project's checks, but not through DRC, the bench and gate-level
-  simulation, coverage and mutants in one run. The next `make signoff` in rc-3's build folder starts at the
-  sign-off run, since every flow stage is kept by hash; it takes about three hours, most of it in DRC.
-- The placed setup target. Rc-3's placement misses it (core_clk -0.577 ns against -0.42 ns with ideal clocks, in the
-  response builder's queue), and its routed database needed the ECO stage, three local and four final ECO rounds and
-  a last ECO to close setup, from -2.629 ns after the ECO stage (runs/rc-3.rst). The clock-gate enables of the message
-  filter's overflow entries are the slowest nets the ECOs leave: the lower half of each entry has 8 to 13 gate clones
-  spread over 1 mm.
+- The layout of this RTL, run rc-4. It is placed, its trees are built and it is routed (0 overflow, 0 router
+  violations, setup -2.546 ns and hold +0.004 ns in the flow's extraction); its ECO stage, the local and final ECO
+  rounds, the last ECO, the GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its
+  inputs, so `make signoff` in its build folder goes on from the last stage saved.
+- The placed setup target. Rc-4's placement misses it (core_clk -1.088 ns against -0.42 ns with ideal clocks, in the
+  response builder's queue), as rc-3's did (-0.577 ns), and rc-3's routed database needed the ECO stage, three local
+  and four final ECO rounds and a last ECO to close setup, from -2.629 ns after the ECO stage (runs/rc-3.rst). The
+  clock-gate enables of the message filter's overflow entries are the slowest nets those ECOs left: the lower half
+  of each entry has 8 to 13 gate clones spread over 1 mm.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
@@ -88,7 +87,7 @@ Weaknesses that are known and not settled:
   accepts either outcome of a segment from another port in those cycles (tb/README.rst).
 - The core_clk resets assert at a core_clk edge, two or three cycles after rst_n falls, so nothing in front of an
   SRAM changes between edges. The clears then act through the flops' clear-to-output arcs, which timing analysis
-  leaves untimed, so that the cleared state reaches the SRAM input registers only after their hold time at the
+  leaves untimed, so that the cleared state reaches an SRAM input register only after its hold time at the
   asserting edge rests on the delay of the reset tree, not on a check. The enables and writes take the synchronized
   reset as data, on timed paths.
 - A runt SPI request can still arise if rst_n falls within a few hundred picoseconds of the spi_sck edge of a
@@ -99,8 +98,12 @@ Weaknesses that are known and not settled:
   receive FIFO even behind a whole frame (plan, FIFO depth budget). The chip uses 8.
 - The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
   flop without reset that reaches an output only through a response cannot fail it.
-- The twelve bench runs take about 360 s together, against the sign-off command's guideline of 40 s, so gatesim and
-  mutants are slow.
+- The twelve bench runs take about 340 s together (ca027df), against the sign-off command's guideline of 40 s, so
+  gatesim and mutants are slow.
+- The held tick of the subscription table can no longer be reached, since every scan ends before the next tick, and
+  the 540-cycle scan bound rests on its derivation; the bench reached 526 cycles. The SPI writes that test=bist aims
+  at rows held by the scan, and the resets of test=reset_sweep, are timed from a measurement in a scratch build, and
+  nothing in the bench checks that they still meet their window after a change of latency.
 
 ## Using the repository
 
