@@ -7,21 +7,21 @@ and has three clock pads. These notes are for the board and system teams and for
 package. What the pins and registers do is specified in the Chaves-SFE interface specification, and the sizes and
 budgets behind them are derived in the Chaves-SFE plan.
 
-Every figure below names the run that made it. The layout of the RTL at this commit is run rc-3 (runs/rc-3.rst),
-whose figures stand here where its sign-off items have run. The others come from run rebuild-1, the first ``make
-signoff`` from a clean checkout (runs/rebuild-1.rst), whose flow, RTL and constraints are those of run route-12
-(runs/route-12.rst). Both are layouts of the RTL before the mends of run mend-1. The pins, pads and clocks are the
-same in both RTLs, and so is the register map. The pad currents, power, IR drop and pad order are generated
-includes, so that the section `Refreshing the figures`_ can bring them up to date from a later run.
+Every figure below names the run that made it. The RTL at this commit has no final layout yet: its layout, run rc-4
+(runs/rc-4.rst), is routed and its ECO stages and sign-off are still to come. The layout figures here are of run
+rc-3 (runs/rc-3.rst), the last final layout, whose RTL is the one before the mends of run mend-2, and some come from
+run rebuild-1, the first ``make signoff`` from a clean checkout (runs/rebuild-1.rst), whose flow, RTL and
+constraints are those of run route-12 (runs/route-12.rst). The pins, pads and clocks are the same in all these RTLs,
+and so is the register map, apart from TICK_DIVIDER's smallest value, now 600 core cycles. The pad currents, power,
+IR drop and pad order are generated includes, so that the section `Refreshing the figures`_ can bring them up to date
+from a later run.
 
 Status
 ------
 
-The chip is **not signed off**. The final database of rc-3 has been through the sign-off command's checks in two
-parts, without DRC, the bench, gate-level simulation, coverage and mutants, so no whole sign-off run exists for it
-yet. The part without LVS ended as below, and LVS passed on its own (26 of 26 items)::
+The chip is **not signed off**. Rc-3's whole sign-off run (signoff 1.6d, 13,364 s) ended::
 
-    SIGNOFF PARTIAL sfe_chip (not signed off): 21 passed; open: routing; not applicable: frozen; not run: bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL sfe_chip (not signed off): 27 passed; failed: record; open: routing, goals; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -48,16 +48,19 @@ yet. The part without LVS ended as below, and LVS passed on its own (26 of 26 it
        signal wire is routed on TopMetal1 or TopMetal2. The item stands in the pending list as a fault of the
        check.
      - rc-3, sign-off
+   * - DRC and LVS
+     - Pass: the whole DRC deck (863 rules and density) and LVS with every pin and port on its net
+     - rc-3, sign-off
+   * - Bench on the RTL and on both netlists, coverage, mutants
+     - Pass: all twelve runs on the RTL, and on the synthesized and final netlists from four starts each
+     - rc-3, sign-off
    * - Equivalence, RTL match, structure, crossings, placement, macros, grid, antennas
-     - pass
+     - Pass
      - rc-3, sign-off
-   * - LVS
-     - Pass, every pin and port on its net. Rebuild-1's LVS had found one short where the router put two Via1 cuts
-       0.22 um apart, which the router's rule now keeps at 0.23 um.
+   * - Goals and record
+     - The TCP response latency goal (27 core cycles against 12) is a known miss. The record check failed on the
+       figures recorded at route-12, which the mends moved, and waits for rc-4's run to record them again
      - rc-3, sign-off
-   * - DRC, bench, gate-level simulation
-     - Not run on rc-3. The whole DRC deck and gate-level simulation of both netlists pass on rebuild-1.
-     - rebuild-1
 
 Supplies and power
 ------------------

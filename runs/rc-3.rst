@@ -274,4 +274,64 @@ Routing stays open on its 'tool:' row, the same top_layer item (45 bond-pad nets
 mA through the pads of each rail. The LVS part passed (26 of 26 items, 5,946 s), on the first layout routed with the
 router's Via1 rule. A third part, ``--only gatesim``, was stopped at the end of the session with 48 of its 96 bench
 runs finished (32 on the synthesized netlist, 16 on the final one), each with BENCH PASS, so the check has no
-verdict. DRC, the bench on the RTL, coverage and mutants did not run on rc-3.
+verdict.
+
+Whole sign-off run
+------------------
+
+``make signoff`` then ran in a clone of commit 6f20f84 whose build folder held every stage. Each flow
+stage was kept by hash, and the sign-off run (signoff 1.6d, ``-j 6``) took 13,364 s, most of it in DRC. It ended::
+
+    SIGNOFF FAIL sfe_chip (not signed off): 27 passed; failed: record; open: routing, goals; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Result
+     - Time (s)
+   * - DRC
+     - pass, 3 of 3 items: 863 KLayout rules and density, 0 shapes missing from the GDS
+     - 13,418
+   * - LVS
+     - pass, 26 of 26 items, 388,746 instances and 134,323 nets compared
+     - 7,543
+   * - Gate-level bench
+     - pass, 24 of 24 items: all twelve runs on the synthesized and the final netlist, from three random starts
+       and from all ones
+     - 10,666
+   * - Bench on the RTL, coverage
+     - pass, 17 of 17 items; lines 98.4%, branches 97.3%
+     - 311, 621
+   * - Mutants
+     - pass, 26 of 30 and 18 of 20 in control
+     - 12,731
+   * - Timing, layout, logic
+     - pass, with the figures of the table above (setup +0.020 ns, hold +0.069 ns, 78.54 mW, 3.71 mV)
+     -
+   * - Routing
+     - open on the top_layer item of its 'tool:' row (45 bond-pad nets)
+     - 8,278
+   * - Goals
+     - open: bench_response_cycles 27 against 12, its pending row
+     -
+   * - Record
+     - fail: five of the figures recorded at route-12 moved, power_mw 78.542 against 85.694, timed_endpoints
+       293,380 against 261,370, excepted_endpoints 2,432 against 2,356, exceptions 14 against 15 and
+       bench_response_cycles 27 against 12
+     -
+
+The record holds route-12's figures, of the RTL before both rounds of mends, and every one of the five moved with
+those mends and their constraints. Only the bench figure was recorded again (27, from the bench of commit ca027df),
+since the others belong to the layout of the newest RTL, run rc-4. The record item stands in ``signoff/pending``
+until then. The project's checks after the run passed again on the same database::
+
+    SCAN SIM PASS: 4 chains, lengths 6802 6803 6803 6804, 34100 shift cycles at 20 MHz
+    CLOCK TREE PASS: insertion/skew slow core_clk 3.07/0.40 ns, slow ref_clk 2.44/0.38 ns, slow spi_sck 2.23/0.54 ns, slow scan_clk 3.07/1.10 ns, ...
+    UTILIZATION PASS: 52.64% at the floorplan against the specification's starting 52% (within 1.0 points), 65.93% on the final database
+    IR CLOCK PASS: worst drop at a clock cell VDD 3.14 mV, VSS 2.57 mV at the workload's power (limit 14.4 mV, 18.0 mV at 1.25 times)
+
+Rc-3 is therefore clean in every check that does not rest on a recorded figure or a goal, apart from the routing
+item that the pending list gives as a fault of the check. It is the layout of the RTL before the mends of mend-2,
+so it is not the release.

@@ -382,13 +382,13 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - not counted
    * - rc-3
-     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later, over three sessions from one build folder; global route 0 overflow (26.65%); routed -2.575 ns; ECO stage -2.629 ns; its first local ECO round left 41 clock trunk nets open and ran again with the ECO scripts of 58b5cca; after the local and final ECO rounds -0.093 ns on one path, which the last ECO stage of aadf0c4 buffered; final database +0.020 ns, hold +0.069 ns; sign-off's timing, layout, logic and LVS checks pass but the routing tool: item, DRC and the benches not run; clock trees and scan shift pass; record in rc-3.rst
+     - clean make signoff of 5caa308, with the tracker's message-end mask a stage later, over three sessions from one build folder; global route 0 overflow (26.65%); routed -2.575 ns; ECO stage -2.629 ns; its first local ECO round left 41 clock trunk nets open and ran again with the ECO scripts of 58b5cca; after the local and final ECO rounds -0.093 ns on one path, which the last ECO stage of aadf0c4 buffered; final database +0.020 ns, hold +0.069 ns; whole sign-off run SIGNOFF FAIL with 27 checks passed (DRC, LVS, gate-level bench and mutants among them), routing open on its tool: item, the TCP latency goal open and the record failed on figures recorded at route-12; clock trees and scan shift pass; record in rc-3.rst
      - -0.577 / +3.488 / +0.666 placed; -2.629 after the ECO stage; +0.020 final (flow's extraction)
      - -6.887 placed; -203.1 after the ECO stage; 0 final
      - 133,622 final
      - +0.069
      - 0
-     - 0 router violations
+     - 0 router violations; DRC pass
      - 2,970,002
    * - rc-4
      - clean make signoff of the RTL with the mends of mend-2 (b1e1b56 onward), the flow of rc-3; first start stopped at placement on the reset synchronizer's data pin, constrained in b1e1b56; global route 0 overflow (26.34%); routed -2.546 ns, hold +0.004 ns; ECO stages not yet run; record in rc-4.rst

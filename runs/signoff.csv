@@ -1,6 +1,6 @@
 name,figure,value
 sfe_chip,bench_frame_cycles,23
-sfe_chip,bench_response_cycles,12
+sfe_chip,bench_response_cycles,27
 sfe_chip,cell_area_um2,2.99109e+06
 sfe_chip,core_area_um2,6.48862e+06
 sfe_chip,die_area_um2,1.06501e+07

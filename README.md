@@ -12,17 +12,21 @@ through synthesis, then the project's own OpenROAD stages.
 The RTL at this commit is the frozen RTL (e5c0c65) with the mends of runs mend-1 and mend-2 (runs/mend-1.rst,
 runs/mend-2.rst). Nine functional defects, the reset hazard at the SRAM inputs (mended in two steps), an SRAM
 assertion that failed under a C++-driven clock and a port that a short template could stop are mended, each with a
-check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not signed off**: this RTL
-has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make signoff` of this commit and has
-been routed with 0 router violations (setup -2.546 ns before its ECO stages); the rest of the run is open.
+check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not
+signed off**, because this RTL has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make
+signoff` of this commit's RTL, constraints and flow, and has been routed with 0 router violations (setup -2.546 ns
+before its ECO stages). The rest of that run is open.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
 (commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
-aadf0c4). Its whole sign-off run (signoff 1.6d, SIGNOFF_RESULT) passed every item except the routing item that
-stands in `signoff/pending` as a fault of the check, and its clock trees, scan chains, utilization and IR drop at
-the clock buffers pass the project's checks. Rows below name the run of each figure: the RTL figures are of this
-commit, and the layout figures of rc-3, so they show what the flow reached on the RTL before mend-2 and are not
-figures of this RTL. rc-4 runs the same flow scripts as rc-3, so no ECO script of rc-3 is left out of the build.
+aadf0c4). Its whole sign-off run (signoff 1.6d, 13,364 s) ended SIGNOFF FAIL. 27 checks passed, DRC, LVS and the
+gate-level bench among them. The routing item stands in `signoff/pending` as a fault of the check, and the TCP
+response latency goal is the known miss below. The record check failed because runs/signoff.csv still held
+route-12's figures, which the mends moved; it stays pending until rc-4's run records them. Its clock trees, scan
+chains, utilization and IR drop at the clock buffers pass the project's checks. Rows below name the run of each
+figure. The RTL figures are of this commit and the layout figures mostly of rc-3, so those show what the flow
+reached on the RTL before mend-2 and are not figures of this RTL. Rc-4 runs the same flow scripts as rc-3, so no ECO
+script of rc-3 is left out of the build.
 
 ## Targets and results
 
@@ -47,8 +51,8 @@ figures of this RTL. rc-4 runs the same flow scripts as rc-3, so no ECO script o
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
 | Clock-pin slew at the typical corner | at most 150 ps | 60.2 ps, no pin over | rc-3, sign-off clocks |
 | Antennas | none | none | rc-3, sign-off antenna |
-| LVS | every pin and port on its net | pass (26 of 26 items, 5,946 s), the first layout routed with the Via1 rule; rebuild-1 (earlier RTL) had one short at two Via1 cuts 0.22 um apart | rc-3, sign-off lvs |
-| DRC | clean | not run on rc-3; route-12 (earlier RTL): pass, the whole deck (10,888 s; 739 Pad.fR markers inside the kit's IO cells, where a bond pad meets its cell, not counted by the check) | route-12 (earlier RTL), sign-off drc |
+| LVS | every pin and port on its net | pass (26 of 26 items, 7,543 s), 388,746 instances and 134,323 nets compared | rc-3, sign-off lvs |
+| DRC | clean | pass, the whole deck: 863 KLayout rules and density (13,418 s) | rc-3, sign-off drc |
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 3.71 mV on VDD (0.31%), 2.57 mV on VSS, at 78.54 mW | rc-3, sign-off ir and power |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 3.14 mV VDD, 2.57 mV VSS; 61.36 mA through the pads of each rail, equal to the power | rc-3, `scripts/ir_clock.py` on the sign-off IR run |
 | Scan shift through every chain | every bit | four chains of 6,803 to 6,804 flops, no mismatch | rc-3 final netlist, `scripts/scan_sim.py` |
