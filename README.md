@@ -73,6 +73,10 @@ Every known miss stands in `signoff/pending` with its figure.
   and four final ECO rounds and a last ECO to close setup, from -2.629 ns after the ECO stage (runs/rc-3.rst). The
   clock-gate enables of the message filter's overflow entries are the slowest nets those ECOs left: the lower half
   of each entry has 8 to 13 gate clones spread over 1 mm.
+- The sign-off's record check. runs/signoff.csv holds route-12's figures, and the mends moved four of them beyond
+  its 2% (rc-3: power 78.54 mW against 85.69, 293,380 timed endpoints against 261,370, 2,432 excepted endpoints
+  against 2,356, 14 exceptions against 15). They are recorded again from rc-4's whole sign-off run, the layout of
+  this RTL; the pending list holds the item until then.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
