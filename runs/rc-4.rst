@@ -39,11 +39,17 @@ on its placed database.
        routed setup -2.546 ns, TNS -144.0 ns, hold +0.004 ns in the flow's report (rc-3: -2.575 ns, TNS
        -223.2 ns)
      - 4,566 s
+   * - ECO
+     - setup repair on the route's extraction -2.178 ns (TNS -75.4 ns, worst endpoint the tracker's slot_free),
+       every net routed again, three antenna rounds, 0 router violations; setup -2.421 ns, TNS -172.4 ns, hold
+       +0.037 ns (rc-3: -2.629 ns, TNS -203.1 ns, hold +0.042 ns)
+     - 4,504 s
 
 The placement's worst path is of the same kind as rc-3's, in the response builder's queue, made longer by the
 rebuffer strings that the placement's setup repair leaves (42 rebuffer cells on the worst path of its
-report). The final ECO's first round removes such strings on failing paths. The routed database is close to rc-3's
-after its route stage, so the same ECO stages are expected to close it. Nothing of that is shown yet.
+report). The final ECO's first round removes such strings on failing paths. The routed database and the ECO
+stage's are close to rc-3's at the same stages, slightly better in setup, so the same ECO rounds are expected to
+close it. Nothing of that is shown yet.
 
 .. image:: rc-4_route_2026-12-27.png
    :width: 400
@@ -51,6 +57,6 @@ after its route stage, so the same ECO stages are expected to close it. Nothing 
 What was not run
 ----------------
 
-The ECO stage, the local and final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks
-of the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
+The local and final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of the final
+database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
 from the last stage saved.
