@@ -58,7 +58,7 @@ script of rc-3 is left out of the build.
 | Scan shift through every chain | every bit | four chains of 6,803 to 6,804 flops, no mismatch | rc-3 final netlist, `scripts/scan_sim.py` |
 | Early sign-off of constraints on the placed database | pass | pass (sdc 40 of 40, constrained 33 of 33) | rc-4 placement, `signoff run --early` |
 | Floorplan and scan targets | `make check-floorplan` | all held | rc-4 placement, `scripts/check_floorplan.py` |
-| Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim` |
+| Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim`, a140200 |
 
 ## What is open
 
