@@ -44,12 +44,27 @@ on its placed database.
        every net routed again, three antenna rounds, 0 router violations; setup -2.421 ns, TNS -172.4 ns, hold
        +0.037 ns (rc-3: -2.629 ns, TNS -203.1 ns, hold +0.042 ns)
      - 4,504 s
+   * - First local ECO round
+     - repair estimate -2.133 ns (TNS -88.2 ns) at the tracker's slot_free, one antenna round, 0 router
+       violations; setup -2.642 ns, TNS -112.6 ns, hold +0.053 ns in the extraction
+     - 1,856 s
 
 The placement's worst path is of the same kind as rc-3's, in the response builder's queue, made longer by the
 rebuffer strings that the placement's setup repair leaves (42 rebuffer cells on the worst path of its
 report). The final ECO's first round removes such strings on failing paths. The routed database and the ECO
-stage's are close to rc-3's at the same stages, slightly better in setup, so the same ECO rounds are expected to
-close it. Nothing of that is shown yet.
+stage's are close to rc-3's at the same stages, slightly better in setup. The first local ECO round, however, left
+-2.642 ns where rc-3's left -0.902 ns. Its worst paths end at the tracker's slot allocation (slot_free, port_slot,
+stage1_slot), not in the builder and filter as rc-3's did. A timing report of the round's database at the slow
+corner (OpenSTA on its slow SPEF, without the derates, so a little optimistic) shows why::
+
+    Startpoint: _332434_ (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_core.u_tracker.slot_free[2]_reg (rising edge triggered flip-flop clocked by core_clk)
+      ... 74 cells rebuffer38072 to rebuffer39666 (sg13g2_buf_16 and buf_8, fanout 1 each, in series) ...
+                                        -2.642   slack (VIOLATED)
+
+Seventy-four rebuffer cells, each driving the next, make up about 8.8 ns of a 10.3 ns data path. They are a string
+of the kind that the setup repair of the route and ECO stages leaves behind, and that the final ECO's first round
+removes on failing paths (it removed 77 on rc-3). Whether the final ECO rounds close rc-4 is not shown yet.
 
 .. image:: rc-4_route_2026-12-27.png
    :width: 400
@@ -57,6 +72,6 @@ close it. Nothing of that is shown yet.
 What was not run
 ----------------
 
-The local and final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of the final
-database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
+The second and third local ECO rounds, the final ECO rounds, the last ECO, the GDS, the whole sign-off run and the
+project's checks of the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
 from the last stage saved.
