@@ -14,8 +14,8 @@ runs/mend-2.rst). Nine functional defects, the reset hazard at the SRAM inputs (
 assertion that failed under a C++-driven clock and a port that a short template could stop are mended, each with a
 check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not
 signed off**, because this RTL has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make
-signoff` of this commit's RTL, constraints and flow. It is routed and through its ECO stage and first local ECO
-round with 0 router violations (setup -2.642 ns, hold +0.053 ns). The rest of that run is open.
+signoff` of this commit's RTL, constraints and flow. It is routed and through its ECO stage and two local ECO
+rounds with 0 router violations (setup -2.638 ns, hold +0.048 ns). The rest of that run is open.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
 (commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
@@ -65,9 +65,10 @@ script of rc-3 is left out of the build.
 Every known miss stands in `signoff/pending` with its figure.
 
 - The layout of this RTL, run rc-4. It is placed, its trees are built, it is routed (0 overflow, 0 router
-  violations) and through its ECO stage and first local ECO round (setup -2.642 ns, TNS -112.6 ns, hold +0.053 ns
-  in the flow's extraction, worst at the tracker's slot allocation, where rc-3's first round had left -0.902 ns);
-  the later ECO rounds, the last ECO, the GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its
+  violations) and through its ECO stage and two local ECO rounds (setup -2.638 ns, TNS -116.1 ns, hold +0.048 ns
+  in the flow's extraction, where rc-3's had left -0.965 ns). Its worst path, into the tracker's slot allocation,
+  runs through 74 rebuffer cells in series, a string of the kind that the final ECO's first round removes. The third
+  local round, the final ECO rounds, the last ECO, the GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its
   inputs, so `make signoff` in its build folder goes on from the last stage saved.
 - The placed setup target. Rc-4's placement misses it (core_clk -1.088 ns against -0.42 ns with ideal clocks, in the
   response builder's queue), as rc-3's did (-0.577 ns), and rc-3's routed database needed the ECO stage, three local
