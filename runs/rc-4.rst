@@ -52,6 +52,9 @@ on its placed database.
      - 1 driver over slew or capacitance sized up, 42 cells resized, no antenna violation, 0 router violations;
        setup -2.638 ns, TNS -116.1 ns, hold +0.048 ns
      - 723 s
+   * - Local ECO, third round (capture)
+     - 12 hold buffers; capture setup +6.407 ns, hold +0.053 ns
+     - 854 s
 
 The placement's worst path is of the same kind as rc-3's, in the response builder's queue, made longer by the
 rebuffer strings that the placement's setup repair leaves (42 rebuffer cells on the worst path of its
@@ -76,6 +79,6 @@ removes on failing paths (it removed 77 on rc-3). Whether the final ECO rounds c
 What was not run
 ----------------
 
-The third local ECO round (capture), the final ECO rounds, the last ECO, the GDS, the whole sign-off run and the
-project's checks of the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
+The final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of the final database
+have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
 from the last stage saved.

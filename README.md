@@ -15,7 +15,8 @@ assertion that failed under a C++-driven clock and a port that a short template 
 check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not
 signed off**, because this RTL has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make
 signoff` of this commit's RTL, constraints and flow. It is routed and through its ECO stage and two local ECO
-rounds with 0 router violations (setup -2.638 ns, hold +0.048 ns). The rest of that run is open.
+rounds with 0 router violations (setup -2.638 ns, hold +0.048 ns), and its capture-mode round has passed. The
+rest of that run is open.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
 (commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
@@ -67,8 +68,9 @@ Every known miss stands in `signoff/pending` with its figure.
 - The layout of this RTL, run rc-4. It is placed, its trees are built, it is routed (0 overflow, 0 router
   violations) and through its ECO stage and two local ECO rounds (setup -2.638 ns, TNS -116.1 ns, hold +0.048 ns
   in the flow's extraction, where rc-3's had left -0.965 ns). Its worst path, into the tracker's slot allocation,
-  runs through 74 rebuffer cells in series, a string of the kind that the final ECO's first round removes. The third
-  local round, the final ECO rounds, the last ECO, the GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its
+  runs through 74 rebuffer cells in series, a string of the kind that the final ECO's first round removes. The
+  capture-mode round passed (hold +0.053 ns); the final ECO rounds, the last ECO, the GDS and the whole sign-off run
+  are still to come. Every stage is kept by the hash of its
   inputs, so `make signoff` in its build folder goes on from the last stage saved.
 - The placed setup target. Rc-4's placement misses it (core_clk -1.088 ns against -0.42 ns with ideal clocks, in the
   response builder's queue), as rc-3's did (-0.577 ns), and rc-3's routed database needed the ECO stage, three local
