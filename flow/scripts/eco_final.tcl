@@ -102,6 +102,53 @@ foreach {iterm net} $held_loads {
   $iterm connect $net
 }
 
+# Repeaters on the merged nets
+# On rc-4 the strings that the first round removed had also bridged 1.2 to 1.4 mm between the tracker's control,
+# in the centre at the filter's height, and its slot state beside the reassembly banks. The merged nets were left
+# as bare wires of up to 0.53 pF, and the extraction read -4.614 ns where the sizing, on wire-load models, had
+# expected -1.145 ns. The loads of a merged net that lie more than 300 um from its driver now get a buf_8 beside
+# the driver and more on the straight line to their centre, evenly spaced and at most 300 um apart.
+set repeater_step 300.0
+set repeaters 0
+foreach name $extra_nets {
+  set net [get_nets -quiet $name]
+  if { $net == "" } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [pin_location $pin] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $repeater_step } {
+      lappend far $pin
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  set target_x [expr { $sum_x / [llength $far] }]
+  set target_y [expr { $sum_y / [llength $far] }]
+  set length [expr { abs($target_x - $driver_x) + abs($target_y - $driver_y) }]
+  set count [expr { int(ceil($length / $repeater_step)) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    set fraction [expr { double($index) / $count }]
+    incr repeaters
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -buffer_name eco_repeater_${round}_$repeaters \
+      -net_name eco_repeater_net_${round}_$repeaters \
+      -location [list [expr { $driver_x + ($target_x - $driver_x) * $fraction }] \
+                   [expr { $driver_y + ($target_y - $driver_y) * $fraction }]]
+  }
+}
+puts "Repeaters on merged nets: $repeaters"
+
 if { $mode == "func" } {
   # spi_sck falling group
   # The spi_sck pad passes a falling edge about 0.7 ns later than a rising one at the slow corner. On rc-3's routed
