@@ -109,7 +109,7 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export TIE_TILE = 40
 export TIE_MAX_FANOUT = 8
 export PLACE_DENSITY = 0.68
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Setup repair after placement

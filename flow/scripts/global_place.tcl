@@ -6,9 +6,11 @@ read_constraints
 set_routing
 
 # Placement
-# Timing-driven placement stays off. On run route-8's netlist it took the
-# placed slack from -0.28 to +0.01 ns, but the hold repair after the clock tree
-# then ran for 55 minutes without ending a pass, against 47 seconds here.
+# Placement is timing-driven. Without it, rc-4's placer put the tracker's slot
+# state beside the reassembly banks, 1.3 mm from the connection rules that read
+# and set it, and the routed slot paths missed by 2.6 ns. With it the placed
+# slack on that netlist went from -1.088 to -0.027 ns. On route-8's netlist it
+# had made the hold repair after the clock tree run for 55 minutes.
 set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 if { $::env(GPL_ROUTABILITY_DRIVEN) } {
   lappend options -routability_driven
