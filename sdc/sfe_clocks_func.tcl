@@ -21,6 +21,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
   set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+
+  # scan_en is 0 in func and 1 in shift, and switches only in capture, 10 ns after a scan_clk edge, which the capture
+  # constraints time. Its hold against core_clk in this mode is not a real check, and on rc-5's timing-driven
+  # placement 16,704 scan enable pins missed it, each repaired at a full timing update, so the hold repair after the
+  # clock tree never ended a pass.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Crossings between the three functional clocks
