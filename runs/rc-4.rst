@@ -71,14 +71,47 @@ corner (OpenSTA on its slow SPEF, without the derates, so a little optimistic) s
 
 Seventy-four rebuffer cells, each driving the next, make up about 8.8 ns of a 10.3 ns data path. They are a string
 of the kind that the setup repair of the route and ECO stages leaves behind, and that the final ECO's first round
-removes on failing paths (it removed 77 on rc-3). Whether the final ECO rounds close rc-4 is not shown yet.
+removes on failing paths (it removed 77 on rc-3). On rc-4 that removal did not close the slot paths, as the next
+section shows.
 
 .. image:: rc-4_route_2026-12-27.png
    :width: 400
 
+Final ECO's first round
+-----------------------
+
+The first final ECO round removed 258 rebuffer cells on failing paths, merged into 37 nets, and sized cells on an
+estimate with wire-load models, which read -1.145 ns. Its extraction read -4.614 ns (TNS -202.5 ns, 85 failing
+endpoints, hold +0.053 ns, 0 router violations, 1,207 s)::
+
+    _202760_/Y (sg13g2_nand4_1)      1  0.104 pF  1.872   1.602    8.627
+    wire20737/X (sg13g2_buf_8)       2  0.440 pF  0.180   0.609    9.236
+    ...
+    load_slew20656/X (sg13g2_buf_16) 5  0.531 pF  0.060   0.208   11.565
+    fanout20654/X (sg13g2_buf_16)    8  0.104 pF  0.105   1.208   12.773
+    ...
+    _205724_/Y (sg13g2_nor2_2)       4  0.528 pF  1.854   0.695   13.941
+    _308335_/Y (sg13g2_a21oi_2)      1  0.004 pF  0.315   1.124   15.066
+    u_core.u_tracker.port_slot_new[2]_reg/D                -4.614   slack (VIOLATED)
+
+The cause is in the placement, not in the ECO. Rc-4's placer put the tracker's connection rules and port state
+(pre_match, pre_ack, port_slot_new) in the centre channel at y = 1,700 to 1,950 um, at the height of the filter,
+and its slot state (pre_slot, stage1_slot, slot_take, port_slot) beside the reassembly banks at y = 3,000 to
+3,220 um. The path from a slot_free bit to port_slot_new crosses that gap three times, 1.2 to 1.4 mm each time.
+Rc-3's placement had the same split over about 1.0 mm. The rebuffer strings had stood on those crossings, wound
+in 100 um hops inside a 230 x 230 um patch beside the banks, and their removal left bare wires of up to 0.53 pF.
+
+The round was run again with repeaters on the merged nets (commit 7e87802): a buf_8 beside the driver and more on
+the line to the far loads, at most 300 um apart. It placed 19, and the crossings fell to 0.9 to 1.4 ns each, but
+the extraction still read -4.095 ns (TNS -171.2 ns, 85 failing endpoints, 1,220 s). What is left is the path's
+logic, 30 gates deep with three long crossings, against an 8.1 ns budget. No ECO round could recover that, so the
+run was stopped there, and the layout of this RTL is made again as run rc-5 with timing-driven placement. A trial
+placement of the same netlist with it (6 threads) gave core_clk -0.027 ns, TNS -0.027 ns, and held the port and
+slot state within 1.1 mm of each other (port_slot_new at y = 2,530 um, port_slot at 2,760 um, stage1_slot at
+2,850 um).
+
 What was not run
 ----------------
 
-The final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of the final database
-have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on
-from the last stage saved.
+Rc-4 ends at its first final ECO round. The remaining final ECO rounds, the last ECO, the GDS, the whole sign-off
+run and the project's checks of a final database were not run on it.

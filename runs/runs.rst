@@ -391,11 +391,11 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations; DRC pass
      - 2,970,002
    * - rc-4
-     - clean make signoff of the RTL with the mends of mend-2 (b1e1b56 onward), the flow of rc-3; first start stopped at placement on the reset synchronizer's data pin, constrained in b1e1b56; global route 0 overflow (26.34%); routed -2.546 ns, hold +0.004 ns; ECO stage -2.421 ns, hold +0.037 ns, 0 router violations; first local ECO round -2.642 ns (TNS -112.6 ns, 74 rebuffer cells in series on the tracker's slot_free path), second -2.638 ns, hold +0.048 ns; third (capture) hold +0.053 ns; final ECO rounds not yet run; record in rc-4.rst
-     - -1.088 / +4.344 / +0.720 placed; -2.705 after repair at global route; -2.546 routed; -2.421 after the ECO stage (flow's extraction)
-     - -30.8 placed; -144.0 routed; -172.4 after the ECO stage
+     - clean make signoff of the RTL with the mends of mend-2 (b1e1b56 onward), the flow of rc-3; first start stopped at placement on the reset synchronizer's data pin, constrained in b1e1b56; global route 0 overflow (26.34%); routed -2.546 ns, hold +0.004 ns; ECO stage -2.421 ns, hold +0.037 ns, 0 router violations; first local ECO round -2.642 ns (TNS -112.6 ns, 74 rebuffer cells in series on the tracker's slot_free path), second -2.638 ns, hold +0.048 ns; third (capture) hold +0.053 ns; first final ECO round -4.614 ns after removing 258 rebuffer cells, -4.095 ns with repeaters on the merged nets (7e87802): the tracker's slot paths cross a 1.2 to 1.4 mm gap three times in this placement, so the run was stopped there; record in rc-4.rst
+     - -1.088 / +4.344 / +0.720 placed; -2.705 after repair at global route; -2.546 routed; -2.421 after the ECO stage; -4.095 after the first final ECO round (flow's extraction)
+     - -30.8 placed; -144.0 routed; -172.4 after the ECO stage; -171.2 after the first final ECO round
      - 118,200 placed
-     - +0.048
+     - +0.053
      - 0
      - 0 router violations
      - 2,561,007 placed
