@@ -1,0 +1,42 @@
+RC-5: the mended RTL with timing-driven placement
+=================================================
+
+Run rc-5 is the clean ``make signoff`` of the RTL of rc-4 (the mends of mend-1 and mend-2) with timing-driven global
+placement, at 8 threads, from an empty build folder. Rc-4's placement had split the tracker's slot state from its
+connection rules by 1.2 to 1.4 mm, and no ECO round could recover its slot paths (runs/rc-4.rst). The run also
+carries repeaters on the nets that the final ECO merges when it removes rebuffer strings (commit 7e87802).
+
+Its first start stopped in the clock-tree stage. The hold repair found 20,519 endpoints below its margin, 16,704 of
+them scan enable pins, and after ten minutes it had not ended its first pass (rc-4's took 24 s)::
+
+    [INFO RSZ-0046] Found 20519 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -2.211 | -6119.823 | u_core.u_csr.taken_data[15]_reg/SCD
+
+The flow's func constraints give scan_en an input delay of 0 against core_clk, so that the shift paths between
+scan flops are timed, and the scan enable tree of this placement reaches the flops before their clock. Each repair
+on that tree changed the arrival at thousands of pins, and a stack sample showed the repair backing out its buffer
+and updating every required time. scan_en switches only in capture mode, whose constraints time it against
+scan_clk, so the flow now sets no hold check from scan_en in func (commit b9addfb). Sign-off reads the mode with
+scan_en held at 0 and does not see this exception. On the same database, saved before its hold repair, the repair
+then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started again from global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - the same netlist as rc-4's, byte for byte
+     - 104 s
+   * - Placement
+     - core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns, ideal clocks; 117,557 cells, 59.1%
+       of the core; the same figures at 6 threads in a trial; floorplan check: all targets held; early sign-off: sdc
+       40 of 40, constrained 33 of 33, exceptions 3 of 3
+     - 527 s and 273 s
+   * - Clock trees, capture hold
+     - setup repair after the trees from -5.005 ns (496 endpoints, the worst the clock-gate enable of a message filter
+       overflow entry) to -1.010 ns at scan_out[0] (TNS -14.2 ns, 59 endpoints; rc-4: -1.467 ns, TNS -64.9 ns); hold
+       repair 1,638 buffers, +0.050 ns; capture-mode hold 185 buffers
+     - 307 s, 69 s

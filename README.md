@@ -13,21 +13,23 @@ The RTL at this commit is the frozen RTL (e5c0c65) with the mends of runs mend-1
 runs/mend-2.rst). Nine functional defects, the reset hazard at the SRAM inputs (mended in two steps), an SRAM
 assertion that failed under a C++-driven clock and a port that a short template could stop are mended, each with a
 check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not
-signed off**, because this RTL has no final layout yet. Its layout, run rc-4 (runs/rc-4.rst), is the clean `make
-signoff` of this commit's RTL, constraints and flow. It is routed and through its ECO stage and two local ECO
-rounds with 0 router violations (setup -2.638 ns, hold +0.048 ns), and its capture-mode round has passed. The
-rest of that run is open.
+signed off**, because this RTL has no final layout yet. Its first layout, run rc-4 (runs/rc-4.rst), stopped at its
+first final ECO round at -4.095 ns: its placement split the tracker's slot state from its connection rules by
+1.2 to 1.4 mm, and no ECO round could recover the slot paths. Run rc-5 (runs/rc-5.rst) lays the same RTL out again
+with timing-driven placement, which took the placed core_clk slack from -1.088 to -0.027 ns. It is the clean `make
+signoff` of this commit's RTL, constraints and flow, and it is in progress.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
 (commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
 aadf0c4). Its whole sign-off run (signoff 1.6d, 13,364 s) ended SIGNOFF FAIL. 27 checks passed, DRC, LVS and the
 gate-level bench among them. The routing item stands in `signoff/pending` as a fault of the check, and the TCP
 response latency goal is the known miss below. The record check failed because runs/signoff.csv still held
-route-12's figures, which the mends moved; it stays pending until rc-4's run records them. Its clock trees, scan
+route-12's figures, which the mends moved; it stays pending until the whole sign-off run of this RTL's layout records them. Its clock trees, scan
 chains, utilization and IR drop at the clock buffers pass the project's checks. Rows below name the run of each
 figure. The RTL figures are of this commit and the layout figures mostly of rc-3, so those show what the flow
-reached on the RTL before mend-2 and are not figures of this RTL. Rc-4 runs the same flow scripts as rc-3, so no ECO
-script of rc-3 is left out of the build.
+reached on the RTL before mend-2 and are not figures of this RTL. Rc-5 runs the flow scripts of rc-3 with timing-driven
+placement, repeaters in the final ECO and a flow-only hold exception on scan_en, so no ECO script of rc-3 is left out
+of the build.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ script of rc-3 is left out of the build.
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
 | Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-4: core_clk -1.088 ns (TNS -30.8 ns, a builder queue path), missed; ref_clk +4.344 ns, spi_sck +0.720 ns. rc-3 (RTL of mend-1): -0.577 ns | rc-4 and rc-3 placement |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
 | Global routing on Metal2 to Metal5 | no overflow | rc-4: 0 overflows (26.34% of resources used); rc-3: 0 (26.65%) | rc-4 and rc-3 route stage |
@@ -57,30 +59,26 @@ script of rc-3 is left out of the build.
 | Static IR drop, 19.2 mV a rail at the workload's power | 24 mV at 1.25 times | 3.71 mV on VDD (0.31%), 2.57 mV on VSS, at 78.54 mW | rc-3, sign-off ir and power |
 | IR drop at clock buffers | 14.4 mV (18 mV at 1.25 times) | 3.14 mV VDD, 2.57 mV VSS; 61.36 mA through the pads of each rail, equal to the power | rc-3, `scripts/ir_clock.py` on the sign-off IR run |
 | Scan shift through every chain | every bit | four chains of 6,803 to 6,804 flops, no mismatch | rc-3 final netlist, `scripts/scan_sim.py` |
-| Early sign-off of constraints on the placed database | pass | pass (sdc 40 of 40, constrained 33 of 33) | rc-4 placement, `signoff run --early` |
-| Floorplan and scan targets | `make check-floorplan` | all held | rc-4 placement, `scripts/check_floorplan.py` |
+| Early sign-off of constraints on the placed database | pass | pass (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3) | rc-5 placement, `signoff run --early` |
+| Floorplan and scan targets | `make check-floorplan` | all held | rc-5 placement, `scripts/check_floorplan.py` |
 | Four-state reset simulation | no unknown output after rst_n, with a frame in and out of every port | pass, 6 of 6 frames, no unknown sample in 61.1 us | `make reset-sim`, a140200 |
 
 ## What is open
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL, run rc-4. It is placed, its trees are built, it is routed (0 overflow, 0 router
-  violations) and through its ECO stage and two local ECO rounds (setup -2.638 ns, TNS -116.1 ns, hold +0.048 ns
-  in the flow's extraction, where rc-3's had left -0.965 ns). Its worst path, into the tracker's slot allocation,
-  runs through 74 rebuffer cells in series, a string of the kind that the final ECO's first round removes. The
-  capture-mode round passed (hold +0.053 ns); the final ECO rounds, the last ECO, the GDS and the whole sign-off run
-  are still to come. Every stage is kept by the hash of its
-  inputs, so `make signoff` in its build folder goes on from the last stage saved.
-- The placed setup target. Rc-4's placement misses it (core_clk -1.088 ns against -0.42 ns with ideal clocks, in the
-  response builder's queue), as rc-3's did (-0.577 ns), and rc-3's routed database needed the ECO stage, three local
-  and four final ECO rounds and a last ECO to close setup, from -2.629 ns after the ECO stage (runs/rc-3.rst). The
-  clock-gate enables of the message filter's overflow entries are the slowest nets those ECOs left: the lower half
-  of each entry has 8 to 13 gate clones spread over 1 mm.
+- The layout of this RTL. Rc-4 ended at its first final ECO round (-4.095 ns, the tracker's slot paths across a
+  1.2 to 1.4 mm split of its placement). Rc-5, with timing-driven placement, is placed (core_clk -0.027 ns) and its
+  clock trees are built (setup -1.010 ns at scan_out[0] after the tree's repair, hold +0.050 ns). Its routing, ECO
+  rounds, GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its inputs, so `make
+  signoff` in its build folder goes on from the last stage saved.
+- The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
+  (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
+  (-5.005 ns) before the repair after its clock trees.
 - The sign-off's record check. runs/signoff.csv holds route-12's figures, and the mends moved four of them beyond
   its 2% (rc-3: power 78.54 mW against 85.69, 293,380 timed endpoints against 261,370, 2,432 excepted endpoints
-  against 2,356, 14 exceptions against 15). They are recorded again from rc-4's whole sign-off run, the layout of
-  this RTL; the pending list holds the item until then.
+  against 2,356, 14 exceptions against 15). They are recorded again from the whole sign-off run of
+  this RTL's layout (rc-5); the pending list holds the item until then.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
