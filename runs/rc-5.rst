@@ -40,3 +40,7 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
        overflow entry) to -1.010 ns at scan_out[0] (TNS -14.2 ns, 59 endpoints; rc-4: -1.467 ns, TNS -64.9 ns); hold
        repair 1,638 buffers, +0.050 ns; capture-mode hold 185 buffers
      - 307 s, 69 s
+   * - Route
+     - global route 0 overflow (24.15% of resources; rc-4: 26.34%), 14.60 m of wire; setup -0.869 ns before and
+       -0.436 ns after repair at global route (rc-4: -3.671 and -2.705 ns), hold +0.050 ns
+     -
