@@ -42,5 +42,9 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
      - 307 s, 69 s
    * - Route
      - global route 0 overflow (24.15% of resources; rc-4: 26.34%), 14.60 m of wire; setup -0.869 ns before and
-       -0.436 ns after repair at global route (rc-4: -3.671 and -2.705 ns), hold +0.050 ns
-     -
+       -0.436 ns after repair at global route (rc-4: -3.671 and -2.705 ns), hold +0.050 ns; 0 router violations;
+       routed setup -0.690 ns, TNS -37.3 ns, hold +0.009 ns in the flow's report (rc-4: -2.546 ns, TNS -144.0 ns)
+     - 3,725 s
+
+.. image:: rc-5_route_2026-12-27.png
+   :width: 400
