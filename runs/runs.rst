@@ -399,6 +399,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - 2,561,007 placed
+   * - rc-5
+     - clean make signoff of the RTL of rc-4 with timing-driven placement (cfb7079), repeaters in the final ECO (7e87802) and no flow hold check from scan_en in func (b9addfb), after a first start whose hold repair after the clock tree did not end a pass on 16,704 scan enable pins; global route 0 overflow (24.15%); routed -0.690 ns, hold +0.009 ns, 0 router violations; later stages in progress; record in rc-5.rst
+     - -0.027 / +3.182 / +0.718 placed; -1.010 after the clock trees; -0.436 after repair at global route; -0.690 routed (flow's extraction)
+     - -0.027 placed; -37.3 routed
+     - 117,557 placed
+     - +0.009
+     - 0
+     - 0 router violations
+     - 2,523,794 placed
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -414,4 +423,5 @@ is unbalanced between gated and ungated registers, ``route-4.rst`` the first det
 ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make signoff`` from a clean checkout, ``cts-4.rst`` core_clk balanced on global-route parasitics at the
 clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
 overflow-entry gate enables, the ECO rounds to its final database and its whole sign-off run, ``mend-2.rst`` the four
-RTL defects mended after rc-3, and ``rc-4.rst`` the layout of that RTL.
+RTL defects mended after rc-3, ``rc-4.rst`` the first layout of that RTL and the placement split that stopped it, and
+``rc-5.rst`` its layout with timing-driven placement.
