@@ -45,6 +45,11 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
        -0.436 ns after repair at global route (rc-4: -3.671 and -2.705 ns), hold +0.050 ns; 0 router violations;
        routed setup -0.690 ns, TNS -37.3 ns, hold +0.009 ns in the flow's report (rc-4: -2.546 ns, TNS -144.0 ns)
      - 3,725 s
+   * - ECO
+     - setup repair on the route's extraction -0.129 ns (TNS -1.9 ns), every net routed again, two antenna rounds, 0
+       router violations, 4 nets with antenna violations left; setup -0.003 ns (TNS -0.007 ns, 2 endpoints), hold
+       +0.042 ns (rc-4: -2.421 ns, TNS -172.4 ns)
+     - 4,479 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
