@@ -50,6 +50,10 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
        router violations, 4 nets with antenna violations left; setup -0.003 ns (TNS -0.007 ns, 2 endpoints), hold
        +0.042 ns (rc-4: -2.421 ns, TNS -172.4 ns)
      - 4,479 s
+   * - First local ECO round
+     - one antenna round, 0 router violations, no antenna violation left; setup +0.040 ns, TNS 0, hold +0.056 ns in
+       the flow's extraction (rc-4: -2.642 ns)
+     - 1,955 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
