@@ -17,7 +17,9 @@ signed off**, because this RTL has no final layout yet. Its first layout, run rc
 first final ECO round at -4.095 ns: its placement split the tracker's slot state from its connection rules by
 1.2 to 1.4 mm, and no ECO round could recover the slot paths. Run rc-5 (runs/rc-5.rst) lays the same RTL out again
 with timing-driven placement, which took the placed core_clk slack from -1.088 to -0.027 ns. It is the clean `make
-signoff` of this commit's RTL, constraints and flow, and it is in progress.
+signoff` of this commit's RTL, constraints and flow. It is routed with 0 router violations, and after its ECO stage
+and first local ECO round its setup slack is +0.040 ns and its hold slack +0.056 ns in the flow's extraction, with no
+antenna violation. Its later ECO rounds, GDS and whole sign-off run are still to come.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
 (commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
@@ -42,13 +44,13 @@ of the build.
 | Cycles per minimum-size frame | at most 40 | 23 | `make bench-mutants`, ca027df, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, ca027df, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (five survivors of the kinds in tb/README.rst) | `make bench-mutants`, ca027df |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL, whose netlist rc-5 repeats byte for byte; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
 | Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | rc-4: 0 overflows (26.34% of resources used); rc-3: 0 (26.65%) | rc-4 and rc-3 route stage |
+| Global routing on Metal2 to Metal5 | no overflow | rc-5: 0 overflows (24.15% of resources used); rc-3: 0 (26.65%) | rc-5 and rc-3 route stage |
 | Detailed routing | no violation | 0 after the route, the ECO and every ECO round; 0 opens and 0 shorts of 134,142 nets, 12.74 m of wire, none on TopMetal1 or TopMetal2; the sign-off's top_layer item counts the bond pads (open) | rc-3, sign-off routing |
 | Routed setup and hold, every mode and corner | not negative | setup +0.043 ns in the core and +0.020 ns at scan_out[3] (func and mbist, slow), hold +0.069 ns (fast); recovery, removal and pulse width pass | rc-3, sign-off slack |
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
@@ -68,10 +70,11 @@ of the build.
 Every known miss stands in `signoff/pending` with its figure.
 
 - The layout of this RTL. Rc-4 ended at its first final ECO round (-4.095 ns, the tracker's slot paths across a
-  1.2 to 1.4 mm split of its placement). Rc-5, with timing-driven placement, is placed (core_clk -0.027 ns) and its
-  clock trees are built (setup -1.010 ns at scan_out[0] after the tree's repair, hold +0.050 ns). Its routing, ECO
-  rounds, GDS and the whole sign-off run are still to come. Every stage is kept by the hash of its inputs, so `make
-  signoff` in its build folder goes on from the last stage saved.
+  1.2 to 1.4 mm split of its placement). Rc-5, with timing-driven placement, is placed (core_clk -0.027 ns), routed
+  (0 overflow, 0 router violations, -0.690 ns) and through its ECO stage and first local ECO round (setup +0.040 ns,
+  hold +0.056 ns). Its remaining local and final ECO rounds, last ECO, GDS and the whole sign-off run are still to
+  come. Every stage is kept by the hash of its inputs, so `make signoff` in its build folder goes on from the last
+  stage saved.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
   (-5.005 ns) before the repair after its clock trees.
