@@ -636,7 +636,8 @@ channels hold 387 to 663 cells each, against 1,158 to 1,911 in route-3, and the 
 
 Global placement is timing-driven. Without it, run route-6 placed the tracker's connection lookup over 1.2 mm of
 the centre channel, and its worst path went up and down that channel three times (4 mm of wire in 17 cells,
--1.28 ns at sign-off). Right after global placement, every register that takes an SRAM's A_DOUT pin straight into
+-1.28 ns at sign-off). Run rc-4, placed without it, split the tracker's slot state from its connection rules by 1.2
+to 1.4 mm in the same way, and no ECO round recovered its slot paths. Right after global placement, every register that takes an SRAM's A_DOUT pin straight into
 its D input (1,008 of them) is moved under that pin, in the strip of the channel below. The placer had put many of
 them in the centre beside their readers, up to 1.2 mm from the pin, where the read data arrived after the
 SRAM's 6.4 ns access with no time left for the wire (the BIST capture registers missed by up to 0.5 ns in
@@ -999,7 +1000,9 @@ legalization and mirroring at the end of the stage had moved a few cells differe
 The stage as it now stands repeats exactly at the pinned 8 threads.
 
 The flow's sessions load the functional mode only, with scan_en free so that the shift paths inside each domain get
-their hold repair. In capture, every domain runs from the core_clk pad, and the crossings that are asynchronous in
+their hold repair. scan_en itself gets no hold check there, because it switches only in capture, 10 ns after a
+scan_clk edge. On run rc-5's placement its tree reached 16,704 scan enable pins ahead of their clock, and repairing
+them one at a time kept the hold repair after the clock tree from ending a pass. In capture, every domain runs from the core_clk pad, and the crossings that are asynchronous in
 the functional modes (SPI requests into the register file, FIFO words into the arbiter) meet on one scan_clk edge.
 The ref_clk and spi_sck trees start behind the test clock muxes and are shorter than the core_clk tree, so those
 paths race the capture pulse (hold -0.86 ns on 82 endpoints of the clock-tree database of run route-5, an estimate
