@@ -54,6 +54,10 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
      - one antenna round, 0 router violations, no antenna violation left; setup +0.040 ns, TNS 0, hold +0.056 ns in
        the flow's extraction (rc-4: -2.642 ns)
      - 1,955 s
+   * - Local ECO, second round
+     - no driver over slew or capacitance, 6 nets and the 53 trunk nets routed again, 0 router violations, no
+       antenna violation; setup +0.040 ns, hold +0.056 ns
+     - 1,086 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
