@@ -58,6 +58,9 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
      - no driver over slew or capacitance, 6 nets and the 53 trunk nets routed again, 0 router violations, no
        antenna violation; setup +0.040 ns, hold +0.056 ns
      - 1,086 s
+   * - Local ECO, third round (capture)
+     - 18 hold buffers, 0 router violations, no antenna violation; capture setup +6.464 ns, hold +0.056 ns
+     - 931 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
