@@ -61,6 +61,30 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
    * - Local ECO, third round (capture)
      - 18 hold buffers, 0 router violations, no antenna violation; capture setup +6.464 ns, hold +0.056 ns
      - 931 s
+   * - First final ECO round
+     - no rebuffer cell on a failing path, 36 SRAM inputs and one pad input buffered, one spi_sck falling-group
+       inverter moved ahead of the hub, one antenna round, 0 router violations, no antenna violation; setup
+       +0.040 ns, hold +0.056 ns
+     - 1,548 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
+
+The timing-driven placer kept the tracker's slot state within about 1.1 mm of its connection rules (port_slot_new
+at y = 2,530 um, port_slot at 2,760 um, stage1_slot at 2,850 um), and the worst routed path ran through that logic
+with one weak gate driving a long wire::
+
+    _202760_/Y (sg13g2_nand4_1)      1  0.126 pF  2.239   1.864    7.569
+    place46544/X (sg13g2_buf_8)      2  0.208 pF  0.196   0.677    8.245
+    ...
+    u_core.u_tracker.port_slot[8]_reg/D                   -0.690   slack (VIOLATED)
+
+The ECO stage's setup repair on the route's extraction took it to -0.003 ns, and the first local ECO round to
++0.040 ns, where every later round has left it so far.
+
+What was not run
+----------------
+
+The second to fourth final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of
+the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on from
+the last stage saved.
