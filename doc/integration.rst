@@ -9,7 +9,7 @@ budgets behind them are derived in the Chaves-SFE plan.
 
 Every figure below names the run that made it. The RTL at this commit has no final layout yet. Its first layout,
 run rc-4 (runs/rc-4.rst), stopped at its first final ECO round, and run rc-5 (runs/rc-5.rst), which places it again
-with timing-driven placement, is routed and through its local ECO rounds and first final ECO round, with its later
+with timing-driven placement, is routed and through its local ECO rounds and first two final ECO rounds, with its later
 ECO rounds, GDS and sign-off still to come. The layout figures here are of run
 rc-3 (runs/rc-3.rst), the last final layout, whose RTL is the one before the mends of run mend-2, and some come from
 run rebuild-1, the first ``make signoff`` from a clean checkout (runs/rebuild-1.rst), whose flow, RTL and

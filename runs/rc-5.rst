@@ -66,6 +66,10 @@ then took 17 s, placed 1,626 buffers and left +0.050 ns. The run was started aga
        inverter moved ahead of the hub, one antenna round, 0 router violations, no antenna violation; setup
        +0.040 ns, hold +0.056 ns
      - 1,548 s
+   * - Second final ECO round
+     - no output register moved, 2 SRAM inputs buffered, 0 router violations, no antenna violation; setup +0.040 ns,
+       hold +0.056 ns
+     - 821 s
 
 .. image:: rc-5_route_2026-12-27.png
    :width: 400
@@ -85,6 +89,6 @@ The ECO stage's setup repair on the route's extraction took it to -0.003 ns, and
 What was not run
 ----------------
 
-The second to fourth final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of
+The third and fourth final ECO rounds, the last ECO, the GDS, the whole sign-off run and the project's checks of
 the final database have not run yet. The build folder keeps every stage by hash, so ``make signoff`` goes on from
 the last stage saved.

@@ -400,8 +400,8 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - 2,561,007 placed
    * - rc-5
-     - clean make signoff of the RTL of rc-4 with timing-driven placement (cfb7079), repeaters in the final ECO (7e87802) and no flow hold check from scan_en in func (b9addfb), after a first start whose hold repair after the clock tree did not end a pass on 16,704 scan enable pins; global route 0 overflow (24.15%); routed -0.690 ns, hold +0.009 ns, 0 router violations; ECO stage -0.003 ns; +0.040 ns and hold +0.056 ns after the first local ECO round and through the first final ECO round, 0 router violations, no antenna violation; later stages in progress; record in rc-5.rst
-     - -0.027 / +3.182 / +0.718 placed; -1.010 after the clock trees; -0.436 after repair at global route; -0.690 routed; +0.040 after the first final ECO round (flow's extraction)
+     - clean make signoff of the RTL of rc-4 with timing-driven placement (cfb7079), repeaters in the final ECO (7e87802) and no flow hold check from scan_en in func (b9addfb), after a first start whose hold repair after the clock tree did not end a pass on 16,704 scan enable pins; global route 0 overflow (24.15%); routed -0.690 ns, hold +0.009 ns, 0 router violations; ECO stage -0.003 ns; +0.040 ns and hold +0.056 ns after the first local ECO round and through the second final ECO round, 0 router violations, no antenna violation; later stages in progress; record in rc-5.rst
+     - -0.027 / +3.182 / +0.718 placed; -1.010 after the clock trees; -0.436 after repair at global route; -0.690 routed; +0.040 after the second final ECO round (flow's extraction)
      - -0.027 placed; -37.3 routed; 0 after the first local ECO round
      - 117,557 placed
      - +0.056

@@ -19,7 +19,7 @@ first final ECO round at -4.095 ns: its placement split the tracker's slot state
 with timing-driven placement, which took the placed core_clk slack from -1.088 to -0.027 ns. It is the clean `make
 signoff` of this commit's RTL, constraints and flow. It is routed with 0 router violations, and after its ECO stage
 and local ECO rounds its setup slack is +0.040 ns and its hold slack +0.056 ns in the flow's extraction, with no
-antenna violation, and its first final ECO round kept them. Its later ECO rounds, GDS and whole sign-off run are
+antenna violation, and its first two final ECO rounds kept them. Its later ECO rounds, GDS and whole sign-off run are
 still to come.
 
 The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
@@ -73,7 +73,7 @@ Every known miss stands in `signoff/pending` with its figure.
 - The layout of this RTL. Rc-4 ended at its first final ECO round (-4.095 ns, the tracker's slot paths across a
   1.2 to 1.4 mm split of its placement). Rc-5, with timing-driven placement, is placed (core_clk -0.027 ns), routed
   (0 overflow, 0 router violations, -0.690 ns) and through its ECO stage, its three local ECO rounds and its first
-  final ECO round (setup +0.040 ns, hold +0.056 ns). Its other three final ECO rounds, the last ECO, the GDS and the
+  two final ECO rounds (setup +0.040 ns, hold +0.056 ns). Its other two final ECO rounds, the last ECO, the GDS and the
   whole sign-off run are still to come. Every stage is kept by the hash of its inputs, so `make signoff` in its build folder goes on from the last
   stage saved.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
