@@ -588,8 +588,11 @@ decision is taken. A connection is therefore freed at the fourth age step after 
 300 to 400 s. A live client that stays silent that long loses its connection, and its next segment goes to the host
 as TRK_NOCONN, so CONN_IDLE must exceed the longest silence of a live client. A CONN_IDLE of 0 stops the age steps,
 and a write to CONN_IDLE or the core reset restarts the tick count at 0. An age
-step passes over the rows that a segment in flight holds (section `Segments in flight`_), and it changes only
-flip-flops, so CONN_KEY and CONN_STATE keep the last values of the freed connection.
+step passes over the rows that a segment in flight holds (section `Segments in flight`_): such a row is neither
+freed nor aged by it. A step changes only flip-flops, so CONN_KEY and CONN_STATE keep the last values of the freed
+connection. A step is taken in the first core cycle after its tick in which no class event is one cycle away and
+no class event waits for its candidate rows, which comes within about 350 core cycles (3 us) at any traffic, so
+every step is taken before the next one is due.
 
 Segment rules
 ~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 // candidate rows and picks its rule at the first payload word, then appends its payload into the reassembly slot of
 // the message in progress. After the last word one finishing step, shared by the ports, reads the message header when
 // needed, looks the message up, decides the reply, writes both rows back and reports the decision. Connection age
-// steps on the subscription table's ticks free idle rows while no segment is in flight.
+// steps on the subscription table's ticks free idle rows and pass over the rows that segments in flight hold.
 
 module tcp_tracker
   import sfe_pkg::*;
@@ -166,6 +166,8 @@ module tcp_tracker
   logic [2:0][7:0]         port_row;
   logic [2:0]              port_row_new;
   logic [2:0]              port_tag_full;
+  logic [2:0][1:0][7:0]    hold_row;
+  logic [2:0][1:0]         hold_valid;
   logic [2:0]              port_match;
   logic [2:0]              port_unacked;
   logic [2:0]              port_ack_applies;
@@ -1260,6 +1262,7 @@ module tcp_tracker
   // A slot taken at setup is cleared from the free set a cycle later and stays out of the search meanwhile.
   logic        slot_take;
   logic [4:0]  slot_take_index;
+  logic [11:0] slot_take_tag;
   logic [31:0] slot_take_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1272,6 +1275,7 @@ module tcp_tracker
 
   always_ff @(posedge clk) begin
     slot_take_index <= slot_lowest;
+    slot_take_tag <= port_tag[setup_port];
   end
 
   assign slot_take_mask = slot_take ? 32'd1 << slot_take_index : 32'd0;
@@ -1320,7 +1324,6 @@ module tcp_tracker
   logic [15:0]  row_set_member;
   logic [11:0]  row_set_tag;
   logic [1:0]   row_set_port;
-  logic         row_free;
   logic [15:0]  row_free_group;
   logic [15:0]  row_free_member;
   logic [15:0]  age_clear_group;
@@ -1328,6 +1331,8 @@ module tcp_tracker
   logic         step_go;
   logic         step_apply;
   logic [15:0]  step_group;
+  logic [2:0]   port_holds;
+  logic [255:0] row_held;
   logic         free_now;
   logic [7:0]   free_now_index;
   logic [2:0]   abort_grant;
@@ -1359,14 +1364,12 @@ module tcp_tracker
     if (!rst_n) begin
       row_set <= 1'b0;
       row_set_group <= 16'd0;
-      row_free <= 1'b0;
       row_free_group <= 16'd0;
       row_abort_pending <= 3'd0;
       age_clear_group <= 16'd0;
     end else begin
       row_set <= setup_take_row;
       row_set_group <= setup_take_row ? 16'd1 << free_row[7:4] : 16'd0;
-      row_free <= free_now;
       row_free_group <= free_now ? 16'd1 << free_now_index[7:4] : 16'd0;
       row_abort_pending <= (row_abort_pending & ~abort_grant) | row_abort;
       age_clear_group <= age_clear_now ? 16'd1 << finish_port_row[7:4] : 16'd0;
@@ -1389,12 +1392,14 @@ module tcp_tracker
   end
 
   // Ages as stamps: the age of a row is the number of age steps since the epoch written into its stamp, so a step
-  // advances only the epoch, and a row expires when its stamp equals the epoch plus one. An age step never meets a
-  // take or an age clear, because it waits for a quiet tracker. Each of four one-hot copies of the epoch serves 64
-  // rows, whose stamps count from it. The copies start at different positions, which keeps synthesis from merging
-  // them.
+  // advances only the epoch, and a row expires when its stamp equals the epoch plus one. A row that a step passes
+  // over moves its stamp with the epoch and so keeps its age, and a take or an age clear in the cycle of a step
+  // writes the new epoch. Each of four one-hot copies of the epoch serves 64 rows, whose stamps count from it. The
+  // copies start at different positions, which keeps synthesis from merging them.
   logic [3:0][3:0] epoch_line;
   logic [3:0][1:0] epoch_copy;
+  logic [3:0][1:0] epoch_next;
+  logic [3:0][1:0] stamp_value;
   logic [3:0][3:0] expire_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1413,6 +1418,8 @@ module tcp_tracker
     for (int copy = 0; copy < 4; copy++) begin
       epoch_copy[copy] = {epoch_line[copy][3] || epoch_line[copy][2], epoch_line[copy][3] || epoch_line[copy][1]};
       expire_line[copy] = {epoch_line[copy][2:0], epoch_line[copy][3]};
+      epoch_next[copy] = {expire_line[copy][3] || expire_line[copy][2], expire_line[copy][3] || expire_line[copy][1]};
+      stamp_value[copy] = step_apply ? epoch_next[copy] : epoch_copy[copy];
     end
   end
 
@@ -1421,7 +1428,7 @@ module tcp_tracker
       row_valid <= '0;
     end else begin
       for (int row = 0; row < 256; row++) begin
-        if (step_group[row / 16] && row_expire[row]) begin
+        if (step_group[row / 16] && row_expire[row] && !row_held[row]) begin
           row_valid[row] <= 1'b0;
         end
         if (row_free_group[row / 16] && row_free_member[row % 16]) begin
@@ -1438,16 +1445,21 @@ module tcp_tracker
   for (genvar row = 0; row < 256; row++) begin : g_row_tag
     logic tag_clock;
     logic stamp_clock;
+    logic stamp_write;
+    logic stamp_pass;
+
+    assign stamp_write = row_set_mask[row] || (age_clear_group[row / 16] && age_clear_member[row % 16]);
+    assign stamp_pass = step_apply && row_held[row] && row_valid[row];
 
     clk_gate u_stamp_gate (
       .clk         (clk),
-      .enable      (row_set_mask[row] || (age_clear_group[row / 16] && age_clear_member[row % 16])),
+      .enable      (stamp_write || stamp_pass),
       .test_enable (test_enable),
       .gated_clk   (stamp_clock)
     );
 
     always_ff @(posedge stamp_clock) begin
-      row_stamp[row] <= epoch_copy[row / 64];
+      row_stamp[row] <= stamp_write ? stamp_value[row / 64] : row_stamp[row] + 2'd1;
     end
 
     clk_gate u_tag_gate (
@@ -1467,6 +1479,8 @@ module tcp_tracker
   // that it frees without reading the rows. Stamps count from the epoch copy of rows 0 to 63.
   logic [31:0][1:0] slot_stamp;
   logic [31:0]      slot_expire;
+  logic [31:0]      slot_held;
+  logic [31:0][11:0] slot_tag;
   logic             stamp_request;
   logic [4:0]       stamp_slot;
 
@@ -1482,54 +1496,99 @@ module tcp_tracker
     stamp_slot <= finish_port_slot;
   end
 
+  // A slot carries the tag of the connection that took it, so a step passes over the slots of held tags as it
+  // passes over their rows
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot_stamp
     logic stamp_clock;
+    logic tag_clock;
+    logic stamp_write;
+    logic stamp_pass;
+
+    assign stamp_write = stamp_request && stamp_slot == slot;
+    assign stamp_pass = step_apply && slot_held[slot];
 
     clk_gate u_stamp_gate (
       .clk         (clk),
-      .enable      (stamp_request && stamp_slot == slot),
+      .enable      (stamp_write || stamp_pass),
       .test_enable (test_enable),
       .gated_clk   (stamp_clock)
     );
 
     always_ff @(posedge stamp_clock) begin
-      slot_stamp[slot] <= epoch_copy[0];
+      slot_stamp[slot] <= stamp_write ? stamp_value[0] : slot_stamp[slot] + 2'd1;
+    end
+
+    clk_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (slot_take_mask[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      slot_tag[slot] <= slot_take_tag;
+    end
+
+    always_comb begin
+      slot_held[slot] = 1'b0;
+      for (int port = 0; port < 3; port++) begin
+        if (port_holds[port] && slot_tag[slot] == port_tag[port]) begin
+          slot_held[slot] = !slot_free[slot];
+        end
+      end
     end
 
     assign slot_expire[slot] = !slot_free[slot] && expire_line[0][slot_stamp[slot]];
   end
 
   // Connection age steps, one every CONN_IDLE ticks
-  // Steps that traffic holds back are counted, so that none is lost while segments are in flight
   logic [15:0] step_ticks;
   logic        step_due;
-  logic [3:0]  step_count;
   logic        step_pending;
 
   assign step_due = !conn_idle_write && ttl_tick && cfg.conn_idle != 16'd0 && step_ticks + 16'd1 >= cfg.conn_idle;
-  assign step_pending = step_count != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_ticks <= 16'd0;
-      step_count <= 4'd0;
+      step_pending <= 1'b0;
     end else begin
       if (conn_idle_write || step_due) begin
         step_ticks <= 16'd0;
       end else if (ttl_tick && cfg.conn_idle != 16'd0) begin
         step_ticks <= step_ticks + 16'd1;
       end
-      if (step_due && !step_go && step_count != 4'hF) begin
-        step_count <= step_count + 4'd1;
-      end else if (step_go && !step_due) begin
-        step_count <= step_count - 4'd1;
+      if (step_due) begin
+        step_pending <= 1'b1;
+      end else if (step_go) begin
+        step_pending <= 1'b0;
       end
     end
   end
 
-  // A step runs while no segment is in flight and applies itself in one cycle. Quiet is taken from registers and
-  // the class look-ahead only, so that it holds in this cycle and the next, and the step is applied a cycle after
-  // its decision through one registered enable for each group of 16 rows.
+  // A due step waits only for a cycle with no class event near and the lookup engine idle, which comes within a
+  // few hundred cycles at any traffic, so a step is never due while another still waits
+  always @(posedge clk) begin
+    assert (!rst_n || !step_due || !step_pending || step_go)
+      else $error("connection age step due while the previous one waits");
+  end
+
+  // Rows held by segments in flight: the candidates of each busy port and the row that it took
+  always_comb begin
+    row_held = '0;
+    for (int port = 0; port < 3; port++) begin
+      port_holds[port] = port_state[port] != PORT_IDLE || row_abort_pending[port];
+      for (int hold = 0; hold < 2; hold++) begin
+        if (port_holds[port] && hold_valid[port][hold]) begin
+          row_held[hold_row[port][hold]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A step applies itself a cycle after its decision, through one registered enable for each group of 16 rows.
+  // Quiet is taken from registers and the class look-ahead only, so it holds in this cycle and the next: no class
+  // event and no lookup comes in the cycle of the step, and every port in flight has its candidates in hold.
   logic        quiet;
 
   always_comb begin
@@ -1538,9 +1597,7 @@ module tcp_tracker
     end
   end
 
-  assign quiet = port_state == {3{PORT_IDLE}} && skip_q == 3'd0 && skip_ended_q == 3'd0 && lookup_owned == 3'd0
-              && queue_count == 2'd0 && lookup_state == LOOKUP_IDLE && finish_state == FINISH_IDLE
-              && class_near == 3'd0 && !class_near_word && !row_set && !row_free && row_abort_pending == 3'd0;
+  assign quiet = queue_count == 2'd0 && lookup_state == LOOKUP_IDLE && class_near == 3'd0 && !class_near_word;
   assign step_go = step_pending && quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1978,10 +2035,17 @@ module tcp_tracker
       end
       if (candidates_load) begin
         port_tag_full[port] <= lookup_low[8] && lookup_two;
+        hold_row[port][0] <= lookup_low[7:0];
+        hold_row[port][1] <= lookup_high;
+        hold_valid[port][0] <= lookup_low[8];
+        hold_valid[port][1] <= lookup_low[8] && lookup_two;
       end
-      // A row taken at setup is copied from the flag update a cycle later
+      // A row taken at setup is copied from the flag update a cycle later. A tag with a row to take has one
+      // candidate at most, so the second hold entry is free for it.
       if (row_taken) begin
         port_row[port] <= row_set_index;
+        hold_row[port][1] <= row_set_index;
+        hold_valid[port][1] <= 1'b1;
       end
       if (row_copy && copy_match) begin
         port_match[port] <= 1'b1;
@@ -2471,7 +2535,7 @@ module tcp_tracker
       slot_release[finish_port_old_slot] = 1'b1;
     end
     if (step_apply) begin
-      slot_release = slot_release | slot_expire;
+      slot_release = slot_release | (slot_expire & ~slot_held);
     end
     if (finish_state == FINISH_START && !finish_port_good && finish_port_slot_new) begin
       slot_release[finish_port_slot] = 1'b1;
