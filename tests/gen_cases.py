@@ -888,8 +888,8 @@ def same_tag_port(ip, tag, served_index=0, high=0xC):
 def case_tcp():
     """A served connection from SYN to FIN with reordering and an unanswered request, responses lost, dropped and
     abandoned and sent again, every connection row in use, a host RST for a served connection, and idle
-    connections freed."""
-    case = Case("tcp", watchdog_us=5000)
+    connections freed, also under served traffic on every PHY port."""
+    case = Case("tcp", watchdog_us=6000)
     load_addresses(case)
     load_templates(case, (TEMPLATE_SYNACK,))
     load_tcp_registers(case)
@@ -986,6 +986,7 @@ def case_tcp():
     tcp_idle_free(case)
     tcp_slots(case)
     tcp_age_steps(case)
+    tcp_age_traffic(case)
     return case
 
 
@@ -1593,6 +1594,130 @@ def tcp_age_steps(case):
         raise ValueError("an aged connection is still in use")
     for name in ("TRK_OOO", "TRK_NOCONN"):
         case.read_counter(port, name)
+
+
+# Age steps every 20 us under served traffic: CONN_IDLE 4 at the minimum TICK_DIVIDER, 5 us a tick
+TRAFFIC_IDLE = 4
+TRAFFIC_STEP_NS = TRAFFIC_IDLE * IDLE_TICK_CYCLES * CORE_NS
+STREAM_SEGMENTS = 10
+STREAM_TYPE = 0x9001
+
+
+def tcp_age_traffic(case):
+    """Age steps while served segments are in flight on every PHY port. One client on each PHY port sends ten
+    DoIP messages of 480 bytes, one a segment, back to back to the DoIP served port, ports 1 and 2 a third and two
+    thirds of a frame behind port 0, and a fourth client on port 0 stays silent after its handshake. The filter has
+    no entry for the payload type, so every segment gets a plain acknowledgement and a copy to the host, which
+    cannot take three ports' copies and drops some of them. The write of CONN_IDLE is taken 5.6 to 6.0 us after its
+    transaction starts at A, so step k falls between A + 20k + 0.6 us and A + 20k + 6.0 us. The silent connection
+    must go at the fourth step after its ACK while the streams run, and each streaming connection at the fourth
+    step after its own last segment."""
+    streaming = [(port, 9, 53000 + port, 400000 + 100000 * port) for port in range(3)]
+    silent = (0, 9, 53010, 700000)
+    served_index = 1
+    case.write_reg("SERVED_PORT1", (1 << 31) | (1 << 30) | TCP_DOIP_PORT)
+    if len({fr.conn_tag(station_ip(p, c), s, served_index) for p, c, s, _ in streaming + [silent]}) != 4:
+        raise ValueError("two clients of the traffic test share a tag")
+
+    def frame(client, seq, ack, flags, payload=b""):
+        port, number, src_port, _ = client
+        return tcp_client_frame(port, seq, ack, flags, payload, dst_port=TCP_DOIP_PORT, client=number,
+                                src_port=src_port)
+
+    def state(model, client):
+        port, number, src_port, _ = client
+        return model.connection(station_ip(port, number), src_port, served_index)
+
+    start = 2000
+
+    def step_at(number):
+        return start + number * TRAFFIC_STEP_NS
+
+    def between_steps(at, margin=1500):
+        """at, in ns from the epoch, must be clear of every step's window by margin."""
+        if at < step_at(1) + 600 - margin:
+            return
+        offset = (at - start) % TRAFFIC_STEP_NS
+        if not 6000 + margin <= offset <= TRAFFIC_STEP_NS + 600 - margin:
+            raise ValueError(f"a decision or read at {at} ns can meet an age step")
+
+    # Stream timing
+    segments = [fr.doip(STREAM_TYPE, toggling(472, number)) for number in range(STREAM_SEGMENTS)]
+    length = len(frame(silent, 0, 0, fr.TCP_ACK | fr.TCP_PSH, segments[0]))
+    stream_ns = (STREAM_SEGMENTS - 1) * slot_ns(length) + wire_ns(length) + 40
+    # Port 0's last segment ends 2.2 us before step 24 can come, so the last segments of all three streams end
+    # between steps
+    first = int(step_at(24) + 600 - 2200 - stream_ns)
+    offsets = [slot_ns(length) * port // 3 for port in range(3)]
+
+    # Handshakes in the order of their decisions, on a copy of the model for the chip's sequence numbers
+    shadow = copy.deepcopy(case.model)
+    syns = [(silent, 0), (streaming[1], 2240), (streaming[2], 4480), (streaming[0], 14000)]
+    for client, _ in syns:
+        shadow.receive(client[0], frame(client, client[3], 0, fr.TCP_SYN))
+    rows = [state(shadow, client)["index"] for client in streaming + [silent]]
+    if len({row // 32 for row in rows}) != 1:
+        raise ValueError("the rows of the traffic test are not in one CONN_VALID word")
+    valid = f"CONN_VALID{rows[0] // 32}"
+
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.write_at(start, fr.REGISTERS["CONN_IDLE"], TRAFFIC_IDLE)
+
+    # The model also ages the rows of segments in flight, which the chip passes over. Segments of one connection
+    # end 44.6 us apart at most, and four steps span 60 us, so no row can be freed in either, and the ages agree
+    # again at every decision.
+    for number in range(1, 31):
+        traffic.control_at(int(step_at(number) + 4500), lambda: None, lambda: case.model.tick(TRAFFIC_IDLE),
+                           effect_delay=0)
+    handshakes = [(at, client, frame(client, client[3], 0, fr.TCP_SYN)) for client, at in syns]
+    handshakes.append((7000, silent, frame(silent, silent[3] + 1, state(shadow, silent)["send_seq"], fr.TCP_ACK)))
+    for at, client, syn_or_ack in sorted(handshakes, key=lambda handshake: handshake[0]):
+        _, end = traffic.send(client[0], syn_or_ack, at=at, expect=ignore_ident)
+        if client == silent:
+            between_steps(end)
+
+    # Streams, each behind the ACK of its handshake. Host copies are optional, and FWD_DROP counts the missing ones.
+    def expect(out_port, out_frame, kind, options):
+        return options | (EXPECT_OPTIONAL if out_port == 3 else EXPECT_IGNORE_IDENT)
+
+    for client, offset in zip(streaming, offsets):
+        port, _, _, client_isn = client
+        send_seq = state(shadow, client)["send_seq"]
+        at = first + offset
+        traffic.send(port, frame(client, client_isn + 1, send_seq, fr.TCP_ACK), at=at - slot_ns(fr.MIN_FRAME),
+                     expect=ignore_ident)
+        for number, message in enumerate(segments):
+            seq = client_isn + 1 + number * len(message)
+            _, end = traffic.send(port, frame(client, seq, send_seq, fr.TCP_ACK | fr.TCP_PSH, message),
+                                  at=at + number * slot_ns(length), expect=expect)
+        between_steps(end)
+
+    # Between steps 3 and 4 the silent connection is still in use, after step 4 it is free while the streams run.
+    # Steps 27, 28 and 29 are the fourth after the last segments of ports 0, 1 and 2.
+    for number in (3, 4, 26, 27, 28, 29):
+        captured = {}
+
+        def capture(captured=captured):
+            captured["value"] = case.model.read(fr.REGISTERS[valid])
+
+        def emit(captured=captured):
+            case.read_reg(valid, captured["value"])
+
+        at = int(step_at(number) + 10900)
+        between_steps(at + 2400)
+        traffic.control_at(at, emit, capture, effect_delay=2400)
+    at = int(step_at(30) + 10900)
+    between_steps(at + 6000)
+    traffic.write_at(at, fr.REGISTERS["CONN_IDLE"], 0)
+    traffic.close()
+    if any(state(case.model, client)["index"] is not None for client in streaming + [silent]):
+        raise ValueError("a connection of the traffic test is still in use")
+    case.write_reg("SERVED_PORT1", 0)
+    for port in range(3):
+        for name in ("TRK_NOCONN", "TRK_BUSY", "RESP_DROP"):
+            case.read_counter(port, name)
+        case.read_counter_skips(port, "FWD_DROP", 3, 1 + port, base=case.model.counter(port, "FWD_DROP"))
 
 
 RESET_ROW_CLIENT = station_ip(1, 5)
