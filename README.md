@@ -106,9 +106,6 @@ Weaknesses that are known and not settled:
   reset as data, on timed paths.
 - A runt SPI request can still arise if rst_n falls within a few hundred picoseconds of the spi_sck edge of a
   request point; a table write would then also need the core to take it before its reset asserts.
-- The tracker keeps at most 15 pending connection age steps and takes them only while no segment is in flight, so
-  under sustained served traffic no idle connection is freed. The last part of test=tcp shows it, and that run fails
-  on this RTL (Testbench of sfe_chip, section Runs).
 - At FIFO_DEPTH 4, which the plan allows, a forwarded frame that starts with a full head buffer could overflow its
   receive FIFO even behind a whole frame (plan, FIFO depth budget). The chip uses 8.
 - The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
