@@ -219,7 +219,8 @@ class SfeModel:
         return True
 
     # Subscription expiry
-    def tick(self, count=1):
+    def tick(self, count=1, held_tags=()):
+        """held_tags: tags that segments in flight hold at every age step of these ticks."""
         for _ in range(count):
             for row, value in enumerate(self.subscr):
                 ttl = value & 0x3FFF
@@ -230,12 +231,14 @@ class SfeModel:
             self.idle_ticks += 1
             if self.idle_ticks == self.registers["CONN_IDLE"]:
                 self.idle_ticks = 0
-                self._age_step()
+                self._age_step(held_tags)
 
-    def _age_step(self):
-        """Connections idle for a fourth age step are freed; CONN_KEY and CONN_STATE keep their last values."""
+    def _age_step(self, held_tags=()):
+        """Connections idle for a fourth age step are freed; CONN_KEY and CONN_STATE keep their last values. The step
+        passes over the rows of held tags, which are the candidate rows of segments in flight and the rows that they
+        took, so it neither frees nor ages them."""
         for row in range(CONNECTIONS):
-            if not self.conn_valid[row]:
+            if not self.conn_valid[row] or self.conn_tag[row] in held_tags:
                 continue
             if self.conn_age[row] == AGE_FREE:
                 self._free_entry(row, write_row=False)

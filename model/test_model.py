@@ -443,3 +443,36 @@ def test_idle_connections_are_freed():
     connect(chip)
     chip.tick(100)
     assert chip.connection(CLIENT_IP, 50000)["age"] == 0
+
+
+def test_age_step_passes_over_rows_of_segments_in_flight():
+    chip = make_chip()
+    chip.set_reg("CONN_IDLE", 1)
+    held, same_tag, other = 50000, 50000 ^ 0x1100, 50001
+    tag = fr.conn_tag(CLIENT_IP, held, 0)
+    assert fr.conn_tag(CLIENT_IP, same_tag, 0) == tag != fr.conn_tag(CLIENT_IP, other, 0)
+    client_seq, chip_seq = connect(chip, client_port=held)
+    connect(chip, client_port=same_tag)
+    other_seq, other_chip_seq = connect(chip, client_port=other)
+    message = tcp_request(0x00010008)
+    chip.receive(0, segment(client_seq, chip_seq, fr.TCP_ACK, message[:24], client_port=held))
+    chip.receive(0, segment(other_seq, other_chip_seq, fr.TCP_ACK, message[:20], client_port=other))
+    assert sorted(chip.slots) == [0, 1]
+    chip.tick(3)
+
+    # A step in the flight of a segment with the held tag frees only the row and slot of the other tag
+    chip.tick(held_tags={tag})
+    assert [chip.connection(CLIENT_IP, port)["age"] for port in (held, same_tag)] == [3, 3]
+    assert chip.connection(CLIENT_IP, other)["index"] is None
+    assert list(chip.slots) == [0]
+    answer = responses(chip.receive(0, segment(client_seq + 24, chip_seq, fr.TCP_ACK, message[24:],
+                                               client_port=held)))
+    assert len(answer) == 1 and chip.connection(CLIENT_IP, held)["age"] == 0
+
+    # The other candidate row goes at the next step, the entry at the fourth step after its decision
+    chip.tick()
+    assert chip.connection(CLIENT_IP, same_tag)["index"] is None
+    chip.tick(2)
+    assert chip.connection(CLIENT_IP, held)["age"] == 3 and list(chip.slots) == [0]
+    chip.tick()
+    assert chip.connection(CLIENT_IP, held)["index"] is None and chip.slots == {}

@@ -987,6 +987,7 @@ def case_tcp():
     tcp_slots(case)
     tcp_age_steps(case)
     tcp_age_traffic(case)
+    tcp_age_held(case)
     return case
 
 
@@ -1603,6 +1604,16 @@ STREAM_SEGMENTS = 10
 STREAM_TYPE = 0x9001
 
 
+def between_steps(at, start, margin=1500):
+    """at, in ns from the epoch, must be clear by margin of the window of every age step that follows a write of
+    CONN_IDLE 4 starting at start."""
+    if at < start + TRAFFIC_STEP_NS + 600 - margin:
+        return
+    offset = (at - start) % TRAFFIC_STEP_NS
+    if not 6000 + margin <= offset <= TRAFFIC_STEP_NS + 600 - margin:
+        raise ValueError(f"a decision or read at {at} ns can meet an age step")
+
+
 def tcp_age_traffic(case):
     """Age steps while served segments are in flight on every PHY port. One client on each PHY port sends ten
     DoIP messages of 480 bytes, one a segment, back to back to the DoIP served port, ports 1 and 2 a third and two
@@ -1633,14 +1644,6 @@ def tcp_age_traffic(case):
     def step_at(number):
         return start + number * TRAFFIC_STEP_NS
 
-    def between_steps(at, margin=1500):
-        """at, in ns from the epoch, must be clear of every step's window by margin."""
-        if at < step_at(1) + 600 - margin:
-            return
-        offset = (at - start) % TRAFFIC_STEP_NS
-        if not 6000 + margin <= offset <= TRAFFIC_STEP_NS + 600 - margin:
-            raise ValueError(f"a decision or read at {at} ns can meet an age step")
-
     # Stream timing
     segments = [fr.doip(STREAM_TYPE, toggling(472, number)) for number in range(STREAM_SEGMENTS)]
     length = len(frame(silent, 0, 0, fr.TCP_ACK | fr.TCP_PSH, segments[0]))
@@ -1664,9 +1667,9 @@ def tcp_age_traffic(case):
     traffic.open()
     traffic.write_at(start, fr.REGISTERS["CONN_IDLE"], TRAFFIC_IDLE)
 
-    # The model also ages the rows of segments in flight, which the chip passes over. Segments of one connection
-    # end 44.6 us apart at most, and four steps span 60 us, so no row can be freed in either, and the ages agree
-    # again at every decision.
+    # These model steps hold no tag, so they also age the rows of segments in flight, which the chip passes over.
+    # Segments of one connection end 44.6 us apart at most, and four steps span 60 us, so no row can be freed in
+    # either, and the ages agree again at every decision.
     for number in range(1, 31):
         traffic.control_at(int(step_at(number) + 4500), lambda: None, lambda: case.model.tick(TRAFFIC_IDLE),
                            effect_delay=0)
@@ -1675,7 +1678,7 @@ def tcp_age_traffic(case):
     for at, client, syn_or_ack in sorted(handshakes, key=lambda handshake: handshake[0]):
         _, end = traffic.send(client[0], syn_or_ack, at=at, expect=ignore_ident)
         if client == silent:
-            between_steps(end)
+            between_steps(end, start)
 
     # Streams, each behind the ACK of its handshake. Host copies are optional, and FWD_DROP counts the missing ones.
     def expect(out_port, out_frame, kind, options):
@@ -1691,7 +1694,7 @@ def tcp_age_traffic(case):
             seq = client_isn + 1 + number * len(message)
             _, end = traffic.send(port, frame(client, seq, send_seq, fr.TCP_ACK | fr.TCP_PSH, message),
                                   at=at + number * slot_ns(length), expect=expect)
-        between_steps(end)
+        between_steps(end, start)
 
     # Between steps 3 and 4 the silent connection is still in use, after step 4 it is free while the streams run.
     # Steps 27, 28 and 29 are the fourth after the last segments of ports 0, 1 and 2.
@@ -1705,10 +1708,10 @@ def tcp_age_traffic(case):
             case.read_reg(valid, captured["value"])
 
         at = int(step_at(number) + 10900)
-        between_steps(at + 2400)
+        between_steps(at + 2400, start)
         traffic.control_at(at, emit, capture, effect_delay=2400)
     at = int(step_at(30) + 10900)
-    between_steps(at + 6000)
+    between_steps(at + 6000, start)
     traffic.write_at(at, fr.REGISTERS["CONN_IDLE"], 0)
     traffic.close()
     if any(state(case.model, client)["index"] is not None for client in streaming + [silent]):
@@ -1718,6 +1721,134 @@ def tcp_age_traffic(case):
         for name in ("TRK_NOCONN", "TRK_BUSY", "RESP_DROP"):
             case.read_counter(port, name)
         case.read_counter_skips(port, "FWD_DROP", 3, 1 + port, base=case.model.counter(port, "FWD_DROP"))
+
+
+def tcp_age_held(case):
+    """An age step in the flight of a segment passes over the rows of the segment's tag and their slots. Client A has
+    a message in progress, B on another port has A's tag, and the idle client C a message of its own. All three are
+    silent until their age is 3, and A's segment that completes its message is in flight across the fourth step,
+    which frees C with its slot and passes over A and B. A is answered and goes at the fourth step after its
+    decision, and B at the fifth step. Client D then starts a message, which must take C's slot and not A's. Steps
+    come as in the traffic test, 20 us apart."""
+    held = (1, 9, 54001, 800000)
+    tag = fr.conn_tag(station_ip(1, 9), 54001, 0)
+    candidate = (2, 9, same_tag_port(station_ip(2, 9), tag), 810000)
+    idle = (0, 9, 54000, 820000)
+    later = (0, 9, 54002, 830000)
+    if {fr.conn_tag(station_ip(p, c), s, 0) for p, c, s, _ in (idle, later)} & {tag}:
+        raise ValueError("a client of the held-row test has the held tag")
+
+    def segment(client, payload, model=case.model):
+        port, number, src_port, _ = client
+        state = model.connection(station_ip(port, number), src_port)
+        return client_frame(port, number, src_port, state["next_expected"], state["send_seq"],
+                            fr.TCP_ACK | fr.TCP_PSH, payload)
+
+    # Handshakes and first bytes in one phase, on a copy of the model in decision order. B's SYN comes after A's
+    # decisions, since A's segments hold the tag until then.
+    messages = {held: request_message(120, length=272), candidate: request_message(121, length=80),
+                idle: request_message(122, length=80), later: request_message(123, length=40)}
+    shadow = copy.deepcopy(case.model)
+    traffic = Traffic(case)
+    traffic.open()
+    for at, client, step in ((0, idle, "syn"), (2240, held, "syn"), (7000, idle, "ack"), (9240, held, "ack"),
+                             (14000, candidate, "syn"), (21000, candidate, "ack"), (30000, held, 40),
+                             (42000, idle, 24), (54000, candidate, 24)):
+        port, number, src_port, client_isn = client
+        if step == "syn":
+            frame = client_frame(port, number, src_port, client_isn, 0, fr.TCP_SYN)
+        elif step == "ack":
+            state = shadow.connection(station_ip(port, number), src_port)
+            frame = client_frame(port, number, src_port, client_isn + 1, state["send_seq"], fr.TCP_ACK)
+        else:
+            frame = segment(client, messages[client][:step], model=shadow)
+        traffic.send(port, frame, at=at, expect=ignore_ident)
+        shadow.receive(port, frame)
+    traffic.close()
+    rows = [case.model.connection(station_ip(p, c), s)["index"] for p, c, s, _ in (idle, held, candidate)]
+    slots = [case.model.connection(station_ip(p, c), s)["slot"] for p, c, s, _ in (held, idle, candidate)]
+    if rows != [0, 1, 2] or slots != [0, 1, 2]:
+        raise ValueError("the held-row test does not start from rows 0 to 2 and slots 0 to 2")
+
+    start = 2000
+
+    def step_at(number):
+        return start + number * TRAFFIC_STEP_NS
+
+    traffic = Traffic(case)
+    traffic.open()
+    traffic.write_at(start, fr.REGISTERS["CONN_IDLE"], TRAFFIC_IDLE)
+    for number in range(1, 10):
+        held_tags = {tag} if number == 4 else ()
+        traffic.control_at(int(step_at(number) + 4500), lambda: None,
+                           lambda held_tags=held_tags: case.model.tick(TRAFFIC_IDLE, held_tags=held_tags),
+                           effect_delay=0)
+
+    # A's class event comes after word 9, 48 byte times into the frame. It and the decision are each at least
+    # 3 us clear of the fourth step's window and of the windows of the steps around it.
+    frame = segment(held, messages[held][40:])
+    held_start = int(step_at(4) - 6700 - 48 * 4 * REF_NS)
+    _, held_end = traffic.send(held[0], frame, at=held_start, expect=ignore_ident)
+    class_at = held_start + 48 * 4 * REF_NS
+    if not (step_at(3) + 9000 <= class_at <= step_at(4) - 2400
+            and step_at(4) + 9000 <= held_end <= step_at(5) - 2400):
+        raise ValueError("the fourth age step is not inside the held segment's flight")
+
+    # D's SYN between the fourth and fifth steps takes C's row, and its first bytes after the fifth step take
+    # C's slot. A copy of the model gives the sequence numbers.
+    shadow = copy.deepcopy(case.model)
+    shadow.write(fr.REGISTERS["CONN_IDLE"], TRAFFIC_IDLE)
+    shadow.tick(3 * TRAFFIC_IDLE)
+    shadow.tick(TRAFFIC_IDLE, held_tags={tag})
+    shadow.receive(held[0], frame)
+    port, number, src_port, client_isn = later
+    syn = client_frame(port, number, src_port, client_isn, 0, fr.TCP_SYN)
+    end = step_at(4) + 17000
+    traffic.send(port, syn, at=int(end - 40 - wire_ns(len(syn))), expect=ignore_ident)
+    between_steps(end, start)
+    shadow.receive(port, syn)
+    first = segment(later, messages[later][:24], model=shadow)
+    end = step_at(5) + 15000
+    traffic.send(port, first, at=int(end - 40 - wire_ns(len(first))), expect=ignore_ident)
+    between_steps(end, start)
+
+    # CONN_VALID0 after the third step, after the fourth while A's segment is in flight, and after the fifth,
+    # seventh and eighth steps
+    for number in (3, 4, 5, 7, 8):
+        captured = {}
+
+        def capture(captured=captured):
+            captured["value"] = case.model.read(fr.REGISTERS["CONN_VALID0"])
+
+        def emit(captured=captured):
+            case.read_reg("CONN_VALID0", captured["value"])
+
+        at = int(step_at(number) + 9500)
+        between_steps(at, start)
+        traffic.control_at(at - 2400, emit, capture, effect_delay=2400)
+    at = int(step_at(9) + 3000)
+    between_steps(at + 5600, start)
+    between_steps(at + 6000, start)
+    traffic.write_at(at, fr.REGISTERS["CONN_IDLE"], 0)
+    traffic.close()
+
+    if any(case.model.connection(station_ip(p, c), s)["index"] is not None for p, c, s, _ in messages):
+        raise ValueError("a connection of the held-row test is still in use")
+    if fr.conn_key_fields(case.model.conn_key[0])["slot"] != 1:
+        raise ValueError("D's message did not take C's slot")
+
+    # D's row names C's slot, and A's slot still holds A's header
+    for row in (0, 1):
+        case.read(fr.table_address("conn_key", row))
+        case.read(fr.table_address("conn_key", row) + 1)
+    for slot in (0, 1):
+        for row in (0, 1):
+            case.read(fr.table_address("reasm", fr.reasm_row_number(slot, row)))
+            case.read(fr.table_address("reasm", fr.reasm_row_number(slot, row)) + 1)
+    for port in range(3):
+        for name in ("TRK_NOCONN", "TRK_BUSY"):
+            case.read_counter(port, name)
+    case.read_counter(1, "RESPONSES")
 
 
 RESET_ROW_CLIENT = station_ip(1, 5)
