@@ -1573,15 +1573,24 @@ module tcp_tracker
       else $error("connection age step due while the previous one waits");
   end
 
-  // Rows held by segments in flight: the candidates of each busy port and the row that it took
+  // Rows held by segments in flight: the candidates of each busy port and the row that it took, each decoded as a
+  // group of 16 rows and a member of it
+  logic [5:0][15:0] hold_group;
+  logic [5:0][15:0] hold_member;
+
   always_comb begin
-    row_held = '0;
     for (int port = 0; port < 3; port++) begin
       port_holds[port] = port_state[port] != PORT_IDLE || row_abort_pending[port];
       for (int hold = 0; hold < 2; hold++) begin
-        if (port_holds[port] && hold_valid[port][hold]) begin
-          row_held[hold_row[port][hold]] = 1'b1;
-        end
+        hold_group[2 * port + hold] = 16'd0;
+        hold_group[2 * port + hold][hold_row[port][hold][7:4]] = port_holds[port] && hold_valid[port][hold];
+        hold_member[2 * port + hold] = 16'd1 << hold_row[port][hold][3:0];
+      end
+    end
+    for (int row = 0; row < 256; row++) begin
+      row_held[row] = 1'b0;
+      for (int entry = 0; entry < 6; entry++) begin
+        row_held[row] = row_held[row] || (hold_group[entry][row / 16] && hold_member[entry][row % 16]);
       end
     end
   end
