@@ -36,7 +36,7 @@ set_clock_uncertainty -hold 0.15 [get_pins $first_stages]
 # Repair
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min -digits 3

@@ -640,8 +640,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The legalizer may move a cell up to 1000 sites and 200 rows here and in every later stage. The host head buffer
+# fills the south-west corner of the core to about 75% before its clock gates and tree buffers come in, and at the
+# default reach of 500 sites and 100 rows 21 of its cells found no place.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 
 # Constraints against the built trees
 read_built_constraints
@@ -715,7 +718,7 @@ dict for {tap arrival} $latest {
     [$head findITerm A] connect $source
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
@@ -734,9 +737,9 @@ log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_p
 
 # Legalize
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 
 write_db $build/4_cts.odb

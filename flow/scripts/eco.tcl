@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

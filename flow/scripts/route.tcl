@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM input diodes: $diode_count"
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 
 # Global route
@@ -85,14 +85,14 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 log_cmd repair_timing -setup -setup_margin 1.0 -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_timing.rpt
 
 # Antennas
