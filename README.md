@@ -10,29 +10,28 @@ through synthesis, then the project's own OpenROAD stages.
 ![Routed chip (run rc-3, the RTL before the mends of mend-2)](runs/rc-3_final_2026-12-27.png)
 
 The RTL at this commit is the frozen RTL (e5c0c65) with the mends of runs mend-1 and mend-2 (runs/mend-1.rst,
-runs/mend-2.rst). Nine functional defects, the reset hazard at the SRAM inputs (mended in two steps), an SRAM
-assertion that failed under a C++-driven clock and a port that a short template could stop are mended, each with a
-check that failed before its mend, and the SPI inputs and scan_en are timed in every mode. The chip is **not
-signed off**, because this RTL has no final layout yet. Its first layout, run rc-4 (runs/rc-4.rst), stopped at its
-first final ECO round at -4.095 ns: its placement split the tracker's slot state from its connection rules by
-1.2 to 1.4 mm, and no ECO round could recover the slot paths. Run rc-5 (runs/rc-5.rst) lays the same RTL out again
-with timing-driven placement, which took the placed core_clk slack from -1.088 to -0.027 ns. It is the clean `make
-signoff` of this commit's RTL, constraints and flow. It is routed with 0 router violations, and after its ECO stage
-and local ECO rounds its setup slack is +0.040 ns and its hold slack +0.056 ns in the flow's extraction, with no
-antenna violation, and its first two final ECO rounds kept them. Its later ECO rounds, GDS and whole sign-off run are
-still to come.
+runs/mend-2.rst) and the tracker's age steps of commit d508c70. Ten functional defects, the reset hazard at the SRAM
+inputs (mended in two steps), an SRAM assertion that failed under a C++-driven clock and a port that a short
+template could stop are mended, each with a check that failed before its mend, and the SPI inputs and scan_en are
+timed in every mode. The tracker now takes each connection age step within a few hundred core cycles of its tick,
+also under sustained served traffic, and passes over the rows and slots that segments in flight hold; before, it
+waited for a tracker with no segment in flight, so a silent connection was never freed while served segments
+streamed in (test=tcp, Testbench of sfe_chip, section Runs).
 
-The last final layout is run rc-3 (runs/rc-3.rst), the clean `make signoff` of the RTL with the mends of mend-1 only
-(commit 6f20f84, built over three sessions from one build folder with the ECO scripts of commits 58b5cca and
-aadf0c4). Its whole sign-off run (signoff 1.6d, 13,364 s) ended SIGNOFF FAIL. 27 checks passed, DRC, LVS and the
-gate-level bench among them. The routing item stands in `signoff/pending` as a fault of the check, and the TCP
-response latency goal is the known miss below. The record check failed because runs/signoff.csv still held
-route-12's figures, which the mends moved; it stays pending until the whole sign-off run of this RTL's layout records them. Its clock trees, scan
-chains, utilization and IR drop at the clock buffers pass the project's checks. Rows below name the run of each
-figure. The RTL figures are of this commit and the layout figures mostly of rc-3, so those show what the flow
-reached on the RTL before mend-2 and are not figures of this RTL. Rc-5 runs the flow scripts of rc-3 with timing-driven
-placement, repeaters in the final ECO and a flow-only hold exception on scan_en, so no ECO script of rc-3 is left out
-of the build.
+The chip is **not signed off**. The last finished layout, with a GDS and a whole sign-off run, is run rc-3
+(runs/rc-3.rst) of commit 6f20f84, the RTL with the mends of mend-1 only. Its whole sign-off run (signoff 1.6d,
+13,364 s) ended SIGNOFF FAIL. 27 checks passed, DRC, LVS and the gate-level bench among them. The routing item
+stands in `signoff/pending` as a fault of the check, and the TCP response latency goal is the known miss below. The
+record check failed because runs/signoff.csv still held route-12's figures, which the mends moved. Its clock trees,
+scan chains, utilization and IR drop at the clock buffers pass the project's checks.
+
+Two layouts of later RTL are in progress. Run rc-5 (runs/rc-5.rst) is the clean `make signoff` of commit 978e432,
+the RTL with the mends of mend-2 but not the age steps. It closed in the flow's extraction (setup +0.040 ns, hold
++0.056 ns, 0 router violations, no antenna violation) through its second final ECO round. Its build folder was lost
+with the machine, and it was built again from an empty folder at the same 8 threads, with the same figures at every
+stage compared so far. Run rc-6 (runs/rc-6.rst) lays out the RTL of this commit. Neither has a GDS or a whole
+sign-off run yet. Rows below name the run of each figure. The RTL figures are of this commit and the layout figures
+mostly of rc-3, so those show what the flow reached on older RTL and are not figures of this RTL.
 
 ## Targets and results
 
