@@ -162,7 +162,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 20
 
 # Routing
-export GRT_CONGESTION_ITERATIONS = 30
+# The mended tracker's placement left one Metal5 gcell at the south core edge above the rmii0 pads one track over
+# after 30 rounds (rc-6's second start); 39 rounds cleared it, at 26.42% of the resources.
+export GRT_CONGESTION_ITERATIONS = 100
 export GRT_ALLOW_CONGESTION = 0
 # A diode at every SRAM input (2,750) cost 5% of the global-route overflow:
 # 11,422 against 10,843 without them, both with the placement's adjustments.
