@@ -993,6 +993,7 @@ def case_tcp():
     tcp_fresh_segments(case)
     tcp_decisions(case)
     tcp_message_end(case)
+    tcp_two_served_ports(case)
     tcp_idle_open(case)
     tcp_every_row(case)
     tcp_last_segment_rows(case)
@@ -1345,6 +1346,49 @@ def tcp_message_end(case):
           (fr.TCP_RST, b"")], TCP_DOIP_PORT, 1)
     case.write_reg("SERVED_PORT1", 0)
     read_rows(range(0, 4))
+    case.read_counter(port, "TRK_OOO")
+
+
+# A second SOME/IP served port for the client of the message-end test
+TCP_SECOND_PORT = 30510
+
+
+def tcp_two_served_ports(case):
+    """One client address and port with a connection on SERVED_PORT0 and another on SERVED_PORT1. The second SYN
+    must take a row of its own, whose CONN_KEY holds served port 1, and each request is answered from its own
+    connection's sequence numbers."""
+    port, client, src_port = 2, 2, 50040
+    ip = station_ip(port, client)
+    connections = ((TCP_SERVED_PORT, 0, 96000), (TCP_SECOND_PORT, 1, 97000))
+    case.write_reg("SERVED_PORT1", (1 << 31) | TCP_SECOND_PORT)
+
+    # Both SYNs, then the request that completes each handshake, then a RST at next expected on each
+    for step in ("syn", "request", "reset"):
+        traffic = Traffic(case)
+        traffic.open()
+        for number, (dst_port, served_index, client_isn) in enumerate(connections):
+            state = case.model.connection(ip, src_port, served_index)
+            seq, ack, flags, payload = client_isn, 0, fr.TCP_SYN, b""
+            if step == "request":
+                seq, ack = client_isn + 1, state["send_seq"]
+                flags, payload = fr.TCP_ACK | fr.TCP_PSH, request_message(84 + number, length=24)
+            if step == "reset":
+                seq, ack, flags = state["next_expected"], state["send_seq"], fr.TCP_RST
+            frame = fr.tcp_frame(LOCAL_MAC, station_mac(port, client), ip, LOCAL_IP, src_port, dst_port, seq, ack,
+                                 flags, payload)
+            traffic.send(port, frame, at=10000 * number, expect=ignore_ident)
+        traffic.close()
+
+        if step == "syn":
+            rows = [case.model.connection(ip, src_port, served_index)["index"] for _, served_index, _ in connections]
+            if None in rows or rows[0] == rows[1]:
+                raise ValueError("the two connections do not have a row each")
+            for row in rows:
+                case.read(fr.table_address("conn_key", row))
+                case.read(fr.table_address("conn_key", row) + 1)
+    case.write_reg("SERVED_PORT1", 0)
+    if case.model.connection(ip, src_port, 1)["index"] is not None:
+        raise ValueError("the RST did not free the connection on served port 1")
     case.read_counter(port, "TRK_OOO")
 
 
