@@ -901,7 +901,7 @@ def case_tcp():
     """A served connection from SYN to FIN with reordering and an unanswered request, responses lost, dropped and
     abandoned and sent again, every connection row in use, a host RST for a served connection, and idle
     connections freed, also under served traffic on every PHY port."""
-    case = Case("tcp", watchdog_us=6000)
+    case = Case("tcp", watchdog_us=6500)
     load_addresses(case)
     load_templates(case, (TEMPLATE_SYNACK,))
     load_tcp_registers(case)
@@ -993,7 +993,7 @@ def case_tcp():
     tcp_fresh_segments(case)
     tcp_decisions(case)
     tcp_message_end(case)
-    tcp_two_served_ports(case)
+    tcp_every_served_port(case)
     tcp_idle_open(case)
     tcp_every_row(case)
     tcp_last_segment_rows(case)
@@ -1349,46 +1349,49 @@ def tcp_message_end(case):
     case.read_counter(port, "TRK_OOO")
 
 
-# A second SOME/IP served port for the client of the message-end test
-TCP_SECOND_PORT = 30510
+# More SOME/IP served ports for the client of the message-end test
+TCP_OTHER_SERVED_PORTS = (30510, 30511, 30512)
 
 
-def tcp_two_served_ports(case):
-    """One client address and port with a connection on SERVED_PORT0 and another on SERVED_PORT1. The second SYN
-    must take a row of its own, whose CONN_KEY holds served port 1, and each request is answered from its own
-    connection's sequence numbers."""
+def tcp_every_served_port(case):
+    """One client address and port with a connection on each of SERVED_PORT0 to SERVED_PORT3. Each SYN must take a
+    row of its own, whose CONN_KEY holds its served port, and each request is answered from its own connection's
+    sequence numbers."""
     port, client, src_port = 2, 2, 50040
     ip = station_ip(port, client)
-    connections = ((TCP_SERVED_PORT, 0, 96000), (TCP_SECOND_PORT, 1, 97000))
-    case.write_reg("SERVED_PORT1", (1 << 31) | TCP_SECOND_PORT)
+    connections = list(enumerate((TCP_SERVED_PORT,) + TCP_OTHER_SERVED_PORTS))
+    for served_index, dst_port in connections[1:]:
+        case.write_reg(f"SERVED_PORT{served_index}", (1 << 31) | dst_port)
 
-    # Both SYNs, then the request that completes each handshake, then a RST at next expected on each
+    # The SYNs, then the request that completes each handshake, then a RST at next expected on each
     for step in ("syn", "request", "reset"):
         traffic = Traffic(case)
         traffic.open()
-        for number, (dst_port, served_index, client_isn) in enumerate(connections):
+        for served_index, dst_port in connections:
             state = case.model.connection(ip, src_port, served_index)
+            client_isn = 96000 + 1000 * served_index
             seq, ack, flags, payload = client_isn, 0, fr.TCP_SYN, b""
             if step == "request":
                 seq, ack = client_isn + 1, state["send_seq"]
-                flags, payload = fr.TCP_ACK | fr.TCP_PSH, request_message(84 + number, length=24)
+                flags, payload = fr.TCP_ACK | fr.TCP_PSH, request_message(84 + served_index, length=24)
             if step == "reset":
                 seq, ack, flags = state["next_expected"], state["send_seq"], fr.TCP_RST
             frame = fr.tcp_frame(LOCAL_MAC, station_mac(port, client), ip, LOCAL_IP, src_port, dst_port, seq, ack,
                                  flags, payload)
-            traffic.send(port, frame, at=10000 * number, expect=ignore_ident)
+            traffic.send(port, frame, expect=ignore_ident)
         traffic.close()
 
+        # The low word of each key row holds the served port
         if step == "syn":
-            rows = [case.model.connection(ip, src_port, served_index)["index"] for _, served_index, _ in connections]
-            if None in rows or rows[0] == rows[1]:
-                raise ValueError("the two connections do not have a row each")
+            rows = [case.model.connection(ip, src_port, served_index)["index"] for served_index, _ in connections]
+            if None in rows or len(set(rows)) != len(rows):
+                raise ValueError("the connections do not have a row each")
             for row in rows:
                 case.read(fr.table_address("conn_key", row))
-                case.read(fr.table_address("conn_key", row) + 1)
-    case.write_reg("SERVED_PORT1", 0)
-    if case.model.connection(ip, src_port, 1)["index"] is not None:
-        raise ValueError("the RST did not free the connection on served port 1")
+    for served_index, _ in connections[1:]:
+        case.write_reg(f"SERVED_PORT{served_index}", 0)
+    if any(case.model.connection(ip, src_port, served_index)["index"] is not None for served_index, _ in connections):
+        raise ValueError("a RST did not free its connection")
     case.read_counter(port, "TRK_OOO")
 
 
