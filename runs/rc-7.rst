@@ -93,6 +93,8 @@ every earlier run. Every round routed with 0 violations and left no antenna viol
 What was not run
 ----------------
 
-The last ECO, fill, seal ring and GDS, the whole sign-off run and the project's checks of the final database have
-not been recorded for this run. A whole sign-off run takes nearly four hours on this machine, more than was left of
-the working time after the layout from an empty folder.
+The last ECO stage ended (``5_eco_last: exit 0 after 665 s``), but its reports were not read, and the build folder
+was lost with the machine while the finishing stage ran. Fill, seal ring and GDS, the whole sign-off run and the
+project's checks of the final database were therefore not run for this layout, and they need it built again from an
+empty folder. A whole sign-off run takes nearly four hours on this machine, more than was left of the working time
+after the layout from an empty folder.

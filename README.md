@@ -27,10 +27,10 @@ scan chains, utilization and IR drop at the clock buffers pass the project's che
 Run rc-7 (runs/rc-7.rst) lays out the RTL of commit c87e242, which is this commit's RTL, with the flow of this
 commit, at 8 threads from an empty build folder. Its third start (the first stopped at the clock trees, the second
 lost its build folder) is routed with 0 router violations and through its ECO stage and its three local and four
-final ECO rounds, with setup +0.021 ns, hold +0.051 ns and no antenna violation in the flow's extraction. Its last
-ECO, GDS and sign-off are not recorded yet. Run rc-5 (runs/rc-5.rst), of commit 978e432 with the mends of mend-2
-but neither age-step mend, reached its fourth final ECO round in the third of three builds, each ended by a lost
-build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
+final ECO rounds, with setup +0.021 ns, hold +0.051 ns and no antenna violation in the flow's extraction. Its build
+folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-5 (runs/rc-5.rst), of commit
+978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
+builds, each ended by a lost build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
 layout figures after placement and global routing are mostly of rc-3, so they show what the flow reached on older
 RTL and are not figures of this RTL.
 
@@ -38,13 +38,13 @@ RTL and are not figures of this RTL.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench-mutants`, f3c4385 |
+| Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench-mutants`, 736e51e |
 | Bench on the synthesized and final netlists | BENCH PASS from every start | rc-3 (RTL of mend-1): all twelve runs on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items); not yet run on this RTL's netlists | rc-3, sign-off gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | rc-3 (RTL of mend-1): pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | rc-3, sign-off rtl and equiv |
-| Line and branch coverage | 90% each | lines 98.5%, branches 97.5% | `make bench-mutants`, f3c4385 |
-| Cycles per minimum-size frame | at most 40 | 23 | `make bench-mutants`, f3c4385, test=workload |
-| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, f3c4385, test=workload |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, f3c4385 |
+| Line and branch coverage | 90% each | lines 98.5%, branches 97.7% | `make bench-mutants`, 736e51e |
+| Cycles per minimum-size frame | at most 40 | 23 | `make bench-mutants`, 736e51e, test=workload |
+| Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, 736e51e, test=workload |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, 736e51e |
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL, whose netlist rc-5 repeats byte for byte; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
 | Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
@@ -70,11 +70,11 @@ RTL and are not figures of this RTL.
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL. Rc-7 has closed setup and hold in the flow's extraction through its final ECO rounds
-  (above), and its GDS, the whole sign-off run and the project's checks of its final database are still to come. The
-  last finished layout remains rc-3 of commit 6f20f84. A layout from an empty build folder takes about five hours at
-  8 threads and the whole sign-off run nearly four more, so both finish in one go only from a build folder that
-  keeps its stages. Every stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from
+- The layout of this RTL. Rc-7 closed setup and hold in the flow's extraction through its final ECO rounds (above),
+  but its build folder was lost before the GDS, so the layout, the whole sign-off run and the project's checks of
+  its final database are still to come. The last finished layout remains rc-3 of commit 6f20f84. A layout from an
+  empty build folder takes about five hours at 8 threads and the whole sign-off run nearly four more, so both finish
+  in one go only from a build folder that keeps its stages. Every stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from
   the last stage saved.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
@@ -110,7 +110,7 @@ Weaknesses that are known and not settled:
   receive FIFO even behind a whole frame (plan, FIFO depth budget). The chip uses 8.
 - The four-state reset simulation carries frames in and out of every port but makes no lookup or response, so a
   flop without reset that reaches an output only through a response cannot fail it.
-- The twelve bench runs take about 455 s together (f3c4385), against the sign-off command's guideline of 40 s, so
+- The twelve bench runs take about 681 s together (736e51e), against the sign-off command's guideline of 40 s, so
   gatesim and mutants are slow.
 - The tracker's class look-ahead is set by a PHY port's word 8 and by its word 9, tagged or not, and is cleared by
   the port's next word. An age step that falls due near an untagged segment's class event therefore waits for the
