@@ -640,9 +640,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The legalizer may move a cell up to 1000 sites and 200 rows here and in every later stage. The host head buffer
-# fills the south-west corner of the core to about 75% before its clock gates and tree buffers come in, and at the
-# default reach of 500 sites and 100 rows 21 of its cells found no place.
+# The legalizer may move a cell up to 1000 um across and 200 um up or down (2,083 sites and 52 rows) here and in every
+# later stage. The host head buffer fills the south-west corner of the core to about 75% before its clock gates and
+# tree buffers come in, and at the default reach of 500 sites and 100 rows 21 of its cells found no place.
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {1000 200}
 
