@@ -590,8 +590,10 @@ as TRK_NOCONN, so CONN_IDLE must exceed the longest silence of a live client. A 
 and a write to CONN_IDLE or the core reset restarts the tick count at 0. An age
 step passes over the rows that a segment in flight holds (section `Segments in flight`_): such a row is neither
 freed nor aged by it. A step changes only flip-flops, so CONN_KEY and CONN_STATE keep the last values of the freed
-connection. A step is taken in the first core cycle after its tick in which no class event is one cycle away and
-no class event waits for its candidate rows, which comes within about 350 core cycles (3 us) at any traffic, so
+connection. A step is taken in the first core cycle after its tick in which no PHY port is between words 8 and 10
+of a frame and no class event waits for its candidate rows. A port is between those words from the cycle in which
+its word 8 reaches the tracker through the cycle of its word 10, or of its word 9 when that word ends the frame, and
+a frame that ends at word 8 holds no step. Such a cycle comes within about 350 core cycles (3 us) at any traffic, so
 every step is taken before the next one is due.
 
 Segment rules

@@ -112,12 +112,6 @@ Weaknesses that are known and not settled:
   flop without reset that reaches an output only through a response cannot fail it.
 - The twelve bench runs take about 681 s together (736e51e), against the sign-off command's guideline of 40 s, so
   gatesim and mutants are slow.
-- The tracker's class look-ahead is set by a PHY port's word 8 and by its word 9, tagged or not, and is cleared by
-  the port's next word. An age step that falls due near an untagged segment's class event therefore waits for the
-  segment's word 10, where the interface specification (Idle connections) holds a step only while a class event is
-  one cycle away. In a scratch build of test=tcp_reset_race that printed the tracker's events, each such step was
-  taken 39 or 40 core cycles after the class event, inside the specification's 350 cycles. The pins cannot place a
-  class event to the cycle, so the bench accepts both outcomes (tb/README.rst).
 - The held tick of the subscription table can no longer be reached, since every scan ends before the next tick, and
   the 540-cycle scan bound rests on its derivation; the bench reached 526 cycles. The SPI writes that test=bist aims
   at rows held by the scan, and the resets of test=reset_sweep, are timed from a measurement in a scratch build, and
