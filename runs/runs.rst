@@ -426,6 +426,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - 2,620,964 placed
+   * - rc-8
+     - make gds of commit 4cd51dc (rc-7's RTL, constraints and flow) from an empty folder; every figure through the route stage equal to rc-7's; route stage 7,584 s on a slower machine; bench on the synthesized netlist 48 of 48 runs pass; not yet at its GDS; record in rc-8.rst
+     - +0.104 / +4.495 / +0.859 placed; -0.753 after repair at global route; -0.166 routed
+     - 0 placed; -1.103 routed
+     - 125,437 placed
+     - -0.016 routed
+     - 0
+     - 0 router violations
+     - 2,620,964 placed
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -442,4 +451,4 @@ ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make sign
 clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
 overflow-entry gate enables, the ECO rounds to its final database and its whole sign-off run, ``mend-2.rst`` the four
 RTL defects mended after rc-3, ``rc-4.rst`` the first layout of that RTL and the placement split that stopped it, and
-``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, and ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap.
+``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap, and ``rc-8.rst`` that layout built again.

@@ -24,11 +24,13 @@ stands in `signoff/pending` as a fault of the check, and the TCP response latenc
 record check failed because runs/signoff.csv still held route-12's figures, which the mends moved. Its clock trees,
 scan chains, utilization and IR drop at the clock buffers pass the project's checks.
 
-Run rc-7 (runs/rc-7.rst) lays out the RTL of commit c87e242, which is this commit's RTL, with the flow of this
-commit, at 8 threads from an empty build folder. Its third start (the first stopped at the clock trees, the second
-lost its build folder) is routed with 0 router violations and through its ECO stage and its three local and four
-final ECO rounds, with setup +0.021 ns, hold +0.051 ns and no antenna violation in the flow's extraction. Its build
-folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-5 (runs/rc-5.rst), of commit
+Run rc-7 (runs/rc-7.rst) laid out the RTL of commit c87e242, which is this commit's RTL, with the flow of this
+commit, at 8 threads from an empty build folder. Its third start was routed with 0 router violations and closed
+setup (+0.021 ns) and hold (+0.051 ns) in the flow's extraction through its final ECO rounds, with no antenna
+violation, but its build folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-8
+(runs/rc-8.rst) builds that layout again by `make gds` from an empty folder. Through its route stage it gave
+rc-7's figures exactly, and it goes on from its last saved stage. Its GDS and the whole sign-off run are not yet
+done. Run rc-5 (runs/rc-5.rst), of commit
 978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
 builds, each ended by a lost build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
 layout figures after placement and global routing are mostly of rc-3, so they show what the flow reached on older
@@ -39,19 +41,19 @@ RTL and are not figures of this RTL.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Bench on the RTL, twelve runs | BENCH PASS | all pass (17 of 17 items) | `make bench-mutants`, 736e51e |
-| Bench on the synthesized and final netlists | BENCH PASS from every start | rc-3 (RTL of mend-1): all twelve runs on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items); not yet run on this RTL's netlists | rc-3, sign-off gatesim |
+| Bench on the synthesized and final netlists | BENCH PASS from every start | this RTL's synthesized netlist: all twelve runs from three random starts and from all ones (12 items, 1,515 s); its final netlist not yet built, so the check has no verdict. rc-3 (RTL of mend-1): 24 of 24 items on both netlists | rc-8 `signoff run --only gatesim`, rc-3 sign-off gatesim |
 | Final netlist against the RTL | proved, or matched over random cycles | rc-3 (RTL of mend-1): pass (6 of 6 items); the final netlist is also proved equal to the synthesized one (equiv, 6 of 6) | rc-3, sign-off rtl and equiv |
 | Line and branch coverage | 90% each | lines 98.5%, branches 97.7% | `make bench-mutants`, 736e51e |
 | Cycles per minimum-size frame | at most 40 | 23 | `make bench-mutants`, 736e51e, test=workload |
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, 736e51e, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, 736e51e |
-| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 96,554 cells other than buffers at synthesis (rc-4, this RTL, whose netlist rc-5 repeats byte for byte; 96,675 by the same count for rc-3); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-4 synthesis report, rc-3 sign-off placement |
+| Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 103,531 logic cells with buffers and ties aside, 214,006 cells in all, in the sign-off's size check of this RTL's synthesized netlist (rc-8); 96,554 cells other than buffers at synthesis by the flow's count (rc-4); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-8 sign-off size, rc-4 synthesis report, rc-3 sign-off placement |
 | Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-7, rc-5 and rc-4 placement |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7 and rc-8 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-8, rc-7, rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | rc-7: 0 overflows (25.39% of resources used); rc-5: 0 (24.15%); rc-3: 0 (26.65%) | rc-7, rc-5 and rc-3 route stage |
+| Global routing on Metal2 to Metal5 | no overflow | rc-7 and rc-8: 0 overflows (25.39% of resources used); rc-5: 0 (24.15%); rc-3: 0 (26.65%) | rc-8, rc-7, rc-5 and rc-3 route stage |
 | Detailed routing | no violation | 0 after the route, the ECO and every ECO round; 0 opens and 0 shorts of 134,142 nets, 12.74 m of wire, none on TopMetal1 or TopMetal2; the sign-off's top_layer item counts the bond pads (open) | rc-3, sign-off routing |
 | Routed setup and hold, every mode and corner | not negative | setup +0.043 ns in the core and +0.020 ns at scan_out[3] (func and mbist, slow), hold +0.069 ns (fast); recovery, removal and pulse width pass | rc-3, sign-off slack |
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
@@ -71,18 +73,20 @@ RTL and are not figures of this RTL.
 Every known miss stands in `signoff/pending` with its figure.
 
 - The layout of this RTL. Rc-7 closed setup and hold in the flow's extraction through its final ECO rounds (above),
-  but its build folder was lost before the GDS, so the layout, the whole sign-off run and the project's checks of
-  its final database are still to come. The last finished layout remains rc-3 of commit 6f20f84. A layout from an
-  empty build folder takes about five hours at 8 threads and the whole sign-off run nearly four more, so both finish
-  in one go only from a build folder that keeps its stages. Every stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from
-  the last stage saved.
+  but its build folder was lost before the GDS. Rc-8 builds it again and has not yet reached its GDS, so the
+  layout, the whole sign-off run and the project's checks of its final database are still to come. The last
+  finished layout remains rc-3 of commit 6f20f84. A layout from an empty build folder took about five hours at 8
+  threads on rc-7's machine, and rc-8's route stage took 2.1 hours where rc-7's took 1.0, while the whole sign-off
+  run takes nearly four hours more. Both finish in one go only from a build folder that keeps its stages. Every
+  stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from the last stage saved.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
   (-5.005 ns) before the repair after its clock trees.
 - The sign-off's record check. runs/signoff.csv holds route-12's figures, and the mends moved four of them beyond
   its 2% (rc-3: power 78.54 mW against 85.69, 293,380 timed endpoints against 261,370, 2,432 excepted endpoints
-  against 2,356, 14 exceptions against 15). They are recorded again from the whole sign-off run of
-  this RTL's layout (rc-7); the pending list holds the item until then.
+  against 2,356, 14 exceptions against 15). The size check of this RTL's synthesized netlist
+  also gives 214,006 cells against 192,365 recorded (rc-8). They are recorded again from the whole sign-off run of
+  this RTL's layout (rc-8); the pending list holds the item until then.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
