@@ -8,7 +8,7 @@ script, so every stage runs again from its new hash but no command differs. Rc-7
 finishing stage, and this run is meant to carry its layout through fill, seal ring and GDS to the whole sign-off
 run.
 
-Every stage compared so far has given rc-7's figures exactly, which is what the pinned thread count should give.
+Every stage compared so far, through the ECO stage, has given rc-7's figures exactly, which is what the pinned thread count should give.
 The machine of this run is slower than rc-7's: the route stage took 7,584 s alone, where rc-7's second start took
 3,548 s alone and its third start 4,401 s beside mutant checks.
 
@@ -37,6 +37,10 @@ The machine of this run is slower than rc-7's: the route stage took 7,584 s alon
        antenna violations before the ECO stage; routed setup -0.166 ns, TNS -1.103 ns, hold -0.016 ns in the flow's
        report (rc-7: the same)
      - 7,584 s
+   * - ECO stage
+     - every net routed again, 0 router violations, no antenna violation after its diode rounds; setup -0.021 ns
+       (TNS -0.021 ns), hold +0.044 ns (rc-7: the same)
+     - 11,113 s
 
 .. image:: rc-8_route_2026-12-30.png
    :width: 400
@@ -59,6 +63,6 @@ So the check has no verdict for this layout. The whole sign-off run runs it agai
 What is not run yet
 -------------------
 
-The ECO stage, the local and final ECO rounds, the last ECO stage, fill, seal ring and GDS had not ended when this
+The local and final ECO rounds (the first local round was running), the last ECO stage, fill, seal ring and GDS had not ended when this
 record was written. The whole sign-off run, the project's checks of the final database and the record of
 runs/signoff.csv follow the GDS.

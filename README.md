@@ -28,7 +28,7 @@ Run rc-7 (runs/rc-7.rst) laid out the RTL of commit c87e242, which is this commi
 commit, at 8 threads from an empty build folder. Its third start was routed with 0 router violations and closed
 setup (+0.021 ns) and hold (+0.051 ns) in the flow's extraction through its final ECO rounds, with no antenna
 violation, but its build folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-8
-(runs/rc-8.rst) builds that layout again by `make gds` from an empty folder. Through its route stage it gave
+(runs/rc-8.rst) builds that layout again by `make gds` from an empty folder. Through its ECO stage it gave
 rc-7's figures exactly, and it goes on from its last saved stage. Its GDS and the whole sign-off run are not yet
 done. Run rc-5 (runs/rc-5.rst), of commit
 978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
