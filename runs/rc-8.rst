@@ -8,9 +8,15 @@ script, so every stage runs again from its new hash but no command differs. Rc-7
 finishing stage, and this run is meant to carry its layout through fill, seal ring and GDS to the whole sign-off
 run.
 
-Every stage compared so far, through the ECO stage, has given rc-7's figures exactly, which is what the pinned thread count should give.
-The machine of this run is slower than rc-7's: the route stage took 7,584 s alone, where rc-7's second start took
-3,548 s alone and its third start 4,401 s beside mutant checks.
+Every stage compared so far, through the fourth final ECO round, has given rc-7's figures exactly, which is what
+the pinned thread count should give. The machine of this run is slower than rc-7's: the route stage took 7,584 s
+alone, where rc-7's second start took 3,548 s alone and its third start 4,401 s beside mutant checks, and the ECO
+rounds took 2.2 to 2.8 times rc-7's times.
+
+The first session's stop ended the first local ECO round. In the next session the build folder was still there,
+and ``make signoff`` of commit 43c031a (the same flow inputs) kept every stage through the ECO stage by its hash
+(``5_eco: inputs unchanged, kept``) and went on from the first local ECO round, at 8 threads and alone on the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +47,43 @@ The machine of this run is slower than rc-7's: the route stage took 7,584 s alon
      - every net routed again, 0 router violations, no antenna violation after its diode rounds; setup -0.021 ns
        (TNS -0.021 ns), hold +0.044 ns (rc-7: the same)
      - 11,113 s
+   * - Local ECO rounds
+     - setup +0.032 ns and +0.021 ns (TNS 0), hold +0.047 ns and +0.051 ns; capture-mode round setup +6.437 ns,
+       hold +0.051 ns; 0 router violations and no antenna violation after each (rc-7: the same)
+     - 4,715 s, 3,302 s, 1,501 s
+   * - Final ECO rounds
+     - setup +0.021 ns, hold +0.051 ns after the first, second and fourth; third (capture-mode) +6.442 ns; no
+       setup or hold endpoint left, 0 router violations, no antenna violation (rc-7: the same)
+     - 2,752 s, 1,429 s, 1,837 s, 1,715 s
+   * - Last ECO
+     - no failing path, so no weak driver buffered; its detailed routing ended with 0 router violations, no antenna
+       violation; setup +0.021 ns, hold +0.051 ns, no setup or hold endpoint left
+     - 1,921 s
+   * - Finish
+     - no filler added, both supply nets connected, 0 antenna violations, 0 router violations in the last ECO's
+       report
+     - 639 s
 
 .. image:: rc-8_route_2026-12-30.png
    :width: 400
 
 The route stage's picture (``route.png`` of the flow).
+
+.. image:: rc-8_final_2026-12-31.png
+   :width: 400
+
+The finishing stage's picture of the final database (``final.png`` of the flow).
+
+The fourth final ECO round ended with no setup or hold endpoint left in the flow's extraction, as rc-7's did
+(``build/flow/logs/5_eco_final.log``)::
+
+    worst slack max 0.021
+    worst slack min 0.051
+    tns max 0.000
+    ECO violations: setup 0 endpoints, hold 0 endpoints, slew, capacitance and fanout 79 pins
+
+The 79 pins are the output pads' pins, whose slew the flow holds to 1.20 ns, and nets with a fanout over 8, as in
+rc-7.
 
 Gate-level bench on the synthesized netlist
 -------------------------------------------
@@ -63,6 +101,10 @@ So the check has no verdict for this layout. The whole sign-off run runs it agai
 What is not run yet
 -------------------
 
-The local and final ECO rounds (the first local round was running), the last ECO stage, fill, seal ring and GDS had not ended when this
-record was written. The whole sign-off run, the project's checks of the final database and the record of
-runs/signoff.csv follow the GDS.
+The final database exists (``6_final.odb``, from the finishing stage), but the GDS stage, which adds fill and the
+seal ring and streams the GDS, was still running when this record was written, so there is no GDS yet. ``make
+signoff`` goes on from it to the whole sign-off run (``-j 6``), which took 13,364 s on rc-3's machine and will not
+end before this session stops; the stop ends it. The project's clock-tree and utilization checks had been started
+on the final database and had not ended either. The whole sign-off run, the project's checks and the record of
+runs/signoff.csv therefore remain to be done. Every stage through the finishing stage is kept by its hash, so a
+``make signoff`` in the same build folder starts at the GDS stage or, once the GDS is kept, at the sign-off run.

@@ -28,9 +28,11 @@ Run rc-7 (runs/rc-7.rst) laid out the RTL of commit c87e242, which is this commi
 commit, at 8 threads from an empty build folder. Its third start was routed with 0 router violations and closed
 setup (+0.021 ns) and hold (+0.051 ns) in the flow's extraction through its final ECO rounds, with no antenna
 violation, but its build folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-8
-(runs/rc-8.rst) builds that layout again by `make gds` from an empty folder. Through its ECO stage it gave
-rc-7's figures exactly, and it goes on from its last saved stage. Its GDS and the whole sign-off run are not yet
-done. Run rc-5 (runs/rc-5.rst), of commit
+(runs/rc-8.rst) builds that layout again, by `make gds` from an empty folder and then `make signoff` from its kept
+stages. Through its fourth final ECO round it gave rc-7's figures exactly: setup +0.021 ns and hold +0.051 ns in
+the flow's extraction, 0 router violations, no antenna violation. Its last ECO stage found
+no failing path and its finishing stage wrote the final database; the GDS stage was running at this commit, and
+the whole sign-off run and the project's checks of that database are not yet done. Run rc-5 (runs/rc-5.rst), of commit
 978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
 builds, each ended by a lost build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
 layout figures after placement and global routing are mostly of rc-3, so they show what the flow reached on older
@@ -73,11 +75,14 @@ RTL and are not figures of this RTL.
 Every known miss stands in `signoff/pending` with its figure.
 
 - The layout of this RTL. Rc-7 closed setup and hold in the flow's extraction through its final ECO rounds (above),
-  but its build folder was lost before the GDS. Rc-8 builds it again and has not yet reached its GDS, so the
-  layout, the whole sign-off run and the project's checks of its final database are still to come. The last
+  but its build folder was lost before the GDS. Rc-8 builds it again and has repeated those figures through its
+  fourth final ECO round, its last ECO and its finishing stage, but its GDS, the whole sign-off run and the
+  project's checks of its final database are still to come. The last
   finished layout remains rc-3 of commit 6f20f84. A layout from an empty build folder took about five hours at 8
   threads on rc-7's machine, and rc-8's route stage took 2.1 hours where rc-7's took 1.0, while the whole sign-off
-  run takes nearly four hours more. Both finish in one go only from a build folder that keeps its stages. Every
+  run took 3.7 hours more on rc-3's machine. Rc-8's ECO rounds took 2.2 to 2.8 times rc-7's times, so on its
+  machine the whole sign-off run may take longer than a working session (an estimate from the flow's times, not a
+  measurement). Both finish in one go only from a build folder that keeps its stages. Every
   stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from the last stage saved.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
