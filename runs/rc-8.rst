@@ -104,7 +104,14 @@ What is not run yet
 The final database exists (``6_final.odb``, from the finishing stage), but the GDS stage, which adds fill and the
 seal ring and streams the GDS, was still running when this record was written, so there is no GDS yet. ``make
 signoff`` goes on from it to the whole sign-off run (``-j 6``), which took 13,364 s on rc-3's machine and will not
-end before this session stops; the stop ends it. The project's clock-tree and utilization checks had been started
-on the final database and had not ended either. The whole sign-off run, the project's checks and the record of
+end before this session stops; the stop ends it. The project's utilization check ran on the floorplan and final
+databases and failed::
+
+    floorplan /work/main/build/flow/2_1_floorplan.odb: core 6488623 um2, 124592 cells of 2197452 um2, macros 1307928 um2, 54.02%
+    final     /work/main/build/flow/6_final.odb: core 6488623 um2, 139455 cells of 2990256 um2, macros 1307928 um2, 66.24%
+    UTILIZATION FAIL: 54.02% at the floorplan against the specification's starting 52% (within 1.0 points), 66.24% on the final database
+
+The outline was fixed at RTL freeze for 52%, and the mends since then made the logic larger (rc-3: 52.64%). The
+project's clock-tree check had been started on the final database and had not ended. The whole sign-off run, the project's checks and the record of
 runs/signoff.csv therefore remain to be done. Every stage through the finishing stage is kept by its hash, so a
 ``make signoff`` in the same build folder starts at the GDS stage or, once the GDS is kept, at the sign-off run.

@@ -50,7 +50,7 @@ RTL and are not figures of this RTL.
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, 736e51e, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, 736e51e |
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 103,531 logic cells with buffers and ties aside, 214,006 cells in all, in the sign-off's size check of this RTL's synthesized netlist (rc-8); 96,554 cells other than buffers at synthesis by the flow's count (rc-4); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-8 sign-off size, rc-4 synthesis report, rc-3 sign-off placement |
-| Core utilization at the floorplan | 52% | 52.64%, 65.93% on the final database | rc-3, `scripts/utilization.py` |
+| Core utilization at the floorplan | 52% | this RTL: 54.02% at the floorplan, outside the check's 1.0 points, **missed**; 66.24% on the final database. rc-3 (RTL of mend-1): 52.64%, 65.93% | rc-8 final and rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7 and rc-8 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-8, rc-7, rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
@@ -84,6 +84,11 @@ Every known miss stands in `signoff/pending` with its figure.
   machine the whole sign-off run may take longer than a working session (an estimate from the flow's times, not a
   measurement). Both finish in one go only from a build folder that keeps its stages. Every
   stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from the last stage saved.
+- Core utilization at the floorplan. On rc-8's databases `scripts/utilization.py` gives 54.02% (124,592 cells of
+  2,197,452 um2 and 1,307,928 um2 of macros in a core of 6,488,623 um2) against the specification's starting 52%,
+  outside its 1.0 points, so it fails (UTILIZATION FAIL). The outline was fixed at RTL freeze for 52%, and the
+  mends since then made the logic larger (rc-3, of the RTL with the mends of mend-1: 52.64%). The floorplan check
+  in CI allows 3 points and passes. No change to the outline or the netlist has been made for it.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
   (-5.005 ns) before the repair after its clock trees.
