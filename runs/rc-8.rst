@@ -63,6 +63,11 @@ machine.
      - no filler added, both supply nets connected, 0 antenna violations, 0 router violations in the last ECO's
        report
      - 639 s
+   * - Seal ring, fill, GDS
+     - the kit's seal ring, then the project's fill: Activ and GatPoly over 1.291 mm2, and 57,911 to 278,023 pieces
+       on each of the five metal fill layers; a GDS of 301 MB. A step of the stage printed ``fatal: not a git
+       repository``, which was not traced; the stage ended with exit 0 and wrote the GDS
+     - 422 s
 
 .. image:: rc-8_route_2026-12-30.png
    :width: 400
@@ -101,10 +106,9 @@ So the check has no verdict for this layout. The whole sign-off run runs it agai
 What is not run yet
 -------------------
 
-The final database exists (``6_final.odb``, from the finishing stage), but the GDS stage, which adds fill and the
-seal ring and streams the GDS, was still running when this record was written, so there is no GDS yet. ``make
-signoff`` goes on from it to the whole sign-off run (``-j 6``), which took 13,364 s on rc-3's machine and will not
-end before this session stops; the stop ends it. The project's utilization check ran on the floorplan and final
+The GDS of this layout exists (``6_final.gds``, with seal ring and fill). ``make signoff`` then started the whole
+sign-off run (``signoff run signoff/sfe_chip.toml -j 6``, signoff 1.6d). That run took 13,364 s on rc-3's machine
+and had not ended when this record was written, and the session's stop ends it, so it gives no verdict here. The project's utilization check ran on the floorplan and final
 databases and failed::
 
     floorplan /work/main/build/flow/2_1_floorplan.odb: core 6488623 um2, 124592 cells of 2197452 um2, macros 1307928 um2, 54.02%
@@ -113,5 +117,5 @@ databases and failed::
 
 The outline was fixed at RTL freeze for 52%, and the mends since then made the logic larger (rc-3: 52.64%). The
 project's clock-tree check had been started on the final database and had not ended. The whole sign-off run, the project's checks and the record of
-runs/signoff.csv therefore remain to be done. Every stage through the finishing stage is kept by its hash, so a
-``make signoff`` in the same build folder starts at the GDS stage or, once the GDS is kept, at the sign-off run.
+runs/signoff.csv therefore remain to be done. Every stage through the GDS is kept by its hash, so a ``make signoff``
+in the same build folder starts at the sign-off run.

@@ -427,7 +427,7 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - 2,620,964 placed
    * - rc-8
-     - make gds of commit 4cd51dc (rc-7's RTL, constraints and flow) from an empty folder, continued by make signoff from its kept stages; every figure through the fourth final ECO round equal to rc-7's; route stage 7,584 s and ECO stage 11,113 s on a slower machine; bench on the synthesized netlist 48 of 48 runs pass; last ECO stage with nothing left to buffer (+0.021 ns, hold +0.051 ns) and finishing stage done, GDS stage running at the record; no whole sign-off run yet; record in rc-8.rst
+     - make gds of commit 4cd51dc (rc-7's RTL, constraints and flow) from an empty folder, continued by make signoff from its kept stages; every figure through the fourth final ECO round equal to rc-7's; route stage 7,584 s and ECO stage 11,113 s on a slower machine; bench on the synthesized netlist 48 of 48 runs pass; last ECO stage with nothing left to buffer (+0.021 ns, hold +0.051 ns) finishing stage and GDS with seal ring and fill done; whole sign-off run started, not ended at the record; utilization at the floorplan 54.02%, missed; record in rc-8.rst
      - +0.104 / +4.495 / +0.859 placed; -0.753 after repair at global route; -0.166 routed; -0.021 after the ECO stage; +0.021 after the final ECO rounds (flow's extraction)
      - 0 placed; -1.103 routed; -0.021 after the ECO stage; 0 after the local ECO rounds
      - 125,437 placed

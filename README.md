@@ -31,8 +31,8 @@ violation, but its build folder was lost during the finishing stage, so it has n
 (runs/rc-8.rst) builds that layout again, by `make gds` from an empty folder and then `make signoff` from its kept
 stages. Through its fourth final ECO round it gave rc-7's figures exactly: setup +0.021 ns and hold +0.051 ns in
 the flow's extraction, 0 router violations, no antenna violation. Its last ECO stage found
-no failing path and its finishing stage wrote the final database; the GDS stage was running at this commit, and
-the whole sign-off run and the project's checks of that database are not yet done. Run rc-5 (runs/rc-5.rst), of commit
+no failing path and its finishing stage wrote the final database, and its GDS with seal ring and fill exists; the
+whole sign-off run of that GDS and the clock, scan and IR checks of the project are not yet done. Run rc-5 (runs/rc-5.rst), of commit
 978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
 builds, each ended by a lost build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
 layout figures after placement and global routing are mostly of rc-3, so they show what the flow reached on older
@@ -76,8 +76,8 @@ Every known miss stands in `signoff/pending` with its figure.
 
 - The layout of this RTL. Rc-7 closed setup and hold in the flow's extraction through its final ECO rounds (above),
   but its build folder was lost before the GDS. Rc-8 builds it again and has repeated those figures through its
-  fourth final ECO round, its last ECO and its finishing stage, but its GDS, the whole sign-off run and the
-  project's checks of its final database are still to come. The last
+  fourth final ECO round, its last ECO and its finishing stage, and its GDS exists, but the whole sign-off run
+  and the project's clock, scan and IR checks of its final database are still to come. The last
   finished layout remains rc-3 of commit 6f20f84. A layout from an empty build folder took about five hours at 8
   threads on rc-7's machine, and rc-8's route stage took 2.1 hours where rc-7's took 1.0, while the whole sign-off
   run took 3.7 hours more on rc-3's machine. Rc-8's ECO rounds took 2.2 to 2.8 times rc-7's times, so on its
