@@ -40,10 +40,8 @@ puts [format "Synthesis: %d cells (ABC buffers removed), %.0f um2 cells, %d macr
   $cell_count $cell_area $macro_count $macro_area $pad_count]
 
 # Tie cells to come
-# repair_tie_fanout below gives every tied pin a tie cell of its own, and the
-# placement stage shares them again, at most TIE_MAX_FANOUT pins to a cell
-# (flow/scripts/tie_share.tcl). The core is sized with one tie cell for each
-# TIE_MAX_FANOUT pins, which is the fewest that sharing can leave.
+# The tie cells made below drive at most TIE_MAX_FANOUT pins each, so the core
+# is sized with one tie cell for each TIE_MAX_FANOUT pins of each tie net.
 set tie_masters [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
 set tie_count 0
 set tie_area 0.0
@@ -104,5 +102,7 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set library [get_name [get_property $lib_cell library]]
   repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/[lindex $tie 0]/[lindex $tie 1]
 }
+source $::env(SFE_FLOW)/scripts/tie_share.tcl
+share_ties $block name
 
 write_stage 2_1_floorplan

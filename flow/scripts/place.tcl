@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 read_db $build/3_2_scan_stitch.odb
 set block [ord::get_db_block]
 source $::env(SFE_FLOW)/scripts/tie_share.tcl
+share_ties $block tile
 
 # Constraints
 # A warning while the SDC is read means that a name in it matched nothing.
