@@ -435,6 +435,24 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0
      - 0 router violations
      - 2,620,964 placed
+   * - rc-9
+     - make signoff of commit ac386ff (rc-8's RTL, constraints and flow) from an empty folder after rc-8's folder was lost with its machine; every figure compared equal to rc-8's; route stage running at the record; record in rc-9.rst
+     - +0.104 / +4.495 / +0.859 placed; -0.753 after repair at global route
+     - 0 placed
+     - 125,437 placed
+     - +0.050 at global route
+     - 0
+     - not run
+     - 2,620,964 placed
+   * - rc-10
+     - rc-8's flow with the tie cells shared at the floorplan (c5fcca2); utilization at the floorplan 51.96%; stopped in its route stage because its timing fell apart; record in rc-10.rst
+     - -0.334 / +3.397 / +0.440 placed; -2.420 after repair at global route
+     - -2.704 placed
+     - 125,720 placed
+     - +0.051 at global route
+     - not run
+     - not run
+     - 2,623,343 placed
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -451,4 +469,4 @@ ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make sign
 clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
 overflow-entry gate enables, the ECO rounds to its final database and its whole sign-off run, ``mend-2.rst`` the four
 RTL defects mended after rc-3, ``rc-4.rst`` the first layout of that RTL and the placement split that stopped it, and
-``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap, and ``rc-8.rst`` that layout built again.
+``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap, ``rc-8.rst`` that layout built again, ``rc-9.rst`` the same layout built a third time, and ``rc-10.rst`` the tie cells shared at the floorplan for the utilization target.

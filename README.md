@@ -27,16 +27,15 @@ scan chains, utilization and IR drop at the clock buffers pass the project's che
 Run rc-7 (runs/rc-7.rst) laid out the RTL of commit c87e242, which is this commit's RTL, with the flow of this
 commit, at 8 threads from an empty build folder. Its third start was routed with 0 router violations and closed
 setup (+0.021 ns) and hold (+0.051 ns) in the flow's extraction through its final ECO rounds, with no antenna
-violation, but its build folder was lost during the finishing stage, so it has no GDS or sign-off run. Run rc-8
-(runs/rc-8.rst) builds that layout again, by `make gds` from an empty folder and then `make signoff` from its kept
-stages. Through its fourth final ECO round it gave rc-7's figures exactly: setup +0.021 ns and hold +0.051 ns in
-the flow's extraction, 0 router violations, no antenna violation. Its last ECO stage found
-no failing path and its finishing stage wrote the final database, and its GDS with seal ring and fill exists; the
-whole sign-off run of that GDS and the clock, scan and IR checks of the project are not yet done. Run rc-5 (runs/rc-5.rst), of commit
-978e432 with the mends of mend-2 but neither age-step mend, reached its fourth final ECO round in the third of three
-builds, each ended by a lost build folder, and is not continued. Rows below name the run of each figure. The RTL figures are of this commit. The
-layout figures after placement and global routing are mostly of rc-3, so they show what the flow reached on older
-RTL and are not figures of this RTL.
+violation, but its build folder was lost during the finishing stage. Run rc-8 (runs/rc-8.rst) built that layout
+again and gave rc-7's figures at every stage. Its last ECO found no failing path, and its finishing stage and GDS
+with seal ring and fill were done, but its build folder was lost with its machine before its whole sign-off run
+ended, so that layout has no sign-off verdict and no clock, scan or IR check of the project. Run rc-9
+(runs/rc-9.rst) builds it a third time by `make signoff` from an empty folder, and every figure compared so far
+equals rc-8's. Run rc-10 (runs/rc-10.rst) tried shared tie cells at the floorplan for the utilization target and
+was stopped at global route. Rows below name the run of each figure. The RTL figures are of this commit. The
+layout figures after global routing are mostly of rc-3, so they show what the flow reached on older RTL and are
+not figures of this RTL.
 
 ## Targets and results
 
@@ -50,12 +49,12 @@ RTL and are not figures of this RTL.
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, 736e51e, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, 736e51e |
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 103,531 logic cells with buffers and ties aside, 214,006 cells in all, in the sign-off's size check of this RTL's synthesized netlist (rc-8); 96,554 cells other than buffers at synthesis by the flow's count (rc-4); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-8 sign-off size, rc-4 synthesis report, rc-3 sign-off placement |
-| Core utilization at the floorplan | 52% | this RTL: 54.02% at the floorplan, outside the check's 1.0 points, **missed**; 66.24% on the final database. rc-3 (RTL of mend-1): 52.64%, 65.93% | rc-8 final and rc-3, `scripts/utilization.py` |
+| Core utilization at the floorplan | 52% | this RTL: 54.02% at the floorplan, outside the check's 1.0 points, **missed**, with one tie cell for each of 21,061 tied pins; 66.24% on the final database. With the tie cells shared at the floorplan 51.96%, but that placement lost 1.7 ns at global route (rc-10). rc-3 (RTL of mend-1): 52.64%, 65.93% | rc-8 final, rc-10 floorplan and rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
-| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7 and rc-8 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-8, rc-7, rc-5 and rc-4 placement |
+| Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7, rc-8 and rc-9 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-9, rc-8, rc-7, rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
 | spi_sck branch to the spi_miso flop | at most 0.8 ns | 0.317 ns | rc-3 final, `scripts/clock_tree.py` |
-| Global routing on Metal2 to Metal5 | no overflow | rc-7 and rc-8: 0 overflows (25.39% of resources used); rc-5: 0 (24.15%); rc-3: 0 (26.65%) | rc-8, rc-7, rc-5 and rc-3 route stage |
+| Global routing on Metal2 to Metal5 | no overflow | rc-7, rc-8 and rc-9: 0 overflows (25.39% of resources used); rc-5: 0 (24.15%); rc-3: 0 (26.65%) | rc-9, rc-8, rc-7, rc-5 and rc-3 route stage |
 | Detailed routing | no violation | 0 after the route, the ECO and every ECO round; 0 opens and 0 shorts of 134,142 nets, 12.74 m of wire, none on TopMetal1 or TopMetal2; the sign-off's top_layer item counts the bond pads (open) | rc-3, sign-off routing |
 | Routed setup and hold, every mode and corner | not negative | setup +0.043 ns in the core and +0.020 ns at scan_out[3] (func and mbist, slow), hold +0.069 ns (fast); recovery, removal and pulse width pass | rc-3, sign-off slack |
 | Slew and capacitance | Liberty's limits | no pin over in any mode or corner | rc-3, sign-off electrical |
@@ -74,21 +73,21 @@ RTL and are not figures of this RTL.
 
 Every known miss stands in `signoff/pending` with its figure.
 
-- The layout of this RTL. Rc-7 closed setup and hold in the flow's extraction through its final ECO rounds (above),
-  but its build folder was lost before the GDS. Rc-8 builds it again and has repeated those figures through its
-  fourth final ECO round, its last ECO and its finishing stage, and its GDS exists, but the whole sign-off run
-  and the project's clock, scan and IR checks of its final database are still to come. The last
-  finished layout remains rc-3 of commit 6f20f84. A layout from an empty build folder took about five hours at 8
-  threads on rc-7's machine, and rc-8's route stage took 2.1 hours where rc-7's took 1.0, while the whole sign-off
-  run took 3.7 hours more on rc-3's machine. Rc-8's ECO rounds took 2.2 to 2.8 times rc-7's times, so on its
-  machine the whole sign-off run may take longer than a working session (an estimate from the flow's times, not a
-  measurement). Both finish in one go only from a build folder that keeps its stages. Every
-  stage is kept by the hash of its inputs, so `make signoff` in such a folder goes on from the last stage saved.
+- The layout of this RTL. Rc-7 and rc-8 closed setup and hold in the flow's extraction through their final ECO
+  rounds (above), and rc-8 reached GDS, but both build folders were lost before a whole sign-off run ended. Rc-9
+  builds the layout again from an empty folder. The whole sign-off run and the project's clock, scan and IR checks
+  of its final database are still to come, and the last finished layout remains rc-3 of commit 6f20f84. On the
+  machine of rc-8 and rc-9 the stages from synthesis to GDS took 41,013 s together (rc-8), and the whole sign-off
+  run took 13,364 s on rc-3's faster machine, so a layout from an empty folder and its sign-off take more than one
+  working session (an estimate from the flow's times). Every stage is kept by the hash of its inputs, so `make
+  signoff` in a build folder that keeps its stages goes on from the last stage saved.
 - Core utilization at the floorplan. On rc-8's databases `scripts/utilization.py` gives 54.02% (124,592 cells of
   2,197,452 um2 and 1,307,928 um2 of macros in a core of 6,488,623 um2) against the specification's starting 52%,
-  outside its 1.0 points, so it fails (UTILIZATION FAIL). The outline was fixed at RTL freeze for 52%, and the
-  mends since then made the logic larger (rc-3, of the RTL with the mends of mend-1: 52.64%). The floorplan check
-  in CI allows 3 points and passes. No change to the outline or the netlist has been made for it.
+  outside its 1.0 points, so it fails (UTILIZATION FAIL). Of those cells, 21,061 are tie cells, one for each tied
+  pin, which the placement stage shares down to about 3,800; with them shared at the floorplan the check gives
+  51.96%. The outline is held by the frozen die area and the pad ring. Sharing the tie cells at the floorplan was
+  tried in rc-10 and cost 1.7 ns of core_clk slack at global route, so it is not in the flow. The floorplan check
+  in CI allows 3 points and passes.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
   (-5.005 ns) before the repair after its clock trees.
@@ -96,7 +95,7 @@ Every known miss stands in `signoff/pending` with its figure.
   its 2% (rc-3: power 78.54 mW against 85.69, 293,380 timed endpoints against 261,370, 2,432 excepted endpoints
   against 2,356, 14 exceptions against 15). The size check of this RTL's synthesized netlist
   also gives 214,006 cells against 192,365 recorded (rc-8). They are recorded again from the whole sign-off run of
-  this RTL's layout (rc-8); the pending list holds the item until then.
+  this RTL's layout; the pending list holds the item until then.
 - Response latency over TCP (goal bench_response_cycles). A request that arrives over a served TCP connection takes
   27 core cycles to its first word in the TX FIFO, against 12. The tracker decides after the segment's last word: it
   reads the message header back from reassembly and looks the message up in series (plan, section "Response
