@@ -40,8 +40,8 @@ puts [format "Synthesis: %d cells (ABC buffers removed), %.0f um2 cells, %d macr
   $cell_count $cell_area $macro_count $macro_area $pad_count]
 
 # Tie cells to come
-# repair_tie_fanout below gives every tied pin a tie cell of its own, and the
-# placement stage shares them again, at most TIE_MAX_FANOUT pins to a cell
+# The global placement stage gives every tied pin a tie cell of its own, and
+# the placement stage shares them again, at most TIE_MAX_FANOUT pins to a cell
 # (flow/scripts/tie_share.tcl). The core is sized with one tie cell for each
 # TIE_MAX_FANOUT pins, which is the fewest that sharing can leave.
 set tie_masters [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
@@ -97,12 +97,5 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-
-# Tie cells
-foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  set lib_cell [lindex [get_lib_cells [lindex $tie 0]] 0]
-  set library [get_name [get_property $lib_cell library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/[lindex $tie 0]/[lindex $tie 1]
-}
 
 write_stage 2_1_floorplan

@@ -61,4 +61,14 @@ foreach sram [$block getInsts] {
 }
 puts "SRAM read registers placed at their pins: $moved"
 
+# Tie cells
+# Every tied pin gets a tie cell of its own beside it, now that the pins have
+# their places, and the placement stage shares them by tile. Made before global
+# placement, the 21,000 cells were placed as if they were logic.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set lib_cell [lindex [get_lib_cells [lindex $tie 0]] 0]
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/[lindex $tie 0]/[lindex $tie 1]
+}
+
 write_stage 3_1_global_place
