@@ -453,6 +453,15 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - not run
      - not run
      - 2,623,343 placed
+   * - rc-11
+     - rc-8's flow with the tie cells made after global placement (4bc174a); utilization at the floorplan 51.67%; clock-tree legalization failed on 84 head buffer cells; record in rc-11.rst
+     - +0.122 / +2.874 / +0.619 placed
+     - 0 placed
+     - 125,583 placed
+     - not run
+     - not run
+     - not run
+     - 2,621,458 placed
 
 Records: ``place-1-3.rst`` covers the first three placements of the whole RTL, ``place-4.rst`` the first placement with timing repair, ``fifo-depth-4.rst`` the bench
 trial that set ``FIFO_DEPTH``, and ``reset-sim.rst`` the four-state reset simulation and its bad input, ``place-5-8.rst`` the pipeline stages
@@ -469,4 +478,4 @@ ECO tried on route-12's routed database, ``rebuild-1.rst`` the first ``make sign
 clock-tree stage, ``cts-5.rst`` the designed core_clk distribution in its versions cts-5 to cts-10, ``via-1.rst`` the router's Via1 spacing rule, ``mend-1.rst`` the RTL defects and constraint budgets mended before rc-2, ``rc-2.rst`` the first layout of the mended RTL and the tracker path that stopped it, ``rc-3.rst`` the layout of the mended RTL, with the open trunk nets of the local ECO, the spi_sck skew, the
 overflow-entry gate enables, the ECO rounds to its final database and its whole sign-off run, ``mend-2.rst`` the four
 RTL defects mended after rc-3, ``rc-4.rst`` the first layout of that RTL and the placement split that stopped it, and
-``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap, ``rc-8.rst`` that layout built again, ``rc-9.rst`` the same layout built a third time, and ``rc-10.rst`` the tie cells shared at the floorplan for the utilization target.
+``rc-5.rst`` its layout with timing-driven placement, ``rc-6.rst`` the layout of the RTL with the tracker's age steps and the legalizer's reach, ``rc-7.rst`` the layout of the RTL with both age-step mends and the placer's density cap, ``rc-8.rst`` that layout built again, ``rc-9.rst`` the same layout built a third time, ``rc-10.rst`` the tie cells shared at the floorplan for the utilization target, and ``rc-11.rst`` the tie cells made after global placement.

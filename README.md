@@ -32,8 +32,8 @@ again and gave rc-7's figures at every stage. Its last ECO found no failing path
 with seal ring and fill were done, but its build folder was lost with its machine before its whole sign-off run
 ended, so that layout has no sign-off verdict and no clock, scan or IR check of the project. Run rc-9
 (runs/rc-9.rst) builds it a third time by `make signoff` from an empty folder, and every figure compared so far
-equals rc-8's. Run rc-10 (runs/rc-10.rst) tried shared tie cells at the floorplan for the utilization target and
-was stopped at global route. Rows below name the run of each figure. The RTL figures are of this commit. The
+equals rc-8's. Runs rc-10 and rc-11 (runs/rc-10.rst, runs/rc-11.rst) tried two ways of bringing the tie cells out
+of the floorplan database for the utilization target, and neither reached routing timing fit to close. Rows below name the run of each figure. The RTL figures are of this commit. The
 layout figures after global routing are mostly of rc-3, so they show what the flow reached on older RTL and are
 not figures of this RTL.
 
@@ -49,7 +49,7 @@ not figures of this RTL.
 | Response latency, first word to transmit | at most 12 core cycles | UDP requests 12; requests over a served TCP connection 27, **missed** | `make bench-mutants`, 736e51e, test=workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (one more proved equivalent); the four survivors are of the kinds in tb/README.rst | `make bench-mutants`, 736e51e |
 | Instances | about 32,000 (the requirements' estimate); planned 95,000 logic cells, at most 190,000 | 103,531 logic cells with buffers and ties aside, 214,006 cells in all, in the sign-off's size check of this RTL's synthesized netlist (rc-8); 96,554 cells other than buffers at synthesis by the flow's count (rc-4); 138,555 placed cells on rc-3's final database in the sign-off's placement check. The tracker's per-row valid, tag and age flops with their compares and the 44-word host head buffer, both fixes of plan review cases, make most of the difference from the estimate | rc-8 sign-off size, rc-4 synthesis report, rc-3 sign-off placement |
-| Core utilization at the floorplan | 52% | this RTL: 54.02% at the floorplan, outside the check's 1.0 points, **missed**, with one tie cell for each of 21,061 tied pins; 66.24% on the final database. With the tie cells shared at the floorplan 51.96%, but that placement lost 1.7 ns at global route (rc-10). rc-3 (RTL of mend-1): 52.64%, 65.93% | rc-8 final, rc-10 floorplan and rc-3, `scripts/utilization.py` |
+| Core utilization at the floorplan | 52% | this RTL: 54.02% at the floorplan, outside the check's 1.0 points, **missed**, with one tie cell for each of 21,061 tied pins; 66.24% on the final database. With the tie cells shared at the floorplan 51.96%, but that placement lost 1.7 ns at global route (rc-10); with them made after global placement 51.67%, but the clock-tree stage could not legalize (rc-11). rc-3 (RTL of mend-1): 52.64%, 65.93% | rc-8 final, rc-10 and rc-11 floorplans, rc-3, `scripts/utilization.py` |
 | Die and core | die width from the 29 south pads | die 2960 x 3598 um, core 2249.76 x 2884.14 um | frozen outline, rc-3 floorplan |
 | Placed setup slack, slow corner, ideal clocks | core_clk no worse than -0.42 ns | rc-7, rc-8 and rc-9 (this RTL): core_clk +0.104 ns (TNS 0), ref_clk +4.495 ns, spi_sck +0.859 ns. rc-5: core_clk -0.027 ns (TNS -0.027 ns), ref_clk +3.182 ns, spi_sck +0.718 ns. rc-4 (same RTL, placement not timing-driven): -1.088 ns, missed | rc-9, rc-8, rc-7, rc-5 and rc-4 placement |
 | Insertion delay 3.5 ns, core skew 0.6 ns | from each clock pad | core_clk 2.666 to 3.066 ns, skew 0.400 ns; ref_clk 2.062 to 2.439 ns, skew 0.377 ns; spi_sck 1.689 to 2.228 ns, skew 0.539 ns; scan_clk insertion 3.066 ns (skew 1.100 ns, reported) | rc-3 final, `scripts/clock_tree.py` |
@@ -84,10 +84,12 @@ Every known miss stands in `signoff/pending` with its figure.
 - Core utilization at the floorplan. On rc-8's databases `scripts/utilization.py` gives 54.02% (124,592 cells of
   2,197,452 um2 and 1,307,928 um2 of macros in a core of 6,488,623 um2) against the specification's starting 52%,
   outside its 1.0 points, so it fails (UTILIZATION FAIL). Of those cells, 21,061 are tie cells, one for each tied
-  pin, which the placement stage shares down to about 3,800; with them shared at the floorplan the check gives
-  51.96%. The outline is held by the frozen die area and the pad ring. Sharing the tie cells at the floorplan was
-  tried in rc-10 and cost 1.7 ns of core_clk slack at global route, so it is not in the flow. The floorplan check
-  in CI allows 3 points and passes.
+  pin, which the placement stage shares down to about 3,800. The outline is held by the frozen die area and the
+  pad ring. Two changes that take the per-pin tie cells out of the floorplan database were tried. Shared at the
+  floorplan (51.96%), they cost 1.7 ns of core_clk slack at global route (rc-10). Made after global placement
+  (51.67%), they left the head buffers packed too tightly for the clock tree's cells (rc-11), because the per-pin
+  tie cells had also reserved that room. Neither is in the flow. The floorplan check in CI allows 3 points and
+  passes.
 - The clock-gate enables of the message filter's overflow entries. They were the slowest nets that rc-3's ECOs left
   (the lower half of each entry has 8 to 13 gate clones spread over 1 mm), and they were rc-5's worst endpoints
   (-5.005 ns) before the repair after its clock trees.
