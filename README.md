@@ -32,10 +32,11 @@ again and gave rc-7's figures at every stage. Its last ECO found no failing path
 with seal ring and fill were done, but its build folder was lost with its machine before its whole sign-off run
 ended, so that layout has no sign-off verdict and no clock, scan or IR check of the project. Run rc-9
 (runs/rc-9.rst) builds it a third time by `make signoff` from an empty folder, and every figure compared so far
-equals rc-8's. Runs rc-10 and rc-11 (runs/rc-10.rst, runs/rc-11.rst) tried two ways of bringing the tie cells out
-of the floorplan database for the utilization target, and neither reached routing timing fit to close. Rows below name the run of each figure. The RTL figures are of this commit. The
-layout figures after global routing are mostly of rc-3, so they show what the flow reached on older RTL and are
-not figures of this RTL.
+equals rc-8's. Runs rc-10 and rc-11 (runs/rc-10.rst, runs/rc-11.rst) tried two ways of taking the tie cells out
+of the floorplan database for the utilization target. Rc-10 lost 1.7 ns at global route and rc-11 could not
+legalize its clock trees, so neither is in the flow. Rows below name the run of each figure. The RTL figures are
+of this commit. The layout figures after global routing are mostly of rc-3, so they show what the flow reached
+on older RTL and are not figures of this RTL.
 
 ## Targets and results
 
