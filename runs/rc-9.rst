@@ -6,8 +6,8 @@ at 8 threads from an empty build folder. Rc-8's build folder, which held every s
 its machine before its whole sign-off run ended, so this run builds the same layout again and is meant to carry it
 through GDS to the whole sign-off run and the project's checks.
 
-Every stage compared so far has given rc-8's figures exactly. Its first hour ran beside rc-10 (runs/rc-10.rst) on
-the same machine, 16 threads on 15 cores.
+Every stage compared so far has given rc-8's figures exactly. Up to its route stage it ran beside rc-10 and rc-11 (runs/rc-10.rst,
+runs/rc-11.rst) on the same machine, 16 threads on 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,16 @@ the same machine, 16 threads on 15 cores.
        capture-mode hold buffers, +0.050 ns (rc-8: the same)
      - 441 s, 116 s
    * - Route
-     - global route setup -1.179 ns before and -0.753 ns after repair, hold +0.050 ns (rc-8: the same); detailed
-       routing not ended at this record
-     - running
+     - global route 0 overflow (25.39% of resources); setup -1.179 ns before and -0.753 ns after repair at global
+       route, hold +0.050 ns; 0 router violations, 12.02 m of wire, none on TopMetal1 or TopMetal2; 191 nets with
+       antenna violations before the ECO stage; routed setup -0.166 ns, TNS -1.103 ns, hold -0.016 ns in the flow's
+       report (rc-8: the same)
+     - 7,188 s
+   * - ECO stage
+     - running at this record
+     -
+
+.. image:: rc-9_route_2027-01-01.png
+   :width: 400
+
+The route stage's picture (``route.png`` of the flow).

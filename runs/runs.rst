@@ -436,13 +436,13 @@ reaches. Areas are standard-cell areas without the SRAMs (1,307,928 um2) and pad
      - 0 router violations
      - 2,620,964 placed
    * - rc-9
-     - make signoff of commit ac386ff (rc-8's RTL, constraints and flow) from an empty folder after rc-8's folder was lost with its machine; every figure compared equal to rc-8's; route stage running at the record; record in rc-9.rst
-     - +0.104 / +4.495 / +0.859 placed; -0.753 after repair at global route
-     - 0 placed
+     - make signoff of commit ac386ff (rc-8's RTL, constraints and flow) from an empty folder after rc-8's folder was lost with its machine; every figure compared equal to rc-8's; route stage 7,188 s, ECO stage running at the record; record in rc-9.rst
+     - +0.104 / +4.495 / +0.859 placed; -0.753 after repair at global route; -0.166 routed
+     - 0 placed; -1.103 routed
      - 125,437 placed
-     - +0.050 at global route
+     - -0.016 routed
      - 0
-     - not run
+     - 0 router violations
      - 2,620,964 placed
    * - rc-10
      - rc-8's flow with the tie cells shared at the floorplan (c5fcca2); utilization at the floorplan 51.96%; stopped in its route stage because its timing fell apart; record in rc-10.rst
